@@ -1,0 +1,517 @@
+saluda-sme specification
+========================
+
+saluda-sme reduces one XFEL spectrometer shot to a projected spectrum, a linear background fit, the spectrum's
+centroid and second moment, and a table of its strongest spikes with their moments. It accepts one shot every
+1,040 cycles of the 108 MHz core clock (period 9.259 ns). It is one flat hard macro on IHP SG13G2 with nine
+single-port SRAMs, placed between the detector front end (west) and the link framer (east). The top module is
+``saluda_sme``.
+
+Shot format
+-----------
+
+A shot is one header beat followed by 1,024 column beats on the 128-bit ingress. A beat transfers on a rising
+edge of ``clk`` where ``in_valid`` and ``in_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - ``in_first``
+     - ``in_data``
+   * - header
+     - 1
+     - shot ID in [31:0], normalization (unsigned Q1.15) in [47:32], the rest ignored
+   * - column c (0 to 1023)
+     - 0
+     - row r (0 to 7) as an unsigned 16-bit sample in [16r+15:16r]
+
+Each column gives one projection bin. The spectrum leaves on the 32-bit east port in column order, one beat per
+bin, with ``spec_last`` on bin 1023. The shot's records leave on the 64-bit record port after its post pass.
+
+Arithmetic
+----------
+
+Every step below is exact integer arithmetic. ``>>>`` is an arithmetic shift (floor), so "round half up" of
+``v / 2^k`` is ``(v + 2^(k-1)) >>> k``. ``sat_n(v)`` clamps ``v`` to the signed n-bit range.
+
+Pixel correction
+~~~~~~~~~~~~~~~~
+
+For row r of column c, with raw sample ``s`` and the calibration word's pedestal ``p`` (unsigned 16) and gain
+``g`` (unsigned Q2.14):
+
+#. ``d = s - p`` (signed 17 bits)
+#. ``q = sat_16((d * g + 2^13) >>> 14)``
+#. the pixel is ``q`` if ``q >= PIXEL_THRESHOLD`` (signed 16), else 0.
+
+Column sum and normalization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sum`` is the sum of the eight pixels (signed 19 bits). With the shot's normalization ``n`` (unsigned Q1.15)
+the bin is ``y = (sum * n + 2^14) >>> 15``. Its magnitude stays below 2^19, and it is carried as a signed 24-bit
+bin. A padded column (see Framing) gives ``y = 0``. ``spec_data`` is ``y`` sign-extended to 32 bits.
+
+Background fit
+~~~~~~~~~~~~~~
+
+The fit set ``W`` holds every bin index x with ``A_FIRST <= x <= A_LAST`` or ``B_FIRST <= x <= B_LAST`` (a bin in
+both windows counts once, and a window whose first bin is above its last is empty). Over ``W``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - definition
+     - width
+   * - ``N``
+     - number of bins
+     - unsigned 11
+   * - ``Sx``
+     - sum of x
+     - unsigned 20
+   * - ``Sxx``
+     - sum of x^2
+     - unsigned 30
+   * - ``Sy``
+     - sum of y
+     - signed 30
+   * - ``Sxy``
+     - sum of x*y
+     - signed 40
+
+With ``D = N*Sxx - Sx^2`` (never negative, and zero only for ``N < 2``):
+
+- slope ``M = sat_48(trunc((N*Sxy - Sx*Sy) * 2^16 / D))``, a signed Q.16 value
+- intercept ``C = sat_48(trunc((Sxx*Sy - Sx*Sxy) * 2^8 / D))``, a signed Q.8 value
+
+``trunc`` rounds the quotient toward zero. When ``D = 0`` both are 0 and the record flag ``FIT_DEGENERATE`` is
+set. When either quotient is clamped, ``FIT_SATURATED`` is set. The clamp bounds are
+``-(2^47 - 1)`` and ``2^47 - 1``.
+
+Post pass
+~~~~~~~~~
+
+For each bin x of the shot:
+
+#. baseline ``b = (C * 2^8 + M * x + 2^15) >>> 16``
+#. corrected bin ``v = sat_24(y - b)``. A fit from narrow windows can extrapolate far past 24 bits, so the
+   difference is formed at full width (45 bits) before the clamp.
+#. thresholded bin ``t = v`` if ``v >= max(SPIKE_THRESHOLD, 1)``, else 0. ``t`` is never negative.
+#. running average ``a`` (signed Q24.8, 32 bits) of bin x is updated from ``v``:
+   ``a' = a + (((v * 2^8) - a) >>> AVG_SHIFT)``, formed in 34 bits. ``a'`` always lies between ``a`` and
+   ``v * 2^8``, so it needs no clamp. On the first shot after a core reset, and on the shot that takes an average
+   restart, ``a' = v * 2^8`` (the macros power up unknown).
+
+Segmentation and moments
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spike is a maximal run of consecutive bins with ``t > 0``. Bins 0 and 1023 end a run like any zero bin outside
+the spectrum. For each spike, and for the whole spectrum over all bins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - definition
+     - width
+   * - ``S0``
+     - sum of t (the intensity)
+     - unsigned 34
+   * - ``S1``
+     - sum of t*x
+     - unsigned 44
+   * - ``S2``
+     - sum of t*x^2
+     - unsigned 54
+
+- centroid ``= trunc(S1 * 2^16 / S0)``, unsigned Q10.16 (below 2^26)
+- variance ``= trunc((S0*S2 - S1^2) * 2^12 / S0^2)``, unsigned Q20.12 (below 2^30)
+
+The variance is one quotient. The difference of two truncated quotients would be off by up to about 128 LSB.
+A spectrum with ``S0 = 0`` (a dark shot) has centroid and variance 0 and sets ``SPECTRUM_DARK``. A spike always
+has ``S0 > 0``.
+
+Spike table
+~~~~~~~~~~~
+
+The table keeps the ``SPIKE_DEPTH`` spikes of the shot with the largest ``S0``, in order of decreasing ``S0``. A
+new spike goes behind every entry whose ``S0`` is equal to or larger than its own, so spikes of equal intensity
+stay in bin order. When the table is full, a new spike whose ``S0`` is not larger than the last entry's is
+dropped, and otherwise the last entry falls out. ``FOUND`` counts every spike of the shot (at most 512) and
+``KEPT`` is ``min(FOUND, SPIKE_DEPTH)``. ``TABLE_FULL`` is set when ``FOUND > SPIKE_DEPTH``.
+
+The last pair of bins can close two spikes in one cycle (runs ending at bins 1021 and 1023). The segmenter then
+holds the second spike for a cycle, since the table takes one spike per cycle.
+
+Records
+~~~~~~~
+
+Each shot gives ``5 + 2*KEPT`` record words, with ``rec_last`` on the final word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - contents
+   * - 0
+     - shot ID [31:0], ``FOUND`` [41:32], ``KEPT`` [54:48], flags [63:56]
+   * - 1
+     - slope ``M`` sign-extended to 64 bits
+   * - 2
+     - intercept ``C`` sign-extended to 64 bits
+   * - 3
+     - spectrum centroid [31:0], spectrum variance [63:32]
+   * - 4
+     - spectrum ``S0`` [33:0]
+   * - 5 + 2k
+     - spike k centroid [31:0], spike k variance [63:32]
+   * - 6 + 2k
+     - spike k first bin [9:0], last bin [25:16], ``S0`` [63:30]
+
+Unused bits are 0. Spike k is the k-th entry of the table, strongest first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag bit
+     - name
+     - meaning
+   * - 56
+     - ``FIT_DEGENERATE``
+     - ``D = 0``, slope and intercept are 0
+   * - 57
+     - ``FIT_SATURATED``
+     - a fit quotient was clamped to 48 bits
+   * - 58
+     - ``SPECTRUM_DARK``
+     - no bin passed the spike threshold
+   * - 59
+     - ``TRUNCATED``
+     - the shot was cut short and padded (see Framing)
+   * - 60
+     - ``TABLE_FULL``
+     - spikes were dropped
+   * - 61
+     - ``AVERAGE_RESTARTED``
+     - this shot wrote the running average instead of updating it
+
+Framing
+-------
+
+The ingress frames a shot by ``in_first`` and its column count. It expects a header, then exactly 1,024 columns.
+
+- A column beat (``in_first`` low) that arrives while a header is expected is accepted and dropped, and
+  ``FRAMING.dropped`` counts it.
+- A header that arrives before column 1023 ends the old shot early. The ingress holds ``in_ready`` low, emits the
+  missing columns as padded columns (bin 0), and then takes the new header. The cut shot still leaves exactly
+  1,024 bins with ``spec_last`` on bin 1023, so the framer's bin positions stay right, and its records carry
+  ``TRUNCATED``. ``FRAMING.truncated`` counts it.
+
+Per-shot settings
+-----------------
+
+Every setting that a shot uses is taken when its header is accepted:
+
+- the normalization and shot ID from the header beat
+- ``PIXEL_THRESHOLD``, ``SPIKE_THRESHOLD``, ``AVG_SHIFT``, both fit windows and a pending average restart from the
+  control registers.
+
+The header travels down the front half as a marker, and each stage group loads its copy of the normalization and
+the pixel threshold as the marker passes, so the last columns of one shot never see the next shot's values. The
+remaining settings and the shot ID go into a two-entry store indexed by the shot's projection page. The pager
+takes the fit windows from that entry, and the post pass loads its back bank (shot ID, spike threshold, average
+shift, restart, truncation, slope and intercept) from it when the shot's post pass starts. Register writes
+therefore reach the data at the next accepted header, and one shot always sees one set.
+
+Shot schedule
+-------------
+
+Shot s is written into projection page ``s mod 2`` while the post pass of shot s-1 reads the other page.
+
+#. When the pager has written the last bin of shot s, it hands the fit sums to the fit unit, which has the
+   shared multiplier form the terms and the divider return ``M`` and ``C``.
+#. The post pass of shot s starts when its fit is back, the post pass of shot s-1 has ended and the records of
+   shot s-1 have left the table. It reads the page in 128 words over 512 cycles, two bins a cycle.
+#. When the post pass has ended and the segmenter and the table's insertion pipeline are empty, the record unit
+   asks for the spectrum's moments and then each kept spike's, and sends the records in order.
+#. The ingress accepts the header of shot s+2 only when the post pass of shot s has read its page. At the full
+   shot rate this never binds.
+
+With a divider latency of about 50 cycles, the post pass and its divisions end about 800 cycles after the shot's
+last column, inside the 1,040-cycle period. The records of shot s leave during the spectrum of shot s+1, so the
+framer must not wait for records before it takes bins.
+
+Back-pressure
+-------------
+
+``spec_ready`` and ``rec_ready`` low stop the whole engine. Each east port has an output register and a skid
+buffer of two entries. They give data to the port by its valid/ready handshake, but take data only on an edge
+where the pipeline stage behind them moves, so a held beat is never taken twice.
+
+- A stall request is formed at the east edge from the ready pins and registered on the edge that samples them. It
+  is raised while an output register holds a beat with its ready low, or while the output register and both skid
+  entries would be full after the edge. The engine therefore holds one edge for each edge of back-pressure.
+- On the next edge the request is copied into a hold register for each region (west, centre, east) and into the
+  ``in_ready`` flop at the west edge. ``in_ready`` falls one edge after the ready pin is sampled, and the pipeline
+  holds from the second edge. The last accepted beat is captured by the input register on the edge before the
+  hold, and the two skid entries take the two results still in flight.
+- The hold registers drive the enables of the clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) of every
+  pipeline register group, and they block every pipeline access to the SRAMs.
+
+With ``spec_ready`` held high, a bin leaves the east pins 11 cycles after its column beat's transfer at the west
+pins (the specification's limit is 13).
+
+Held SRAM reads
+~~~~~~~~~~~~~~~
+
+A pipeline read issued on the last edge before a hold returns data while the pipeline is held. On the first held
+edge the memory copies that data into a save register. When the hold ends, the read-data register takes the save
+register in place of the macro output. The macro is therefore free for fabric accesses during the whole hold, and a
+stall of any length never holds the fabric bus.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - word
+     - organisation
+   * - calibration
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 4
+     - 256 bits
+     - address = column; macro m holds rows 2m ([31:0]) and 2m+1 ([63:32]), each with gain [31:16] and pedestal [15:0]
+   * - projection
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 3
+     - 192 bits
+     - address = page * 128 + column / 8; bin 8w+k in [24k+23:24k]
+   * - average
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - 128 bits
+     - address = bin / 4; bin 4w+k in [32k+31:32k] as signed Q24.8
+
+Each macro has one port, so each memory has one arbiter, and the pipeline always wins. A fabric access takes a
+cycle in which the pipeline does not access that memory.
+
+- The calibration read for column c is issued once, on the first edge after column c-1 (or the header, for column
+  0) has been accepted. Its read-data register waits at the macro pins until column c arrives. The port is free in
+  every other cycle, which is at least 16 cycles a shot at the full rate and every cycle while the ingress is idle.
+- The projection write waits in a one-word buffer when the post pass reads in the same cycle.
+- The average memory's read-modify-write uses its port in every cycle of the 512-cycle post pass, so a fabric read
+  of the average can wait about 4.8 us. Outside the post pass, and during a hold, the port is free.
+- The projection and average memories always write whole words. The calibration memory uses bit masks for 32-bit
+  fabric writes.
+- ``A_DLY`` is tied high and the BIST ports are tied off inside the wrappers. The flops that drive ``A_MEN``,
+  ``A_WEN`` and ``A_REN`` take reset synchronously, so an asynchronous reset can never cut an access.
+
+Fabric interface and registers
+------------------------------
+
+The AHB-Lite slave runs on ``fab_clk``. Writes to the calibration memory go into a write FIFO (Gray pointers,
+eight entries) that the core drains into free calibration cycles. Every other access (register reads and writes,
+calibration and average reads) crosses by a request and acknowledge handshake, and waits until the write FIFO is
+empty, so it never overtakes a queued write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - contents
+     - access
+   * - 0x0000-0x7FFF
+     - calibration, column c and row r at 32c + 4r, gain [31:16], pedestal [15:0]
+     - read, write (byte, halfword, word)
+   * - 0x8000-0x8FFF
+     - running average, bin b at 0x8000 + 4b (signed Q24.8)
+     - read
+   * - 0xF000-0xF0FF
+     - control and status registers
+     - see below
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - fields
+     - reset
+   * - 0x00
+     - ``ID``
+     - read only, 0x534D4501
+     - 0x534D4501
+   * - 0x04
+     - ``CONTROL``
+     - [0] ``AVG_RESTART``: write 1 to request a restart of the running average, reads 1 until a header takes it
+     - 0
+   * - 0x08
+     - ``PIXEL_THRESHOLD``
+     - [15:0] signed
+     - 0
+   * - 0x0C
+     - ``SPIKE_THRESHOLD``
+     - [22:0] unsigned
+     - 1
+   * - 0x10
+     - ``AVG_SHIFT``
+     - [3:0]
+     - 4
+   * - 0x14
+     - ``WINDOW_A``
+     - first bin [9:0], last bin [25:16]
+     - 0, 63
+   * - 0x18
+     - ``WINDOW_B``
+     - first bin [9:0], last bin [25:16]
+     - 960, 1023
+   * - 0x1C
+     - ``SHOTS``
+     - read only, headers accepted
+     - 0
+   * - 0x20
+     - ``RECORDS``
+     - read only, shots whose last record word has left
+     - 0
+   * - 0x24
+     - ``FRAMING``
+     - read only, dropped beats [15:0], truncated shots [31:16], each saturating
+     - 0
+
+Register writes use the whole word whatever ``ahb_hsize`` says. An access to an unmapped address, a write to the
+average or to a read-only register, and every access while the core is in reset, get a two-cycle ERROR response.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period, func
+     - period, shift
+     - domain
+   * - core
+     - ``clk``
+     - 9.259 ns
+     - 40 ns
+     - all processing, SRAMs, ``in_*``, ``spec_*``, ``rec_*``
+   * - fabric
+     - ``fab_clk``
+     - 20 ns
+     - 40 ns
+     - AHB-Lite slave, write side of the FIFO, request side of the handshake
+
+The clocks are asynchronous to each other. Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain, which ``test_mode`` bypasses during scan.
+
+Each end of a crossing is reset only within its own domain, so neither reset can clear a register that the other
+clock is sampling.
+
+- A fabric reset alone resets the AHB slave and the request flop of the handshake. The FIFO's storage and pointers
+  and the handshake's data registers are not reset by it, so writes already answered OKAY still reach the
+  calibration memory, and a request that falls in reset is either completed or never started by the core. The core
+  keeps running its shots with the settings it has.
+- A core reset alone resets the whole core domain, drops every queued write and any access in flight, and is seen
+  by the fabric domain through a two-flop synchronizer. While the fabric domain sees the core in reset, the AHB
+  slave answers every access with ERROR, never waits for the core, and clears its FIFO write pointer.
+- Both resets must be held low for at least eight ``fab_clk`` cycles (160 ns) with both clocks running. This
+  covers both synchronizers and the clearing of the FIFO write pointer before the core leaves reset.
+- No port accepts a transfer while the logic behind it is in reset. ``in_ready``, ``spec_valid`` and ``rec_valid``
+  are low during a core reset, and the AHB slave answers ERROR as above.
+
+There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and both clocks run
+at 25 MHz. Scan chains never mix domains: eight chains in the core domain and one in the fabric domain, stitched
+by location after the first placement.
+
+Sizing
+------
+
+The spike table depth ``SPIKE_DEPTH`` is a parameter of the top, with a range of 12 to 64. It is set from the first
+synthesis to bring the whole design nearest 105,000 cells, and the table holds the same rate at every depth.
+
+Microarchitecture
+-----------------
+
+Every unit is one module in its own file under ``rtl/``. Modules in the core domain take ``clk``, the
+synchronized core reset ``rst_n`` and, where they hold pipeline registers, the ``hold`` of their region and
+``scan_en`` for their clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - region
+     - function
+   * - ``sme_ingress``
+     - west
+     - input register, framing and padding, header capture, settings store, ``in_ready`` flop, calibration read requests
+   * - ``sme_calib``
+     - west
+     - four 1024x64 macros, read-data and save registers, fabric access slots
+   * - ``sme_lane`` (x8)
+     - west
+     - second input stage, pedestal subtract, two gain-multiply stages, round, saturate and threshold
+   * - ``sme_column_sum``
+     - west
+     - sum of four rows per half, sum of eight with the first normalization stage, second stage with rounding
+   * - ``sme_spectrum_out``
+     - east
+     - transport register, output register and skid buffer, ``spec_*``, stall request
+   * - ``sme_stall``
+     - east
+     - stall request register and its region copies
+   * - ``sme_pager``
+     - centre
+     - packs eight bins a word into the write page, sums the fit terms over both windows
+   * - ``sme_projection``
+     - centre
+     - three 256x64 macros as one 192-bit word, write buffer, read-data and save registers
+   * - ``sme_fit``
+     - centre
+     - holds the fit sums and results for each page, requests the fit from ``sme_moments``
+   * - ``sme_post``
+     - centre
+     - schedule, back bank, page read, baseline, clamp, threshold, average update data
+   * - ``sme_average``
+     - centre
+     - two 256x64 macros as one 128-bit word, read-modify-write, fabric reads
+   * - ``sme_segmenter``
+     - east
+     - runs of nonzero bins, spike and spectrum sums
+   * - ``sme_spike_table``
+     - east
+     - sorted insertion, ``SPIKE_DEPTH`` slots, one spike register per quarter of the table
+   * - ``sme_moments``
+     - centre
+     - shared pipelined multiplier, forms every dividend and divisor, sequences fit and moment jobs
+   * - ``sme_divider``
+     - centre
+     - shared pipelined divider, one request a cycle, tagged
+   * - ``sme_record_out``
+     - east
+     - record formatter, output register and skid buffer, ``rec_*``, stall request
+   * - ``sme_ahb``
+     - south
+     - AHB-Lite slave on ``fab_clk``
+   * - ``sme_fabric_cdc``
+     - south
+     - write FIFO, request and acknowledge handshake, core-reset synchronizer into ``fab_clk``
+   * - ``sme_regs``
+     - south
+     - control and status registers, routes fabric accesses to the memories
+   * - ``sme_sram_1024x64``, ``sme_sram_256x64``
+     - at the macro
+     - SRAM wrappers
+   * - ``sme_clock_gate``
+     - everywhere
+     - clock gate wrapper (``sg13g2_slgcp_1``)
+   * - ``sme_sync``, ``sme_reset_sync``
+     - at the crossing
+     - two-flop synchronizer, reset synchronizer with ``test_mode`` bypass

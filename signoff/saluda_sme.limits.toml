@@ -1,0 +1,86 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 210000
+
+[limits]
+ir_drop_pct = 3
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 9.259
+uncertainty_ns = [0.05, 0.28]
+
+[[timing.clock]]
+name = "fab_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.28]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.28]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "spec_*"
+modes = ["func"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
+
+[[goal]]
+figure = "bench_cycles_per_shot"
+max = 1040
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 13
