@@ -259,8 +259,11 @@ where the pipeline stage behind them moves, so a held beat is never taken twice.
 - The hold registers drive the enables of the clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) of every
   pipeline register group, and they block every pipeline access to the SRAMs.
 
-With ``spec_ready`` held high, a bin leaves the east pins 11 cycles after its column beat's transfer at the west
-pins (the specification's limit is 13).
+With ``spec_ready`` and ``rec_ready`` held high, a bin transfers at the east pins 12 cycles after its column beat's
+transfer at the west pins (the limit is 13). The stages are the input register, two more input stages (the third
+meets the calibration read-data register), pedestal subtract, two gain-multiply stages, round, saturate and
+threshold, the sum of four rows, the sum of eight with the first normalization stage, the second normalization
+stage with rounding, one transport register and the output register at the east pins.
 
 Held SRAM reads
 ~~~~~~~~~~~~~~~
@@ -303,6 +306,8 @@ cycle in which the pipeline does not access that memory.
 - The calibration read for column c is issued once, on the first edge after column c-1 (or the header, for column
   0) has been accepted. Its read-data register waits at the macro pins until column c arrives. The port is free in
   every other cycle, which is at least 16 cycles a shot at the full rate and every cycle while the ingress is idle.
+  While a shot streams at the full rate, a fabric calibration access can therefore wait about 1,024 cycles
+  (about 9.5 us).
 - The projection write waits in a one-word buffer when the post pass reads in the same cycle.
 - The average memory's read-modify-write uses its port in every cycle of the 512-cycle post pass, so a fabric read
   of the average can wait about 4.8 us. Outside the post pass, and during a hold, the port is free.
@@ -421,7 +426,7 @@ clock is sampling.
 - A core reset alone resets the whole core domain, drops every queued write and any access in flight, and is seen
   by the fabric domain through a two-flop synchronizer. While the fabric domain sees the core in reset, the AHB
   slave answers every access with ERROR, never waits for the core, and clears its FIFO write pointer.
-- Both resets must be held low for at least eight ``fab_clk`` cycles (160 ns) with both clocks running. This
+- Each reset must be held low for at least eight ``fab_clk`` cycles (160 ns) with both clocks running. This
   covers both synchronizers and the clearing of the FIFO write pointer before the core leaves reset.
 - No port accepts a transfer while the logic behind it is in reset. ``in_ready``, ``spec_valid`` and ``rec_valid``
   are low during a core reset, and the AHB slave answers ERROR as above.

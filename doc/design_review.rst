@@ -1,0 +1,191 @@
+saluda-sme design review
+========================
+
+The design review read the requirements and the architecture plan before any design work. It looked for faults
+in ordinary operation, in limits, errors and mode changes, and in the budgets, and it stated each fault as a
+concrete failing case (an input pattern, a cycle or a figure that breaks the plan), so that the fix is checked
+against the same case. The review eased no requirement. A second reading of the plan later gave four more cases,
+SR1 to SR4, which were found by reading alone.
+
+The table gives each finding with its severity, the fix as the saluda-sme specification now states it, and the
+testbench run or layout run that covers it. Testbench runs are named by test and seed. Layout runs are recorded
+under ``runs/``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Ready is sampled low at E0 and the calibration macro reads column c1 at E1. A read-data register that
+       loads after every read takes column c1's calibration while the held bin c0 still needs column c0's. The
+       average memory loses a word the same way, and the error persists across shots.
+     - high
+     - A held read's data goes into a save register on the first held edge, and the read-data register takes
+       the save register when the hold ends (specification, "Held SRAM reads").
+     - ``test=backpressure,seed=1``, ``test=backpressure,seed=2`` (random egress ready, bit-exact, stalls at
+       every cycle offset of the memory reads)
+   * - DR2
+     - Shot N+1's header arrives 16 cycles after shot N's last column. Settings sampled at the ingress give
+       columns 1020 to 1023 shot N+1's normalization and pixel threshold, and give shot N's post pass and
+       records shot N+1's spike threshold, shift and shot ID.
+     - high
+     - The header travels down the front half as a marker, and each stage group loads its own copy as it
+       passes. The remaining settings and the shot ID go into a two-entry store by page, from which the post
+       pass loads its back bank (specification, "Per-shot settings").
+     - ``test=workload``, ``test=settings``
+   * - DR3
+     - The output register holds D0, the skid holds D1 and D2, and the held transport register shows D3 when
+       ready returns. The skid takes D3 on the first edge with room and again on the next, because the transport
+       register is still held, so D3 repeats and the stall never clears.
+     - high
+     - The output register and the skid take data only on an edge where the stage behind them moves
+       (specification, "Back-pressure").
+     - ``test=backpressure,seed=1``, ``test=backpressure,seed=2`` (no lost or repeated beat, ready pulses of one
+       to three cycles)
+   * - DR4
+     - A fabric reset alone sets the FIFO write pointer to 0 while the read pointer stays at 6, so the core pops
+       two stale writes and a calibration word keeps an old value. During a core reset alone the fabric side
+       still answers OKAY to writes.
+     - high
+     - The plan's first fix, which reset both ends of a crossing by either reset, is unsafe (SR3). As now
+       specified, a fabric reset leaves the FIFO and the handshake data alone. A core reset is seen in
+       ``fab_clk`` through a synchronizer, the slave then answers ERROR and clears its write pointer, and both
+       resets last at least 160 ns (specification, "Clocks, resets and modes").
+     - ``test=resets_alone``, ``test=reset_length,seed=3``
+   * - DR5
+     - Thresholded bins 1021 to 1023 of 5000, 0 and 9000 close two spikes in one cycle. The table takes one spike
+       a cycle, and divisions that start at the end of the post pass read slot 0 before the second spike is
+       inserted, so one spike is issued twice and the strongest never.
+     - high
+     - The segmenter holds the second spike for a cycle, and the record unit asks for moments only when the
+       segmenter and the table's insertion pipeline are empty (specification, "Spike table" and "Shot
+       schedule").
+     - ``test=spikes`` (runs at bins 0, 1021 and 1023, and a full table)
+   * - DR6
+     - Intensity 1 at bin 1000 and 2 at bin 1001. The true variance 2/9 is 910 in Q20.12, but the second-moment
+       quotient minus the squared truncated centroid gives 994, and the error reaches about 128 LSB.
+     - medium
+     - The variance is one quotient, truncated toward zero. The shared divider takes dividends of about
+       100 bits and divisors of about 68 bits (specification, "Segmentation and moments").
+     - ``test=spikes`` (directed case at the top of the bin range), ``test=workload``
+   * - DR7
+     - On a 3,100 x 1,930 um core the lane band has 1.85 mm2 free for about 0.3 mm2 of cells (16%), while about
+       1.9 mm2 of cells would go into the 2.17 mm2 east of the calibration macros (88% before clock tree and
+       repair, over 100% after).
+     - high
+     - The fit, the moments multiplier and the divider are placed in the east half of the lane band, and each
+       region's density is checked at the first global placement.
+     - first placement run (``runs/``), with region densities and the congestion map
+   * - DR8
+     - ``spec_ready`` is low at edge e20 only. A request set by "a skid entry in use" stays set while the skid
+       drains, so the engine is held at e22 to e24, a beat accepted at e21 leaves at e35, and with ready high
+       90% of the time the throughput falls to 78%.
+     - medium
+     - The stall is requested only while an output register holds a beat with its ready low, or while the
+       output register and both skid entries would be full after the edge. The engine holds one edge per edge
+       of back-pressure (specification, "Back-pressure").
+     - ``test=backpressure,seed=1``, ``test=backpressure,seed=2`` (held edges counted against ready-low edges,
+       rate, latency)
+   * - L1
+     - The projection and average stacks fail global route with 40 um pin channels at this size.
+     - low
+     - 80 um pin channels under the upper two projection macros and over the lower average macro. The projection
+       and average bit masks are tied high, because these memories write whole words.
+     - first placement run (``runs/``), sign-off runs (``runs/``)
+   * - L2
+     - Hold into the macros is about 1.05 ns on ``A_DIN`` at the slow corner and 0.41 ns at the fast corner, so
+       about 1,270 macro input pins need hold buffers.
+     - low
+     - Room is left at the macro pin edges for hold buffers.
+     - sign-off runs (``runs/``)
+   * - L3
+     - Fabric accesses to the calibration and average memories compete with the pipeline, which always wins.
+     - low
+     - The calibration read is issued once per column, so fabric calibration accesses find free cycles. An
+       average read can wait about 4.8 us during a post pass. Both waits are stated in the saluda-sme
+       interface, section "Fabric port".
+     - ``test=collisions``, ``test=gaps``
+   * - L4
+     - A read or register access could overtake a calibration write still in the FIFO.
+     - low
+     - Every access other than a calibration write waits until the write FIFO is empty.
+     - ``test=collisions``
+   * - L5
+     - An asynchronous reset could cut an SRAM access.
+     - low
+     - The flops that drive ``A_MEN``, ``A_WEN`` and ``A_REN`` take reset synchronously.
+     - ``test=resets_alone``, ``test=reset_length,seed=3``
+   * - L6
+     - A bin minus a baseline from narrow windows can exceed 24 bits, and the fit and the moments can divide by
+       zero.
+     - low
+     - The difference saturates to signed 24 bits, and every division by zero gives a defined result with a flag
+       (``FIT_DEGENERATE``, ``SPECTRUM_DARK``).
+     - ``test=saturation``, ``test=fit_edges``
+   * - L7
+     - Shot N's records leave during shot N+1's spectrum, so a framer that waits for records before it takes
+       bins stops the engine.
+     - low
+     - No design change. The saluda-sme interface states it in its integration notes.
+     - ``test=workload``
+   * - L8
+     - The average macros power up unknown, so the first update after power-up starts from an unknown value.
+     - low
+     - The first shot after a core reset and the shot that takes an average restart write each bin instead of
+       updating it (``AVERAGE_RESTARTED``).
+     - ``test=resets_alone``, ``test=settings``
+   * - L9
+     - At about 152 flops per slot, going from 48 to 12 slots removes about 13% of 105,000 cells, not the third
+       that the requirements estimate.
+     - low
+     - The first synthesis sets ``SPIKE_DEPTH``. If the design is still off the planned size at a depth within
+       12 to 64, the planned size is corrected, and the design is neither padded nor cut.
+     - first placement run (``runs/``)
+   * - SR1
+     - With ``rec_ready`` held low (framer link down), a calibration write followed by a status read keeps
+       ``ahb_hreadyout`` low for as long as the stall lasts, because the stall gates every macro enable and bars
+       the fabric until a held read's data is taken. An average read during a stalled post pass hangs the same
+       way.
+     - high
+     - Each memory keeps a held read's data in a save register, and the stall blocks only pipeline accesses, so
+       fabric accesses complete during a hold of any length (specification, "Held SRAM reads" and "Memories").
+     - ``test=collisions`` (average read, calibration write and register read during a long egress stall),
+       ``test=backpressure,seed=1``, ``test=backpressure,seed=2``
+   * - SR2
+     - Header N at cycle 0, last column at 1024, header N+1 at 1040. The post pass of shot N starts after about
+       cycle 1084, when the ingress holds shot N+1's ID, so settings changed after header N give shot N the old
+       pixel threshold and the new spike threshold, and the fit uses shot N-1's bank.
+     - high
+     - At each accepted header the shot ID and every post-pass setting go into a two-entry store indexed by
+       page. The pager takes the windows and the post pass its back bank from the shot's own entry
+       (specification, "Per-shot settings").
+     - ``test=settings`` (thresholds changed right after a header), ``test=workload`` (new ID and
+       normalization on every shot, header straight after column 1023)
+   * - SR3
+     - A fabric reset alone clears logic that the running core samples. A register write at the core end of
+       the handshake, cleared just before a ``clk`` edge, can load a mix of new and cleared bits or go
+       metastable, and a calibration write leaving the FIFO likewise.
+     - high
+     - Each end of a crossing is reset only within its own domain. A fabric reset alone leaves the FIFO storage,
+       its pointers and the handshake data alone. The core reset reaches the fabric side through a
+       synchronizer, and both resets last at least eight ``fab_clk`` cycles (specification, "Clocks, resets and
+       modes").
+     - ``test=resets_alone``, ``test=reset_length,seed=3``
+   * - SR4
+     - The front end restarts after column 499 and sends a new header. The plan frames by ``in_first`` and
+       column count but does not say which wins, so every bin of the next shot can land at the wrong position
+       in the framer, which tags bins by position.
+     - high
+     - Stray columns while a header is expected are dropped and counted. An early header makes the ingress pad
+       the cut shot with bins of 0 to 1,024 bins with ``spec_last``, and its records carry ``TRUNCATED``
+       (specification, "Framing"). A core reset in mid-shot leaves a partial frame, so the framer is reset with
+       the core (saluda-sme interface, "Integration notes").
+     - ``test=framing``

@@ -1,0 +1,464 @@
+saluda-sme interface
+====================
+
+``saluda_sme`` takes shots from the detector front end on a 128-bit stream at the west edge. It sends each
+shot's spectrum on a 32-bit stream and its records on a 64-bit stream at the east edge. An AHB-Lite slave at
+the south edge gives software access to the calibration memory, the running average and the control and status
+registers. The three streams run on ``clk`` and the AHB-Lite slave on ``fab_clk``. The two clocks are
+asynchronous to each other.
+
+The top has one parameter, ``SPIKE_DEPTH`` (12 to 64), the depth of the spike table. Its value is set at
+synthesis, and it bounds the length of a shot's records.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 6 10 6 54
+
+   * - port
+     - direction
+     - width
+     - clock
+     - side
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 108 MHz (9.259 ns)
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - south
+     - fabric clock, 50 MHz (20 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - released on ``clk``
+     - south
+     - core reset, active low, asserted asynchronously
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - released on ``fab_clk``
+     - south
+     - fabric reset, active low, asserted asynchronously
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - ingress beat valid
+   * - ``in_first``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - the beat is a header
+   * - ``in_data``
+     - in
+     - 128
+     - ``clk``
+     - west
+     - header or column beat
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - the engine takes a beat on this edge (from a flop)
+   * - ``spec_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - spectrum beat valid
+   * - ``spec_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - the beat is bin 1023
+   * - ``spec_data``
+     - out
+     - 32
+     - ``clk``
+     - east
+     - one bin, signed
+   * - ``spec_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - the framer takes a spectrum beat
+   * - ``rec_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - record word valid
+   * - ``rec_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - final word of a shot's records
+   * - ``rec_data``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - one record word
+   * - ``rec_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - the framer takes a record word
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``fab_clk``
+     - south
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - ``fab_clk``
+     - south
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``fab_clk``
+     - south
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``fab_clk``
+     - south
+     - write when high
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``fab_clk``
+     - south
+     - transfer size
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``fab_clk``
+     - south
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``fab_clk``
+     - south
+     - the previous transfer on the bus has ended
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``fab_clk``
+     - south
+     - this slave ends its data phase
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``fab_clk``
+     - south
+     - ERROR when high
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``fab_clk``
+     - south
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     - static in func
+     - south
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static in func
+     - south
+     - scan mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 9
+     - ``clk`` [7:0], ``fab_clk`` [8]
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 9
+     - ``clk`` [7:0], ``fab_clk`` [8]
+     - south
+     - scan chain outputs
+
+Streams
+-------
+
+The ingress, spectrum and record ports use the same valid/ready handshake on ``clk``:
+
+- A beat transfers on a rising edge of ``clk`` at which valid and ready are both high.
+- Once valid is high, the sender holds valid, the data and the last or first flag unchanged until the beat
+  transfers. The engine keeps this rule on ``spec_*`` and ``rec_*``, and the front end must keep it on ``in_*``.
+- Ready may rise or fall on any edge, with or without valid, and a receiver may hold it high while nothing is
+  offered. ``in_ready`` comes from a flop and does not depend on ``in_valid``.
+- Valid may be low between beats, and a stream is correct with any number of idle cycles between its beats.
+
+Ingress beats
+~~~~~~~~~~~~~
+
+A shot is one header beat followed by 1,024 column beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - beat
+     - ``in_first``
+     - ``in_data``
+   * - header
+     - 1
+     - shot ID in [31:0], normalization (unsigned Q1.15) in [47:32], [127:48] ignored
+   * - column c (0 to 1023)
+     - 0
+     - row r (0 to 7) as an unsigned 16-bit sample in [16r+15:16r]
+
+The header gives no spectrum beat. Column c is the c-th column beat after the header.
+
+Spectrum beats
+~~~~~~~~~~~~~~
+
+Every shot gives exactly 1,024 spectrum beats in column order, one per bin, with ``spec_last`` high on bin 1023
+and low on every other bin. ``spec_data`` is the bin ``y`` sign-extended to 32 bits, as given in the
+saluda-sme specification, section "Column sum and normalization". A padded bin (see Framing) is 0.
+
+Record words
+~~~~~~~~~~~~
+
+Each shot gives ``5 + 2*KEPT`` record words, where ``KEPT`` is at most ``SPIKE_DEPTH``. ``rec_last`` is high on
+the final word of the shot and low on every other word. The word layout and the flags are given in the
+saluda-sme specification, section "Records". The records of a shot leave in word order after its post pass,
+which ends about 800 clk cycles after the shot's last column, so they leave while the spectrum of the next shot
+is being sent. ``rec_valid`` can be low between the words of one shot.
+
+Timing
+------
+
+With both ready pins high, column c transferred at edge E0 gives its bin in the spectrum output register at
+edge E0 + 11, and the bin transfers at edge E0 + 12. The latency from transfer to transfer is therefore
+12 clk cycles, and every held edge (see Back-pressure) adds one cycle to it.
+
+The front end may send one shot every 1,040 clk cycles, measured from header to header. This leaves
+15 cycles between a shot's last column and the next header. The engine takes this rate without dropping
+``in_ready`` as long as no back-pressure comes from the east ports. A front end that sends shots faster is held
+off by ``in_ready`` at a header, and no beat is lost, but no rate above one shot per 1,040 cycles is specified.
+
+``in_ready`` is low in these cases only:
+
+- while the engine holds for back-pressure (see below)
+- while the ingress pads a shot that was cut short (see Framing)
+- while a header waits for a free projection page, which cannot happen at the rated shot rate
+- during a core reset and for a few cycles after ``rst_n`` rises.
+
+Back-pressure
+-------------
+
+Either east port can stop the whole engine, which includes the other east port's pipeline and the ingress. A
+stall is requested on every edge at which one of the following is true for a port:
+
+- its output register holds a beat (valid high) and its ready pin is low
+- its output register and both skid entries would be full after the edge.
+
+A ready pin that is low while its port offers nothing causes no stall. For a stall requested at edge e (the
+edge that samples the ready pin low):
+
+- ``in_ready`` is low from edge e + 1, and a beat offered at edge e + 1 still transfers.
+- The pipeline holds from edge e + 2. The engine holds one edge for each edge at which a stall is requested,
+  and the ingress refuses beats on the held edges only.
+- Each east port keeps up to three beats (the output register and two skid entries). A port keeps handing its
+  queued beats over while the engine is held for the other port.
+- No beat is lost or repeated on any port, and the spectrum and records are bit-exact whatever the pattern of
+  ready.
+
+A hold of any length does not hold the fabric bus. Fabric accesses complete during a hold, because the memories
+serve them while the pipeline is held.
+
+Framing
+-------
+
+The ingress frames a shot by ``in_first`` and its column count. The bins always leave in frames of exactly
+1,024 with ``spec_last`` on the last, so a framer that counts bins by position stays aligned.
+
+- A column beat that arrives while a header is expected is taken (``in_ready`` stays high), dropped, and counted
+  in ``FRAMING`` bits [15:0]. It gives no spectrum beat.
+- A header that arrives before column 1023 of the current shot ends that shot early. The ingress holds
+  ``in_ready`` low while it emits the missing columns as padded bins of 0, and it then takes the new header.
+  The cut shot still gives 1,024 bins with ``spec_last`` on bin 1023, its records carry ``TRUNCATED``, and
+  ``FRAMING`` bits [31:16] count it. A header that follows another header with no column between them gives a
+  shot of 1,024 padded bins.
+
+Padded bins take part in the fit, the post pass and the running average as bins of 0.
+
+Fabric port
+-----------
+
+Transfers
+~~~~~~~~~
+
+The slave takes a transfer in the address phase when ``ahb_hsel`` and ``ahb_hready`` are high and
+``ahb_htrans`` is NONSEQ or SEQ. IDLE and BUSY get a zero-wait OKAY. The slave has no burst, protection or lock
+inputs, so a burst is served as a sequence of single transfers. Transfers are aligned to their size, and bytes
+use little-endian lanes of ``ahb_hwdata`` and ``ahb_hrdata``.
+
+- Calibration writes can be byte, halfword or word. Only the bytes written are changed. A halfword at offset 0
+  of a word writes the pedestal and one at offset 2 the gain.
+- Register writes use the whole word on ``ahb_hwdata`` whatever ``ahb_hsize`` says, so software should write
+  registers with word transfers.
+- A read of any size returns the whole addressed word on ``ahb_hrdata``.
+
+Wait states
+~~~~~~~~~~~
+
+A calibration write enters an eight-entry write FIFO and ends with OKAY once it has a free entry. The core
+drains the FIFO into calibration cycles that the lanes do not use. Every other access (register reads and
+writes, calibration and average reads) first waits until the FIFO is empty, then crosses into the core by a
+request and acknowledge handshake, and ends when the core has served it. The waits seen on
+``ahb_hreadyout`` are:
+
+- a few cycles for the clock-domain crossing on every access that crosses into the core
+- for calibration accesses while a shot is streaming at the full rate, up to about 1,024 clk cycles (about
+  9.5 us), because the lanes read the calibration memory in every cycle from the header to column 1023 and the
+  port is free in the 16 cycles between shots. A register read behind queued calibration writes waits the same
+  time.
+- for average reads during a post pass, up to 512 clk cycles (about 4.8 us).
+
+Outside a shot and outside a post pass, and during a hold, the memories are free for the fabric in every cycle.
+
+ERROR
+~~~~~
+
+ERROR is the usual two-cycle response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high). A
+transfer that ends in ERROR changes nothing. ERROR is given for:
+
+- an unmapped address (0x9000 to 0xEFFF, offsets 0x28 to 0xFF of the register block, and 0xF100 to 0xFFFF)
+- a write to the running average (0x8000 to 0x8FFF)
+- a write to a read-only register (``ID``, ``SHOTS``, ``RECORDS``, ``FRAMING``)
+- every access while the fabric domain sees the core in reset. Such an access is answered without waiting for
+  the core, and an access that was waiting for the core when ``rst_n`` fell also ends in ERROR.
+
+Address map and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The address map and the register table are given in the saluda-sme specification, section "Fabric interface and
+registers". Register offsets are from 0xF000. These access rules apply as well:
+
+- Unused register bits read as 0, and written values in them are ignored.
+- ``PIXEL_THRESHOLD``, ``SPIKE_THRESHOLD``, ``AVG_SHIFT``, ``WINDOW_A`` and ``WINDOW_B`` read back the written
+  value at once, but a shot uses the values held when its header is accepted.
+- Writing 1 to ``CONTROL`` bit 0 requests an average restart. The bit reads 1 until a header takes the request,
+  and the shot of that header carries ``AVERAGE_RESTARTED``. Writing 0 has no effect.
+- ``SHOTS`` and ``RECORDS`` count modulo 2^32. The two ``FRAMING`` counts stop at 0xFFFF. Reading a counter does
+  not clear it, and only a core reset does.
+- All registers are in the core domain. A fabric reset alone leaves them unchanged, and a core reset sets them to
+  their reset values.
+
+Calibration words read back as written. Their contents are unknown at power-up, so software writes all 8,192
+words before the first shot. The running average is unknown until the first post pass after power-up.
+
+Shared resources and ordering
+-----------------------------
+
+Where two requests can meet on one address or resource, the outcome is as follows. "Order free" means that
+either outcome is correct and a test must accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - resource
+     - outcome
+   * - calibration memory
+     - The lanes' reads always win, and a fabric write from the FIFO or a fabric read takes a cycle with no lane
+       read. A write to a column that a shot in flight has not yet read may or may not be seen by that shot
+       (order free), so software writes calibration between shots. A fabric read returns the last write that
+       preceded it on the bus, because reads wait for the FIFO to drain.
+   * - running average
+     - The post pass's read-modify-write uses the port in each of its 512 cycles and always wins. A fabric read
+       of bin b during a post pass returns the value before or after that shot's update of bin b (order free).
+   * - projection memory
+     - The pager writes one page while the post pass reads the other, so the two do not meet on a page. The
+       memory has no fabric access.
+   * - shared multiplier and divider
+     - Fit jobs go first when fit and moment jobs wait together, and results return in job order. Records
+       always leave in shot order.
+   * - settings registers
+     - A write is taken at the next accepted header. A write that ends with OKAY before a header is accepted is
+       used by that header's shot. A write that is still in progress when a header is accepted is used by that
+       shot or the next (order free). A header can fall between two writes, so settings that belong together
+       are written between shots.
+   * - ``CONTROL`` bit 0
+     - A request written while a header is accepted is taken by that header or the next (order free). Two
+       requests before one header give one restart.
+   * - status counters
+     - A read at the edge of an increment returns the value before or after it (order free).
+   * - reads and queued writes
+     - A read or register access never overtakes a queued calibration write. The bus serves one transfer at a
+       time, so every access takes effect in bus order.
+   * - fabric during an egress stall
+     - Accesses complete, because the memories serve the fabric while the pipeline is held.
+   * - fabric during a reset
+     - Every access gets ERROR while the core is in reset. During a fabric reset the slave takes no transfer.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer of its own domain, which
+``test_mode`` bypasses during scan. Each reset must be held low for at least eight ``fab_clk`` cycles (160 ns)
+while both clocks run. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - The whole core domain is reset, including the registers and counters. Shots in flight are lost, and
+       writes still in the FIFO and any access in flight are dropped. ``in_ready``, ``spec_valid`` and
+       ``rec_valid`` are low. The fabric domain sees the reset through a two-flop synchronizer, answers every
+       access with ERROR and clears the FIFO write pointer. A calibration write answered OKAY in the first
+       ``fab_clk`` cycles of the reset, before the fabric domain sees it, is dropped as well. ERROR ends once
+       the fabric domain sees the release through its synchronizer. The memories keep their contents, and the
+       first shot after the reset writes the running average instead of updating it (``AVERAGE_RESTARTED``).
+   * - ``fab_rst_n`` alone
+     - The AHB-Lite slave and the request side of the handshake are reset, and the slave takes no transfer.
+       Writes already answered OKAY still reach the calibration memory. A register or read access in flight is
+       either completed or never started by the core (order free). The core keeps running shots with the
+       settings it has.
+   * - both
+     - Both of the above. The core leaves reset with its registers at their reset values and an empty FIFO.
+
+Integration notes
+-----------------
+
+- The framer must take bins without waiting for records. A shot's records leave during the next shot's
+  spectrum, and a record word held by ``rec_ready`` stops the spectrum as well. Neither ready pin may wait on the
+  other port's beats.
+- The framer should be reset with the core. A core reset in mid-shot ends the spectrum without ``spec_last``,
+  and only a framer reset discards that partial frame.
+- The calibration memory is loaded before the first shot, and calibration is changed between shots.
+- Scan has two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and both clocks
+  run at 25 MHz (40 ns). Chains 0 to 7 are in the core domain and chain 8 in the fabric domain, and no chain mixes
+  domains. The chains are stitched in layout, so ``scan_out`` is 0 in the RTL.

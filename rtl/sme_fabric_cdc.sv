@@ -1,0 +1,232 @@
+// Write FIFO and request handshake between fab_clk and the core clock.
+module sme_fabric_cdc (
+  input  logic        fab_clk,
+  input  logic        fab_rst_n,
+  output logic        fab_reset,
+  output logic        core_reset_seen,
+  input  logic        write_push,
+  input  logic [14:2] write_address,
+  input  logic [31:0] write_data,
+  input  logic [3:0]  write_byte_enable,
+  output logic        write_full,
+  output logic        write_empty,
+  input  logic        request_start,
+  input  logic        request_write,
+  input  logic [15:2] request_address,
+  input  logic [25:0] request_wdata,
+  output logic        request_idle,
+  output logic        request_done,
+  output logic [31:0] response_rdata,
+
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        entry_valid,
+  output logic [14:2] entry_address,
+  output logic [31:0] entry_data,
+  output logic [3:0]  entry_byte_enable,
+  input  logic        entry_pop,
+  output logic        command_valid,
+  output logic        command_write,
+  output logic [15:2] command_address,
+  output logic [25:0] command_wdata,
+  input  logic        command_done,
+  input  logic [31:0] command_rdata
+);
+
+  localparam int ENTRY_WIDTH = 13 + 32 + 4;
+
+  // FABRIC RESET AND CORE RESET LEVELS
+  // The fabric-side synchronizers have no reset, so they keep tracking the core through a fabric reset. The
+  // fabric reset reaches the fabric logic only after its own synchronizer, so it is asserted on a clock edge and
+  // never cuts a write to the FIFO pointer, the FIFO storage or the request data, which it does not reset.
+  logic fabric_running;
+  logic core_running;
+
+  sme_sync #(.WIDTH(1)) u_fabric_reset_sync (
+    .clk   (fab_clk),
+    .rst_n (1'b1),
+    .d     (fab_rst_n),
+    .q     (fabric_running)
+  );
+
+  assign fab_reset = ~fabric_running & ~fab_rst_n;
+
+  sme_sync #(.WIDTH(1)) u_core_reset_sync (
+    .clk   (fab_clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_running)
+  );
+
+  assign core_reset_seen = ~core_running;
+
+  // FIFO STORAGE
+  logic [ENTRY_WIDTH-1:0] storage [8];
+  logic [3:0]             write_pointer;
+  logic [3:0]             write_pointer_gray;
+  logic [3:0]             read_pointer;
+  logic [3:0]             read_pointer_gray;
+
+  always_ff @(posedge fab_clk) begin
+    if (write_push) begin
+      storage[write_pointer[2:0]] <= {write_address, write_data, write_byte_enable};
+    end
+  end
+
+  // FIFO WRITE POINTER
+  // No fabric reset here: queued writes survive it. The core reset clears the pointer while it is seen.
+  logic [3:0] write_pointer_next;
+  logic [3:0] read_pointer_seen;
+
+  assign write_pointer_next = write_pointer + 4'd1;
+
+  always_ff @(posedge fab_clk) begin
+    if (core_reset_seen) begin
+      write_pointer      <= '0;
+      write_pointer_gray <= '0;
+    end else if (write_push) begin
+      write_pointer      <= write_pointer_next;
+      write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  sme_sync #(.WIDTH(4)) u_read_pointer_sync (
+    .clk   (fab_clk),
+    .rst_n (1'b1),
+    .d     (read_pointer_gray),
+    .q     (read_pointer_seen)
+  );
+
+  assign write_full  = write_pointer_gray == {~read_pointer_seen[3:2], read_pointer_seen[1:0]};
+  assign write_empty = write_pointer_gray == read_pointer_seen;
+
+  // FIFO READ SIDE
+  logic [3:0] write_pointer_seen;
+  logic [3:0] read_pointer_next;
+
+  sme_sync #(.WIDTH(4)) u_write_pointer_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (write_pointer_gray),
+    .q     (write_pointer_seen)
+  );
+
+  assign read_pointer_next = read_pointer + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer      <= '0;
+      read_pointer_gray <= '0;
+    end else if (entry_pop) begin
+      read_pointer      <= read_pointer_next;
+      read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+    end
+  end
+
+  assign entry_valid = read_pointer_gray != write_pointer_seen;
+  assign {entry_address, entry_data, entry_byte_enable} = storage[read_pointer[2:0]];
+
+  // REQUEST SIDE
+  logic        request;
+  logic        request_write_q;
+  logic [15:2] request_address_q;
+  logic [25:0] request_wdata_q;
+  logic        busy_seen;
+  logic        ack_seen;
+  logic        busy;
+  logic        ack;
+  logic [31:0] response;
+
+  sme_sync #(.WIDTH(1)) u_busy_sync (
+    .clk   (fab_clk),
+    .rst_n (1'b1),
+    .d     (busy),
+    .q     (busy_seen)
+  );
+
+  sme_sync #(.WIDTH(1)) u_ack_sync (
+    .clk   (fab_clk),
+    .rst_n (1'b1),
+    .d     (ack),
+    .q     (ack_seen)
+  );
+
+  assign request_idle = ~request & ~busy_seen & ~ack_seen;
+  assign request_done = request & ack_seen;
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_reset || core_reset_seen) begin
+      request <= 1'b0;
+    end else if (request_start) begin
+      request <= 1'b1;
+    end else if (request_done) begin
+      request <= 1'b0;
+    end
+  end
+
+  // Held from request_start until the core has answered and let busy fall
+  always_ff @(posedge fab_clk) begin
+    if (request_start) begin
+      request_write_q   <= request_write;
+      request_address_q <= request_address;
+      request_wdata_q   <= request_wdata;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_reset) begin
+      response_rdata <= '0;
+    end else if (request_done) begin
+      response_rdata <= response;
+    end
+  end
+
+  // COMMAND SIDE
+  // busy covers the whole service, so a fabric side that dropped its request in a fabric reset waits for the
+  // core to finish before it starts the next one.
+  logic request_seen;
+
+  sme_sync #(.WIDTH(1)) u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy          <= 1'b0;
+      ack           <= 1'b0;
+      command_valid <= 1'b0;
+    end else begin
+      if (request_seen && !busy) begin
+        busy          <= 1'b1;
+        command_valid <= 1'b1;
+      end
+      if (command_valid && command_done) begin
+        command_valid <= 1'b0;
+        ack           <= 1'b1;
+      end
+      if (ack && !request_seen) begin
+        ack  <= 1'b0;
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_seen && !busy) begin
+      command_write   <= request_write_q;
+      command_address <= request_address_q;
+      command_wdata   <= request_wdata_q;
+    end
+  end
+
+  // The fabric side samples this after ack is seen, so the core reset leaves it alone
+  always_ff @(posedge clk) begin
+    if (command_valid && command_done) begin
+      response <= command_rdata;
+    end
+  end
+
+endmodule
