@@ -439,7 +439,40 @@ Sizing
 ------
 
 The spike table depth ``SPIKE_DEPTH`` is a parameter of the top, with a range of 12 to 64. It is set from the first
-synthesis to bring the whole design nearest 105,000 cells, and the table holds the same rate at every depth.
+synthesis to bring the whole design nearest 105,000 cells, and the table holds the same rate at every depth. The
+first synthesis of the full RTL (slow corner, 9.259 ns, registers kept) gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SPIKE_DEPTH``
+     - cells
+     - cells without buffers and ties
+     - registers
+   * - 12
+     - 108,662
+     - 104,954
+     - 20,084
+   * - 16
+     - 111,574
+     - 107,239
+     - 20,696
+   * - 24
+     - 117,858
+     - 113,027
+     - 21,920
+   * - 48
+     - 136,338
+     - 129,311
+     - 25,592
+   * - 64
+     - 148,237
+     - 140,497
+     - 28,040
+
+Each slot costs about 770 cells, so the table is a smaller share of the design than planned. The smallest accepted
+depth lands nearest 105,000 cells, so ``SPIKE_DEPTH`` is 12. The design is neither padded nor cut to reach the
+planned size.
 
 Microarchitecture
 -----------------
