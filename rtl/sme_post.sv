@@ -63,6 +63,7 @@ module sme_post (
   // SCHEDULE
 
   logic       pass_active;
+  logic       awaiting_records;
   logic       pass_page;
   logic       start;
   logic [3:0] start_delay;
@@ -73,13 +74,14 @@ module sme_post (
   logic       p2_last;
 
   always_comb begin
-    start     = !pass_active && result_valid[pass_page] && table_free;
+    start     = !pass_active && !awaiting_records && result_valid[pass_page] && table_free;
     pair_take = start_delay[3] || pairing;
   end
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_active         <= 1'b0;
+      awaiting_records    <= 1'b0;
       pass_page           <= 1'b0;
       start_delay         <= '0;
       result_taken        <= 1'b0;
@@ -99,6 +101,14 @@ module sme_post (
         pass_active <= 1'b1;
       end else if (p2_valid && p2_last) begin
         pass_active <= 1'b0;
+      end
+
+      // The record unit drops table_free only once the segmenter has finished the shot, a few edges after the
+      // last pair, so the next pass waits until it has seen that happen.
+      if (p2_valid && p2_last) begin
+        awaiting_records <= 1'b1;
+      end else if (!table_free) begin
+        awaiting_records <= 1'b0;
       end
     end
   end

@@ -1,0 +1,95 @@
+# DESIGN
+set top saluda_sme
+set build_dir $::env(BUILD_DIR)
+set netlist $::env(NETLIST)
+set thread_count 8
+
+# The views are the flow platform's copies of the kit, which sign-off reads too.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set calibration_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
+set memory_macro RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_lefs [list $platform/lef/$calibration_macro.lef $platform/lef/$memory_macro.lef]
+
+# CORNERS
+set corners {slow fast}
+set corner_libs(slow) [list \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform/lib/${calibration_macro}_slow_1p08V_125C.lib \
+    $platform/lib/${memory_macro}_slow_1p08V_125C.lib]
+set corner_libs(fast) [list \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform/lib/${calibration_macro}_fast_1p32V_m55C.lib \
+    $platform/lib/${memory_macro}_fast_1p32V_m55C.lib]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# MODES
+set mode_sdc(func) constraints/func.sdc
+set mode_sdc(shift) constraints/shift.sdc
+
+# FLOORPLAN
+set target_utilization 0.62   ;# scan netlist and macros over the core
+set die_aspect 1.6            ;# width over height
+set core_margin 20.0
+set site CoreSite
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set macro_halo 20.0
+set macro_gap 20.0            ;# between the macros of a calibration pair
+set stack_channel 80.0        ;# pin channel between stacked macros
+set stack_spacing 120.0       ;# between the north calibration pair and the projection stack
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# SCAN
+set scan_flops {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# POWER GRID
+set rail_width 0.44
+set macro_stripe_layer Metal5
+set supply_stripe_layer TopMetal1
+set supply_stripe_width 5.0
+set supply_stripe_pitch 75.6
+set macro_stripe_width 2.2
+set macro_stripe_pitch 20.0
+
+# PLACEMENT
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set place_density 0.66
+set timing_driven 1
+set routability_driven 1
+
+# PROCEDURES
+proc read_libraries {} {
+    global tech_lef cell_lef macro_lefs corners corner_libs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs { read_lef $lef }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $corner_libs($corner) { read_liberty -corner $corner $lib }
+    }
+}
+
+proc read_stage {stage {mode func}} {
+    global build_dir top mode_sdc platform thread_count
+    set_thread_count $thread_count
+    read_libraries
+    read_db $build_dir/$stage/$top.odb
+    read_sdc $mode_sdc($mode)
+    source $platform/setRC.tcl
+}
+
+proc write_stage {stage} {
+    global build_dir top
+    file mkdir $build_dir/$stage
+    write_db $build_dir/$stage/$top.odb
+    write_def $build_dir/$stage/$top.def
+}
