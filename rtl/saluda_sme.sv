@@ -651,7 +651,6 @@ module saluda_sme #(
   );
 
   // FABRIC
-  logic        fab_reset;
   logic        core_reset_seen;
   logic        write_push;
   logic [14:2] write_address;
@@ -680,7 +679,7 @@ module saluda_sme #(
 
   sme_ahb u_ahb (
     .fab_clk           (fab_clk),
-    .fab_reset         (fab_reset),
+    .fab_rst_n         (fabric_rst_n),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
@@ -710,7 +709,6 @@ module saluda_sme #(
   sme_fabric_cdc u_fabric_cdc (
     .fab_clk           (fab_clk),
     .fab_rst_n         (fabric_rst_n),
-    .fab_reset         (fab_reset),
     .core_reset_seen   (core_reset_seen),
     .write_push        (write_push),
     .write_address     (write_address),

@@ -1,7 +1,7 @@
 // AHB-Lite slave for the calibration memory, the running average and the registers.
 module sme_ahb (
   input  logic        fab_clk,
-  input  logic        fab_reset,
+  input  logic        fab_rst_n,
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -27,19 +27,6 @@ module sme_ahb (
   input  logic        request_done,
   input  logic [31:0] response_rdata
 );
-
-  typedef enum logic [2:0] {
-    STATE_IDLE,
-    STATE_FIFO_WRITE,
-    STATE_WAIT_START,
-    STATE_WAIT_ACK,
-    STATE_RESPONSE,
-    STATE_ERROR_FIRST,
-    STATE_ERROR_SECOND
-  } state_t;
-
-  state_t state;
-  state_t state_next;
 
   // ADDRESS DECODE
   logic       access;
@@ -85,80 +72,52 @@ module sme_ahb (
   end
 
   // DATA PHASE
+  // One flop for each waiting or error state, none set in idle. The asynchronous fabric reset only clears
+  // them, so it can cut a push or a request start but never begin one.
+  logic fifo_write_q;
+  logic wait_start_q;
+  logic wait_ack_q;
+  logic error_first_q;
+  logic error_second_q;
   logic completing;
+  logic accept;
+  logic abort;
 
-  always_comb begin
-    completing = 1'b0;
-    case (state)
-      STATE_IDLE:         completing = 1'b1;
-      STATE_FIFO_WRITE:   completing = ~write_full & ~core_reset_seen;
-      STATE_RESPONSE:     completing = 1'b1;
-      STATE_ERROR_SECOND: completing = 1'b1;
-      default:            completing = 1'b0;
-    endcase
-  end
+  assign completing = ~(wait_start_q | wait_ack_q | error_first_q)
+                    & ~(fifo_write_q & (write_full | core_reset_seen));
+  assign accept     = completing & access;
+  assign abort      = core_reset_seen & (fifo_write_q | wait_start_q | wait_ack_q);
 
-  always_comb begin
-    state_next = state;
-    case (state)
-      STATE_FIFO_WRITE: begin
-        if (core_reset_seen) begin
-          state_next = STATE_ERROR_FIRST;
-        end
-      end
-      STATE_WAIT_START: begin
-        if (core_reset_seen) begin
-          state_next = STATE_ERROR_FIRST;
-        end else if (write_empty && request_idle) begin
-          state_next = STATE_WAIT_ACK;
-        end
-      end
-      STATE_WAIT_ACK: begin
-        if (core_reset_seen) begin
-          state_next = STATE_ERROR_FIRST;
-        end else if (request_done) begin
-          state_next = STATE_RESPONSE;
-        end
-      end
-      STATE_ERROR_FIRST: begin
-        state_next = STATE_ERROR_SECOND;
-      end
-      default: begin
-      end
-    endcase
-
-    if (completing) begin
-      if (!access) begin
-        state_next = STATE_IDLE;
-      end else if (access_error) begin
-        state_next = STATE_ERROR_FIRST;
-      end else if (ahb_hwrite && in_calibration) begin
-        state_next = STATE_FIFO_WRITE;
-      end else begin
-        state_next = STATE_WAIT_START;
-      end
-    end
-  end
-
-  always_ff @(posedge fab_clk) begin
-    if (fab_reset) begin
-      state <= STATE_IDLE;
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      fifo_write_q   <= 1'b0;
+      wait_start_q   <= 1'b0;
+      wait_ack_q     <= 1'b0;
+      error_first_q  <= 1'b0;
+      error_second_q <= 1'b0;
     end else begin
-      state <= state_next;
+      fifo_write_q   <= (accept & ~access_error & ahb_hwrite & in_calibration)
+                      | (fifo_write_q & write_full & ~core_reset_seen);
+      wait_start_q   <= (accept & ~access_error & ~(ahb_hwrite & in_calibration))
+                      | (wait_start_q & ~core_reset_seen & ~request_start);
+      wait_ack_q     <= request_start
+                      | (wait_ack_q & ~core_reset_seen & ~request_done);
+      error_first_q  <= (accept & access_error) | abort;
+      error_second_q <= error_first_q;
     end
   end
 
   assign ahb_hreadyout = completing;
-  assign ahb_hresp     = state == STATE_ERROR_FIRST || state == STATE_ERROR_SECOND;
+  assign ahb_hresp     = error_first_q | error_second_q;
   assign ahb_hrdata    = response_rdata;
 
   // FIFO AND HANDSHAKE
-  assign write_push        = state == STATE_FIFO_WRITE && completing;
+  assign write_push        = fifo_write_q & completing;
   assign write_address     = address_q[14:2];
   assign write_data        = ahb_hwdata;
   assign write_byte_enable = byte_enable_q;
 
-  assign request_start   = state == STATE_WAIT_START && !core_reset_seen && write_empty && request_idle;
+  assign request_start   = wait_start_q & ~core_reset_seen & write_empty & request_idle;
   assign request_write   = write_q;
   assign request_address = address_q;
   assign request_wdata   = ahb_hwdata[25:0];

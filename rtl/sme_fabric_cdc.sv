@@ -2,7 +2,6 @@
 module sme_fabric_cdc (
   input  logic        fab_clk,
   input  logic        fab_rst_n,
-  output logic        fab_reset,
   output logic        core_reset_seen,
   input  logic        write_push,
   input  logic [14:2] write_address,
@@ -35,21 +34,9 @@ module sme_fabric_cdc (
 
   localparam int ENTRY_WIDTH = 13 + 32 + 4;
 
-  // FABRIC RESET AND CORE RESET LEVELS
-  // The fabric-side synchronizers have no reset, so they keep tracking the core through a fabric reset. The
-  // fabric reset reaches the fabric logic only after its own synchronizer, so it is asserted on a clock edge and
-  // never cuts a write to the FIFO pointer, the FIFO storage or the request data, which it does not reset.
-  logic fabric_running;
+  // CORE RESET LEVEL
+  // The fabric-side synchronizers have no reset, so they keep tracking the core through a fabric reset
   logic core_running;
-
-  sme_sync #(.WIDTH(1)) u_fabric_reset_sync (
-    .clk   (fab_clk),
-    .rst_n (1'b1),
-    .d     (fab_rst_n),
-    .q     (fabric_running)
-  );
-
-  assign fab_reset = ~fabric_running & ~fab_rst_n;
 
   sme_sync #(.WIDTH(1)) u_core_reset_sync (
     .clk   (fab_clk),
@@ -60,33 +47,35 @@ module sme_fabric_cdc (
 
   assign core_reset_seen = ~core_running;
 
-  // FIFO STORAGE
+  // FIFO WRITE SIDE
+  // The fabric reset leaves the pointer and the storage alone, so queued writes survive it. The pointer is kept
+  // in Gray code only, so a push cut by the asynchronous fabric reset can leave it only at its old or its new
+  // value. The free slot at the pointer is written on every edge for the same reason, and the core reads a slot
+  // only after the pointer has passed it.
   logic [ENTRY_WIDTH-1:0] storage [8];
-  logic [3:0]             write_pointer;
   logic [3:0]             write_pointer_gray;
-  logic [3:0]             read_pointer;
+  logic [3:0]             write_pointer;
+  logic [3:0]             write_pointer_next;
+  logic [3:0]             read_pointer_seen;
   logic [3:0]             read_pointer_gray;
 
-  always_ff @(posedge fab_clk) begin
-    if (write_push) begin
-      storage[write_pointer[2:0]] <= {write_address, write_data, write_byte_enable};
-    end
-  end
-
-  // FIFO WRITE POINTER
-  // No fabric reset here: queued writes survive it. The core reset clears the pointer while it is seen.
-  logic [3:0] write_pointer_next;
-  logic [3:0] read_pointer_seen;
-
+  assign write_pointer[3] = write_pointer_gray[3];
+  assign write_pointer[2] = write_pointer[3] ^ write_pointer_gray[2];
+  assign write_pointer[1] = write_pointer[2] ^ write_pointer_gray[1];
+  assign write_pointer[0] = write_pointer[1] ^ write_pointer_gray[0];
   assign write_pointer_next = write_pointer + 4'd1;
 
   always_ff @(posedge fab_clk) begin
     if (core_reset_seen) begin
-      write_pointer      <= '0;
       write_pointer_gray <= '0;
     end else if (write_push) begin
-      write_pointer      <= write_pointer_next;
       write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (!write_full) begin
+      storage[write_pointer[2:0]] <= {write_address, write_data, write_byte_enable};
     end
   end
 
@@ -101,6 +90,7 @@ module sme_fabric_cdc (
   assign write_empty = write_pointer_gray == read_pointer_seen;
 
   // FIFO READ SIDE
+  logic [3:0] read_pointer;
   logic [3:0] write_pointer_seen;
   logic [3:0] read_pointer_next;
 
@@ -154,8 +144,10 @@ module sme_fabric_cdc (
   assign request_idle = ~request & ~busy_seen & ~ack_seen;
   assign request_done = request & ack_seen;
 
-  always_ff @(posedge fab_clk) begin
-    if (fab_reset || core_reset_seen) begin
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      request <= 1'b0;
+    end else if (core_reset_seen) begin
       request <= 1'b0;
     end else if (request_start) begin
       request <= 1'b1;
@@ -173,8 +165,8 @@ module sme_fabric_cdc (
     end
   end
 
-  always_ff @(posedge fab_clk) begin
-    if (fab_reset) begin
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
       response_rdata <= '0;
     end else if (request_done) begin
       response_rdata <= response;

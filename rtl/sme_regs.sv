@@ -93,7 +93,6 @@ module sme_regs (
             fab_request     <= 1'b1;
             fab_write       <= 1'b0;
             fab_address     <= {command_address[14:2], 2'b00};
-            fab_byte_enable <= 4'b1111;
           end else if (start_command && command_average) begin
             state       <= STATE_AVG_READ;
             avg_request <= 1'b1;
@@ -160,10 +159,29 @@ module sme_regs (
   end
 
   // COUNTERS
+  // The event pulses are registered first, so the counters take no path from the neighbours' logic
+  logic        header_accepted_q;
+  logic        records_done_q;
+  logic        framing_dropped_q;
+  logic        framing_truncated_q;
   logic [31:0] shots;
   logic [31:0] records;
   logic [15:0] dropped;
   logic [15:0] truncated;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_accepted_q   <= 1'b0;
+      records_done_q      <= 1'b0;
+      framing_dropped_q   <= 1'b0;
+      framing_truncated_q <= 1'b0;
+    end else begin
+      header_accepted_q   <= header_accepted;
+      records_done_q      <= records_done;
+      framing_dropped_q   <= framing_dropped;
+      framing_truncated_q <= framing_truncated;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,16 +190,16 @@ module sme_regs (
       dropped   <= '0;
       truncated <= '0;
     end else begin
-      if (header_accepted) begin
+      if (header_accepted_q) begin
         shots <= shots + 32'd1;
       end
-      if (records_done) begin
+      if (records_done_q) begin
         records <= records + 32'd1;
       end
-      if (framing_dropped && dropped != 16'hFFFF) begin
+      if (framing_dropped_q && dropped != 16'hFFFF) begin
         dropped <= dropped + 16'd1;
       end
-      if (framing_truncated && truncated != 16'hFFFF) begin
+      if (framing_truncated_q && truncated != 16'hFFFF) begin
         truncated <= truncated + 16'd1;
       end
     end

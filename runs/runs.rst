@@ -1,0 +1,50 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at the slow corner in ``func`` with 5% derates and 280 ps of
+setup uncertainty, hold at the fast corner. Before the clock tree, hold is timed with ideal clocks and is only a
+guide. Overflow is the global router's. Area is the standard-cell area of the placed design (design area less the 1.522 mm2 of macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (mm2)
+     - record
+   * - synth-depth
+     - 48891a5
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.79 at depth 12
+     - `Spike table depth <synth-depth.rst>`_
+   * - place-1
+     - 48891a5 + flow of 7200bc9 before the scan order fix
+     - placement
+     - -0.070
+     - -0.301
+     - -0.645
+     - 64% of the die
+     - n/a
+     - not recorded
+     - `First placement <place-1.rst>`_
+   * - place-2
+     - 7200bc9
+     - placement
+     - +0.053
+     - 0.000
+     - -0.637
+     - 57 gcell edges
+     - n/a
+     - 2.23
+     - `First placement <place-1.rst>`_
