@@ -1,4 +1,4 @@
-// Calibration memory: four 1024x64 macros, read-data and save registers, fabric access slots.
+// Calibration memory with its read-data and save registers and the fabric access slots.
 module sme_calib (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,4 +1,4 @@
-// Column sum of the eight corrected pixels and normalization to the projection bin.
+// Sum of the eight corrected pixels of a column and its normalization to a bin.
 module sme_column_sum (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,4 +1,4 @@
-// West ingress: input register, shot framing and padding, header capture, settings store and calibration reads.
+// Shot ingress at the west edge, from the input pins to the lanes.
 module sme_ingress (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -99,7 +99,7 @@ module sme_ingress (
   logic         read_waiting;
 
   // INPUT REGISTER
-  // The register stops while a parked header waits, and in_ready is low for exactly those edges.
+  // The register stops while a parked header waits, and in_ready is low on those edges.
   sme_clock_gate u_stage1_gate (
     .clk         (clk),
     .enable      (~hold & ~header_waiting),
@@ -283,7 +283,7 @@ module sme_ingress (
   end
 
   // CALIBRATION READ
-  // A read waits over held edges and is issued on the first moving edge, so each column is read exactly once.
+  // A read that falls on a held edge waits for the next moving edge, so each column is read once.
   assign read_wanted   = (~hold & (emit_marker | (emit_bin & ~last_column))) | read_waiting;
   assign cal_read_next = read_wanted & ~stall_request;
   assign cal_consume   = ~hold & stage2_valid;

@@ -1,4 +1,4 @@
-// Pixel correction for one detector row: pedestal subtract, gain multiply, round, saturate and threshold.
+// Pixel correction of one detector row.
 module sme_lane (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assert, release after two clock edges.
+// Reset synchronizer with asynchronous assertion and synchronous release.
 module sme_reset_sync (
   input  logic clk,
   input  logic rst_n_in,

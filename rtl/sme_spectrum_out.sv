@@ -1,4 +1,4 @@
-// East spectrum port: transport register, output register with a two-entry skid buffer, stall request.
+// Spectrum port at the east edge, with its skid buffer and stall request.
 module sme_spectrum_out (
   input  logic        clk,
   input  logic        rst_n,
@@ -56,7 +56,7 @@ module sme_spectrum_out (
   end
 
   // QUEUE
-  // The transport register keeps its beat over held edges, so it is taken only on a moving edge.
+  // The transport register keeps its beat over held edges, so the queue takes it on moving edges only.
   assign push = transport_valid & ~hold;
   assign pop  = entry_valid[0] & spec_ready;
 
