@@ -435,6 +435,47 @@ There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shif
 at 25 MHz. Scan chains never mix domains: eight chains in the core domain and one in the fabric domain, stitched
 by location after the first placement.
 
+Floorplan
+---------
+
+The die is a rectangle of 1.6:1 with the long side east-west. We size the core so that standard cells of the scan
+netlist (before tree and repair buffers) and the macros fill 62% of it. The first placement (commit 7200bc9) had
+2.148 mm2 of cells and 1.522 mm2 of macros, which gave a core of 3098.88 x 1916.46 um inside a die of
+3139.20 x 1961.82 um (6.159 mm2, aspect 1.6001, under the 7 mm2 limit). The outline is fixed at RTL freeze.
+
+- The four calibration macros line the west half: two along the north edge (R0, pins facing south) and two along
+  the south edge (MX, pins facing north). Macro m holds rows 2m and 2m+1, with m = 0 and 1 in the north pair. The
+  lanes sit along the pin edges in the band between the rows, and the ingress pins enter the band from the west.
+- The fit, the moments multiplier and the divider take the east half of the band, which would otherwise stay
+  nearly empty while the region east of the calibration macros overfilled. The placer puts them there without
+  fences. At the first placement the band, the centre and the east third were each near 55% dense.
+- The three projection macros form a stack at the north edge east of the calibration pair, facing south, with an
+  80 um pin channel under each of the upper two. The pager sits under the stack.
+- The two average macros form a stack at the south-east corner, facing north, with an 80 um channel over the lower
+  one. The post pass sits between the two stacks.
+- The segmenter, spike table and record formatter fill the east third. The egress pins lie on the east edge
+  above the average stack.
+- The AHB, clock, reset and scan pins share the south edge between the calibration pair and the average stack,
+  with the fabric logic behind them.
+- Every macro has a 20 um halo for the hold buffers that its inputs need (hold into a macro is about 0.85 ns on
+  ``A_ADDR`` and 1.05 ns on ``A_DIN`` at the slow corner).
+
+Clocking
+~~~~~~~~
+
+``clk`` and ``fab_clk`` enter on the south edge and each gets its own tree, with at most eight loads per buffer
+(the library's fanout limit). The SRAM clock pins hang on the register tree, not on a separate macro tree, so the
+1,024-word macros are not clocked early against their read-data registers, whose path leaves about 0.9 ns at the
+slow corner. The clock gates of the pipeline groups sit in their regions and are balanced against the free
+branches. Port budgets count from the mean clock arrival at the registers.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails feed the rows. Vertical TopMetal1 stripes carry the block's supply pins. Horizontal Metal5 stripes
+cross the SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``, upright on Metal4). Signals use Metal1 to Metal5,
+and TopMetal2 is left to the chip. The static drop limit is 3% on each rail.
+
 Sizing
 ------
 
