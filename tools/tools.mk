@@ -11,6 +11,12 @@ PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 # SIMULATION
 SIM := poppy
 SIM_RUN = $(SIM) sim
+SIM_THREADS := 3
+
+# $(call sim_check,TOP,FILE LISTS) runs a self-checking testbench in four states, with the cell models' timing off
+# and the SRAM models' functional view.
+sim_check = $(SIM_RUN) -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+    --top $(1) $(addprefix -f ,$(2))
 
 # EQUIVALENCE
 EQUIV := eqcheck
