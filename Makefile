@@ -12,7 +12,7 @@ RTL_FILES := $(shell if [ -f design.json ]; then $(PYTHON) -c 'import json; prin
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place image check-floorplan test-check-floorplan early clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish image check-floorplan test-check-floorplan early clean FORCE
 
 all: place
 
@@ -21,6 +21,9 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
+cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+finish: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 image: $(BUILD)/place/$(TOP).png
 
 # STAGE INPUTS
@@ -32,6 +35,9 @@ INPUTS_scan := $(BUILD)/floorplan/$(TOP).odb flow/scan.tcl $(SETTINGS) tools/too
 INPUTS_pdn := $(BUILD)/scan/$(TOP).odb flow/pdn.tcl $(SETTINGS) tools/tools.mk
 INPUTS_place := $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/stitch.tcl flow/report_timing.tcl $(SETTINGS) \
     $(CONSTRAINTS) tools/tools.mk
+INPUTS_cts := $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/report_timing.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
+INPUTS_route := $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/report_timing.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
+INPUTS_final := $(BUILD)/route/$(TOP).odb flow/finish.tcl $(SETTINGS) tools/tools.mk
 
 $(BUILD)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -42,6 +48,9 @@ $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v
 $(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/$(TOP).odb
 $(BUILD)/pdn/inputs.sha: $(BUILD)/scan/$(TOP).odb
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).odb
 
 # STAGES
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
@@ -59,6 +68,40 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	@grep -E "^(stitch|density|timing|Design area)" $(BUILD)/place/log.txt $(BUILD)/place/timing_shift.txt || true
 
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
+
+# Each mode is timed in a session of its own, as sign-off does.
+TIMING_MODES := func shift
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
+	$(PNR_RUN) -log $(BUILD)/cts/log.txt flow/cts.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/cts/log.txt; exit 1; }
+	@for mode in $(TIMING_MODES); do \
+	    TIMING_STAGE=cts TIMING_MODE=$$mode $(PNR_RUN) -log $(BUILD)/cts/timing_$$mode.txt flow/report_timing.tcl \
+	        > /dev/null 2>&1 || { tail -20 $(BUILD)/cts/timing_$$mode.txt; exit 1; }; \
+	done
+	@grep -hE "^(cts|Design area|timing|clock)" $(BUILD)/cts/log.txt $(BUILD)/cts/timing_*.txt || true
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
+	$(PNR_RUN) -log $(BUILD)/route/log.txt flow/route.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/route/log.txt; exit 1; }
+	@for mode in $(TIMING_MODES); do \
+	    TIMING_STAGE=route TIMING_MODE=$$mode $(PNR_RUN) -log $(BUILD)/route/timing_$$mode.txt flow/report_timing.tcl \
+	        > /dev/null 2>&1 || { tail -20 $(BUILD)/route/timing_$$mode.txt; exit 1; }; \
+	done
+	@grep -hE "^(route|Design area|timing|clock)" $(BUILD)/route/log.txt $(BUILD)/route/timing_*.txt || true
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
+	$(PNR_RUN) -log $(BUILD)/final/log.txt flow/finish.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/final/log.txt; exit 1; }
+	@grep -E "^(Net|Corner|Percentage drop)" $(BUILD)/final/log.txt | paste - - - || true
+
+# The GDS takes the kit's layouts of the cells and SRAMs in place of their LEF views. It and the picture are made
+# from the DEF, which the database's stage writes with it.
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
+	$(PYTHON) flow/gds.py $(BUILD)/final/$(TOP).def $@ > $(BUILD)/final/gds.log 2>&1 || \
+	    { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	@cat $(BUILD)/final/gds.log
+
+$(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -no_splash \
+	    flow/image.tcl > $(BUILD)/final/image.log 2>&1 || { tail -20 $(BUILD)/final/image.log; exit 1; }
 
 $(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -no_splash flow/image.tcl \
@@ -88,11 +131,109 @@ test-check-floorplan: $(BUILD)/scan/$(TOP).odb
 	    fi; \
 	done
 
+# GATE-LEVEL NETLISTS
+NETLIST_STAGES := place cts route
+
+# The final stage writes its own netlist without fill cells.
+$(BUILD)/final/$(TOP).v: $(BUILD)/final/$(TOP).odb
+
+$(foreach stage,$(NETLIST_STAGES),$(BUILD)/$(stage)/$(TOP).v): $(BUILD)/%/$(TOP).v: $(BUILD)/%/$(TOP).odb \
+    tests/scan/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_VERILOG=$@.new $(PNR_RUN) -log $(BUILD)/$*/netlist.txt tests/scan/write_netlist.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(BUILD)/$*/netlist.txt; exit 1; }
+	@mv $@.new $@
+
+KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, sg13g2_stdcell/verilog/sg13g2_udp.v \
+    sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v)
+
+.PHONY: scan-sim test-scan-sim xcheck test-xcheck
+
+# SCAN SHIFT SIMULATION
+# Any stage's netlist can be flushed, for example with SCAN_NETLIST=$(BUILD)/route/$(TOP).v.
+SCAN_NETLIST := $(BUILD)/place/$(TOP).v
+SCAN_DIR = $(BUILD)/scan-sim/$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
+
+scan-sim: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON) tests/scan/chain_lengths.py $(SCAN_NETLIST) $(SCAN_DIR)/chains.f --order $(SCAN_DIR)/chains.txt
+	@printf '%s\n' $(KIT_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	@$(call sim_check,scan_shift_tb,$(SCAN_DIR)/files.f $(SCAN_DIR)/chains.f) > $(SCAN_DIR)/log.txt 2>&1; \
+	    status=$$?; \
+	    grep -E "^(chain [0-9]+|scan shift): (PASS|FAIL)" $(SCAN_DIR)/log.txt \
+	        || { tail -20 $(SCAN_DIR)/log.txt; echo "scan shift: FAIL, no result (exit $$status)"; }; \
+	    test $$status -eq 0 && grep -q "^scan shift: PASS" $(SCAN_DIR)/log.txt
+
+# Each case breaks the placed netlist, and its log must hold every line that its '# expect:' comments give.
+SCAN_CASES := $(wildcard tests/cases/scan_*.txt)
+
+test-scan-sim: $(BUILD)/place/$(TOP).v
+	@test -n "$(SCAN_CASES)" || { echo "no scan cases in tests/cases"; exit 1; }
+	@mkdir -p $(BUILD)/scan-sim/cases
+	@$(PYTHON) tests/scan/chain_lengths.py $< $(BUILD)/scan-sim/cases/chains.f \
+	    --order $(BUILD)/scan-sim/cases/chains.txt > $(BUILD)/scan-sim/cases/chains.log \
+	    || { cat $(BUILD)/scan-sim/cases/chains.log; exit 1; }
+	@for case in $(SCAN_CASES); do \
+	    name=$$(basename $$case .txt); \
+	    mkdir -p $(BUILD)/scan-sim/$$name; \
+	    $(PYTHON) tests/scan/break_chain.py $< $(BUILD)/scan-sim/cases/chains.txt $$case \
+	        $(BUILD)/scan-sim/$$name/$$name.v || exit 1; \
+	    log=$(BUILD)/scan-sim/$$name.log; \
+	    if $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/scan-sim/$$name/$$name.v > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    sed -n 's/^# expect: //p' $$case > $$log.expect; \
+	    test -s $$log.expect || { echo "$$case: no '# expect:' line"; exit 1; }; \
+	    while IFS= read -r expected; do \
+	        grep -qF "$$expected" $$log || { echo "$$case: fails otherwise than expected"; grep FAIL $$log; exit 1; }; \
+	    done < $$log.expect; \
+	    echo "$$case: fails as expected"; grep FAIL $$log; \
+	done
+
+# RESET X CHECK
+# XCHECK_SOURCE is the folder that holds the RTL, so that a case can run on a patched copy.
+XCHECK_SOURCE := .
+XCHECK_DIR := $(BUILD)/xcheck
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(KIT_MODELS) $(addprefix $(XCHECK_SOURCE)/,$(RTL_FILES)) tests/xcheck/reset_xcheck_tb.sv \
+	    > $(XCHECK_DIR)/files.f
+	@$(call sim_check,reset_xcheck_tb,$(XCHECK_DIR)/files.f) > $(XCHECK_DIR)/log.txt 2>&1; \
+	    status=$$?; \
+	    grep -E "^(fault|xcheck): " $(XCHECK_DIR)/log.txt \
+	        || { tail -20 $(XCHECK_DIR)/log.txt; echo "xcheck: FAIL, no result (exit $$status)"; }; \
+	    test $$status -eq 0 && grep -q "^xcheck: PASS" $(XCHECK_DIR)/log.txt
+
+# Each case is a patch of the RTL, applied to a copy, and fails like a scan case.
+XCHECK_CASES := $(wildcard tests/cases/xcheck_*.patch)
+
+test-xcheck:
+	@test -n "$(XCHECK_CASES)" || { echo "no xcheck cases in tests/cases"; exit 1; }
+	@for case in $(XCHECK_CASES); do \
+	    copy=$(BUILD)/xcheck/$$(basename $$case .patch); \
+	    rm -rf $$copy; \
+	    mkdir -p $$copy; \
+	    cp --parents $(RTL_FILES) $$copy/; \
+	    patch --batch --forward --silent -p1 -d $$copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
+	    log=$$copy.log; \
+	    if $(MAKE) --no-print-directory xcheck XCHECK_SOURCE=$$copy XCHECK_DIR=$$copy > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    sed -n 's/^# expect: //p' $$case > $$log.expect; \
+	    test -s $$log.expect || { echo "$$case: no '# expect:' line"; exit 1; }; \
+	    while IFS= read -r expected; do \
+	        grep -qF "$$expected" $$log || { echo "$$case: fails otherwise than expected"; grep FAIL $$log; exit 1; }; \
+	    done < $$log.expect; \
+	    echo "$$case: fails as expected"; grep FAIL $$log; \
+	done
+
 early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
+	    $(BUILD)/final
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them.

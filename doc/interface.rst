@@ -459,6 +459,9 @@ Integration notes
 - The framer should be reset with the core. A core reset in mid-shot ends the spectrum without ``spec_last``,
   and only a framer reset discards that partial frame.
 - The calibration memory is loaded before the first shot, and calibration is changed between shots.
+- The AHB master must leave reset through a synchronizer of at least two stages on ``fab_clk``. The slave takes
+  transfers from the third ``fab_clk`` edge after ``fab_rst_n`` rises and ignores, with OKAY, a transfer sampled
+  earlier. After a core reset, accesses can get ERROR for five ``fab_clk`` cycles after ``rst_n`` rises.
 - Scan has two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and both clocks
   run at 25 MHz (40 ns). Chains 0 to 7 are in the core domain and chain 8 in the fabric domain, and no chain mixes
   domains. The chains are stitched in layout, so ``scan_out`` is 0 in the RTL.

@@ -430,6 +430,13 @@ clock is sampling.
   covers both synchronizers and the clearing of the FIFO write pointer before the core leaves reset.
 - No port accepts a transfer while the logic behind it is in reset. ``in_ready``, ``spec_valid`` and ``rec_valid``
   are low during a core reset, and the AHB slave answers ERROR as above.
+- Release is synchronous in each domain. The core leaves reset on the second rising ``clk`` edge after ``rst_n``
+  rises, and the fabric side sees that within three ``fab_clk`` edges more, so an access whose address phase falls
+  in the first five ``fab_clk`` cycles after ``rst_n`` rises can still get ERROR. The AHB slave leaves reset on the
+  second rising ``fab_clk`` edge after ``fab_rst_n`` rises and takes transfers from the third. A transfer sampled on
+  the first or second edge is ignored with an OKAY response, because ``ahb_hreadyout`` stays high in reset as
+  AHB-Lite requires and the raw reset pin may reach only the synchronizers. The bus master must therefore leave
+  reset through a synchronizer of at least two stages on ``fab_clk``.
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and both clocks run
 at 25 MHz. Scan chains never mix domains: eight chains in the core domain and one in the fabric domain, stitched

@@ -52,12 +52,15 @@ set scan_flops {
 
 # POWER GRID
 set rail_width 0.44
-set macro_stripe_layer Metal5
+set stripe_layer Metal5
+set stripe_width 2.0
+set stripe_pitch 75.6           ;# twenty rows, each net
 set supply_stripe_layer TopMetal1
 set supply_stripe_width 5.0
 set supply_stripe_pitch 75.6
+set rail_via_columns 4
 set macro_stripe_width 2.2
-set macro_stripe_pitch 20.0
+set macro_stripe_pitch 37.8
 
 # PLACEMENT
 set min_routing_layer Metal2
@@ -65,6 +68,23 @@ set max_routing_layer Metal5
 set place_density 0.66
 set timing_driven 1
 set routability_driven 1
+
+# CLOCK TREE
+set cluster_size 8              ;# the libraries' fanout limit
+set max_skew 0.2
+set macro_clock_pin A_CLK
+set macro_clock_buffer sg13g2_buf_2
+
+# TIMING REPAIR
+set setup_margin 0.0
+set hold_margin 0.1
+set route_setup_margin 0.2      ;# sign-off's slow corner takes 11% more wire capacitance than the extraction here
+
+# ROUTING
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # PROCEDURES
 proc read_libraries {} {
@@ -78,12 +98,30 @@ proc read_libraries {} {
     }
 }
 
+# Both modes are timed in one session, so that a repair in one mode does not break the other.
+proc read_modes {} {
+    global mode_sdc corners corner_libs
+    set_mode func
+    read_sdc $mode_sdc(func)
+    read_sdc -mode shift $mode_sdc(shift)
+    foreach corner $corners {
+        define_scene shift_$corner -mode shift -liberty $corner_libs($corner)
+    }
+    set_mode func
+}
+
+# Port budgets follow the clock tree once it is built, so the constraints are read with the tree in place.
 proc read_stage {stage {mode func}} {
     global build_dir top mode_sdc platform thread_count
     set_thread_count $thread_count
     read_libraries
     read_db $build_dir/$stage/$top.odb
-    read_sdc $mode_sdc($mode)
+    set ::clock_tree_built [expr {$stage in {cts route final}}]
+    if {$mode eq "both"} {
+        read_modes
+    } else {
+        read_sdc $mode_sdc($mode)
+    }
     source $platform/setRC.tcl
 }
 

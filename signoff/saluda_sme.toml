@@ -2,10 +2,14 @@ include = "signoff/saluda_sme.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+synth = "build/synth"
+final = "build/final"
+
 [files]
-synth = "build/synth/saluda_sme.v"
-def = "build/final/saluda_sme.def"
-gds = "build/final/saluda_sme.gds"
+synth = "$synth/saluda_sme.v"
+def = "$final/saluda_sme.def"
+gds = "$final/saluda_sme.gds"
 
 [[mode]]
 name = "func"
@@ -87,3 +91,29 @@ driver = "sg13g2_buf_4"
 name = "*rst_n"
 input_ns = [0.0, 0.0]
 driver = "sg13g2_buf_4"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_cdc.write_pointer_gray", "u_fabric_cdc.read_pointer_gray", "u_fabric_cdc.request", "u_fabric_cdc.busy", "u_fabric_cdc.ack", "u_core_reset.stage2_q"]
+reason = "Gray-coded FIFO pointers, the four-phase request with its busy and acknowledge levels, and the core reset level seen on fab_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric_cdc.storage", "u_fabric_cdc.request_write_q", "u_fabric_cdc.request_address_q", "u_fabric_cdc.request_wdata_q", "u_fabric_cdc.response"]
+reason = "FIFO words are read only behind the synchronized write pointer; request data is held until busy and acknowledge are seen low; the response is held and read only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through its own domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers while the chains shift"
+
+[decks]
+extra_rules = false
