@@ -48,3 +48,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - n/a
      - 2.23
      - `First placement <place-1.rst>`_
+   * - route-1
+     - 4292cc5
+     - GDS
+     - +0.278
+     - 0.000
+     - +0.031
+     - 1 gcell edge, 1 track
+     - 0
+     - 2.33
+     - `First routed layout <route-1.rst>`_
