@@ -1,0 +1,2156 @@
+`timescale 1ns/1ps
+
+module saluda_sme_tb;
+
+  import sme_model_pkg::*;
+
+  // DESIGN CONSTANTS
+  localparam int SPIKE_DEPTH = 12;               // default of saluda_sme
+  localparam int CAL_WORDS   = 8192;
+  localparam longint NEVER   = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam real FAB_PERIOD_NS = 20.0;
+  localparam real FAB_DRIVE_NS  = 4.0;
+  localparam real RESET_MIN_NS  = 160.0;
+
+  localparam logic [15:0] REG_ID        = 16'hF000;
+  localparam logic [15:0] REG_CONTROL   = 16'hF004;
+  localparam logic [15:0] REG_PIXEL     = 16'hF008;
+  localparam logic [15:0] REG_SPIKE     = 16'hF00C;
+  localparam logic [15:0] REG_SHIFT     = 16'hF010;
+  localparam logic [15:0] REG_WINDOW_A  = 16'hF014;
+  localparam logic [15:0] REG_WINDOW_B  = 16'hF018;
+  localparam logic [15:0] REG_SHOTS     = 16'hF01C;
+  localparam logic [15:0] REG_RECORDS   = 16'hF020;
+  localparam logic [15:0] REG_FRAMING   = 16'hF024;
+  localparam logic [31:0] ID_VALUE      = 32'h534D4501;
+
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ    = 2'b11;
+
+  // PORTS
+  logic         clk = 1'b0;
+  logic         fab_clk = 1'b0;
+  logic         rst_n = 1'b1;       // both fall at time 0, so that the reset arrives as an edge
+  logic         fab_rst_n = 1'b1;
+  logic         in_valid = 1'b0;
+  logic         in_first = 1'b0;
+  logic [127:0] in_data = '0;
+  logic         in_ready;
+  logic         spec_ready = 1'b0;
+  logic         spec_valid;
+  logic         spec_last;
+  logic [31:0]  spec_data;
+  logic         rec_ready = 1'b0;
+  logic         rec_valid;
+  logic         rec_last;
+  logic [63:0]  rec_data;
+  logic         ahb_hsel = 1'b0;
+  logic [15:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = HTRANS_IDLE;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  // A second slave on the bus, so that ahb_hready also falls outside this slave's own transfers
+  logic         other_phase = 1'b0;
+  logic         other_ready = 1'b1;
+
+  assign ahb_hready = other_phase ? other_ready : ahb_hreadyout;
+
+  saluda_sme dut (
+    .clk           (clk),
+    .fab_clk       (fab_clk),
+    .rst_n         (rst_n),
+    .fab_rst_n     (fab_rst_n),
+    .in_valid      (in_valid),
+    .in_first      (in_first),
+    .in_data       (in_data),
+    .in_ready      (in_ready),
+    .spec_ready    (spec_ready),
+    .spec_valid    (spec_valid),
+    .spec_last     (spec_last),
+    .spec_data     (spec_data),
+    .rec_ready     (rec_ready),
+    .rec_valid     (rec_valid),
+    .rec_last      (rec_last),
+    .rec_data      (rec_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN OPTIONS
+  string  test_name = "workload";
+  int     seed = 1;
+  real    period_ns = 9.259;
+  real    core_drive_ns = 2.3;
+
+  // RANDOM STREAMS
+  longint unsigned rng_stimulus = 64'h9E37_79B9_7F4A_7C15;
+  longint unsigned rng_gaps     = 64'hD1B5_4A32_D192_ED03;
+  longint unsigned rng_spec     = 64'h8CB9_2BA7_2F3D_8DD7;
+  longint unsigned rng_rec      = 64'hA24B_AED4_963E_E407;
+  longint unsigned rng_bus      = 64'h5851_F42D_4C95_7F2D;
+  longint unsigned rng_junk     = 64'h1405_7B7E_F767_814F;
+
+  function automatic int unsigned next_random(inout longint unsigned state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state[63:32];
+  endfunction
+
+  function automatic int random_between(inout longint unsigned state, input int low, input int high);
+    int unsigned span = high - low + 1;
+    return low + int'(next_random(state) % span);
+  endfunction
+
+  function automatic bit random_chance(inout longint unsigned state, input int percent);
+    return int'(next_random(state) % 100) < percent;
+  endfunction
+
+  // ERRORS
+  int     error_count = 0;
+  longint core_cycle = 0;
+  longint fab_cycle = 0;
+
+  function automatic void fail(string message);
+    if (error_count == 0)
+      $display("BENCH FAIL");
+    error_count++;
+    $error("%0.3f ns, cycle %0d: %s", $realtime, core_cycle, message);
+    if (error_count >= 20)
+      $finish;
+  endfunction
+
+  // STIMULUS AND BUS STATE
+  typedef struct {
+    bit           first;
+    logic [127:0] data;
+    int           gap;
+  } beat_t;
+
+  beat_t  ingress_queue[$];
+  bit     presenting = 1'b0;
+  int     gap_left = -1;
+  bit     ingress_saturated = 1'b0;      // no gaps, so every low in_ready is a held edge
+  int     gap_percent = 0;
+  int     gap_longest = 0;
+  longint progress_limit = 60000;
+  int     verbose = 0;
+
+  typedef enum int {AHB_WRITE, AHB_READ, AHB_OTHER} ahb_kind_t;
+  localparam int RESPONSE_OKAY = 0, RESPONSE_ERROR = 1, RESPONSE_EITHER = 2;
+
+  typedef struct {
+    int          id;
+    ahb_kind_t   kind;
+    logic [15:0] address;
+    logic [2:0]  size;
+    logic [31:0] data;            // the whole bus word for writes
+    bit          sequential;
+    int          other_waits;
+    int          wait_limit;      // fabric cycles in the data phase
+    longint      start_core;
+    longint      start_fab;
+    int          core_edges;      // fab_clk edges since rst_n rose, at the address phase
+    int          fall_edges;      // fab_clk edges since rst_n fell, at the address phase
+    bit          fence;
+  } ahb_command_t;
+
+  ahb_command_t ahb_queue[$];
+  int           ahb_next_id = 1;
+  bit           ahb_done[int];
+  logic [31:0]  ahb_rdata_of[int];
+
+  bit           address_active = 1'b0;
+  ahb_command_t address_command;
+  bit           data_active = 1'b0;
+  ahb_command_t data_command;
+  int           data_cycles = 0;
+  bit           error_first = 1'b0;
+  bit           slow_reported = 1'b0;
+  int           other_waits_left = 0;
+  int           register_writes_in_flight = 0;
+  bit           fence_in_flight = 1'b0;
+  int           fab_quiet = 0;          // fabric cycles since the bench's bus master left reset
+  int           early_edge = 0;         // edge after fab_rst_n rises of a transfer the slave must ignore
+  bit           early_present = 1'b0;
+  ahb_command_t early_command;
+  int           default_wait_limit = 1500;
+  int           cancel_percent = 30;
+  int           other_percent = 0;
+
+  // ======================================================================
+  // REFERENCE STATE
+  // ======================================================================
+
+  sme_engine engine;
+
+  // register file as the core holds it
+  logic [15:0] reg_pixel_threshold;
+  logic [22:0] reg_spike_threshold;
+  logic [3:0]  reg_avg_shift;
+  logic [9:0]  reg_a_first, reg_a_last, reg_b_first, reg_b_last;
+  bit          reg_restart_pending;
+  longint      reg_restart_changed = 0;
+  bit          reg_uncertain = 1'b0;          // a register write fell into a fabric reset
+  logic [15:0] uncertain_address = '0;
+  logic [31:0] uncertain_data = '0;
+
+  // counters, as the cycles of their events since the last core reset
+  longint shots_events[$];
+  longint records_events[$];
+  longint dropped_events[$];
+  longint truncated_events[$];
+
+  // calibration shadow, one entry a row word
+  logic [31:0] cal_intended[CAL_WORDS];
+  logic [31:0] cal_after[CAL_WORDS];
+  logic [31:0] cal_before[CAL_WORDS];
+  logic [3:0]  cal_known_after[CAL_WORDS];     // bytes written since power-up
+  logic [3:0]  cal_known_before[CAL_WORDS];
+  longint      cal_issue[CAL_WORDS];
+  longint      cal_commit[CAL_WORDS];
+  longint      cal_commit_before[CAL_WORDS];
+  int          cal_seq[CAL_WORDS];
+  int          cal_pending[$];
+
+  // running average snapshots, by shot index
+  average_t    avg_snapshot[8][BINS];
+  int          avg_first_shot = 0;          // first shot index since the last core reset
+  longint      shot_end_cycle[int];
+  longint      shot_records_cycle[int];
+
+  // framing of the ingress stream
+  bit             frame_in_shot = 1'b0;
+  int             frame_column = 0;
+  bit             first_shot_after_reset = 1'b1;
+  shot_settings_t shot_settings;
+  bin_t           shot_bins[BINS];
+  int             shot_index = 0;               // shots completed by the model
+  longint         column_read_from = 0;         // edge after which the calibration read of the next column is issued
+
+  // expected egress
+  typedef struct {
+    logic [31:0] data;
+    bit          last;
+    longint      in_cycle;
+    int          shot;
+    int          column;
+  } spec_item_t;
+
+  typedef struct {
+    logic [63:0] data;
+    bit          last;
+    int          shot;
+    int          word;
+  } record_item_t;
+
+  spec_item_t   spec_expected[$];
+  record_item_t record_expected[$];
+
+  // figures
+  longint header_cycles[$];
+  longint latency_worst = 0;
+  longint latency_best = NEVER;
+  int     held_edges = 0;
+  int     backpressure_edges = 0;
+  longint last_progress = 0;
+  longint core_reset_fall_fab = -1000;
+  bit     outputs_defined = 1'b0;
+
+  function automatic void set_register_defaults();
+    reg_pixel_threshold = 16'd0;
+    reg_spike_threshold = 23'd1;
+    reg_avg_shift       = 4'd4;
+    reg_a_first         = 10'd0;
+    reg_a_last          = 10'd63;
+    reg_b_first         = 10'd960;
+    reg_b_last          = 10'd1023;
+    reg_restart_pending = 1'b0;
+    reg_restart_changed = core_cycle;
+  endfunction
+
+  function automatic int count_until(longint events[$], longint cycle);
+    int count = 0;
+    foreach (events[i])
+      if (events[i] <= cycle)
+        count++;
+    return count;
+  endfunction
+
+  // ======================================================================
+  // CALIBRATION SHADOW
+  // ======================================================================
+
+  function automatic void calibration_init();
+    for (int w = 0; w < CAL_WORDS; w++) begin
+      cal_intended[w]      = '0;
+      cal_after[w]         = '0;
+      cal_before[w]        = '0;
+      cal_known_after[w]   = '0;
+      cal_known_before[w]  = '0;
+      cal_issue[w]         = -1;
+      cal_commit[w]        = -1;
+      cal_commit_before[w] = -1;
+      cal_seq[w]           = 0;
+    end
+    cal_pending = {};
+  endfunction
+
+  function automatic void calibration_written(int w, logic [31:0] data, logic [31:0] mask, int seq);
+    if (cal_commit[w] != NEVER) begin
+      cal_before[w]        = cal_after[w];
+      cal_known_before[w]  = cal_known_after[w];
+      cal_commit_before[w] = cal_commit[w];
+      cal_issue[w]         = core_cycle;
+      cal_commit[w]        = NEVER;
+      cal_pending.push_back(w);
+    end
+    cal_after[w]       = (cal_after[w] & ~mask) | (data & mask);
+    cal_known_after[w] = cal_known_after[w] | {|mask[31:24], |mask[23:16], |mask[15:8], |mask[7:0]};
+    cal_seq[w]         = seq;
+  endfunction
+
+  // Every crossing access waits until the write FIFO is empty, so its OKAY lands all earlier writes
+  function automatic void calibration_fence(int seq);
+    int keep[$];
+    foreach (cal_pending[i]) begin
+      int w = cal_pending[i];
+      if (cal_seq[w] < seq)
+        cal_commit[w] = core_cycle;
+      else
+        keep.push_back(w);
+    end
+    cal_pending = keep;
+  endfunction
+
+  function automatic void calibration_forget(int w);
+    cal_known_after[w]  = '0;
+    cal_known_before[w] = '0;
+    cal_issue[w]        = core_cycle;
+    cal_commit[w]       = core_cycle;
+  endfunction
+
+  function automatic void calibration_drop_pending();
+    foreach (cal_pending[i])
+      calibration_forget(cal_pending[i]);
+    cal_pending = {};
+  endfunction
+
+  // Pending or unknown: a repair is still to come, so the ingress waits
+  function automatic bit column_pending(int column);
+    for (int r = 0; r < ROWS; r++)
+      if (cal_commit[column*ROWS + r] == NEVER || cal_known_after[column*ROWS + r] != 4'hF)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The read of a column falls in (from, to]: a write that may land inside that window makes the bin undecidable
+  function automatic bit calibration_column(int column, longint from, longint to,
+                                            output logic [255:0] value, output bit known);
+    value = '0;
+    known = 1'b1;
+    for (int r = 0; r < ROWS; r++) begin
+      int w = column*ROWS + r;
+      if (cal_commit[w] <= from) begin
+        value[32*r +: 32] = cal_after[w];
+        known &= &cal_known_after[w];
+      end else if (cal_issue[w] >= to && cal_commit_before[w] <= from) begin
+        value[32*r +: 32] = cal_before[w];
+        known &= &cal_known_before[w];
+      end else begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // ======================================================================
+  // SHOT MODEL
+  // ======================================================================
+
+  function automatic void complete_shot();
+    logic [63:0] words[$];
+    engine.run_shot(shot_settings, shot_bins, words);
+    foreach (words[i])
+      record_expected.push_back('{data: words[i], last: (i == words.size() - 1), shot: shot_index, word: i});
+    for (int x = 0; x < BINS; x++)
+      avg_snapshot[shot_index % 8][x] = engine.average[x];
+    shot_end_cycle[shot_index] = core_cycle;
+    if (verbose > 1)
+      for (int x = 0; x < BINS; x += 32)
+        $display("  bins %4d: %0d %0d %0d %0d", x, shot_bins[x], shot_bins[x+1], shot_bins[x+2], shot_bins[x+3]);
+    if (verbose)
+      $display("[%0d] shot %0d id %h complete: slope %0d intercept %0d found %0d kept %0d flags %b",
+               core_cycle, shot_index, shot_settings.shot_id, engine.last_fit.slope, engine.last_fit.intercept,
+               engine.last_spikes.size(), engine.last_table.size(), words[0][63:56]);
+    shot_index++;
+    frame_in_shot = 1'b0;
+  endfunction
+
+  function automatic void pad_shot();
+    shot_settings.truncated = 1'b1;
+    truncated_events.push_back(core_cycle);
+    for (int c = frame_column; c < BINS; c++) begin
+      shot_bins[c] = '0;
+      spec_expected.push_back('{data: '0, last: (c == BINS - 1), in_cycle: -1, shot: shot_index, column: c});
+    end
+    complete_shot();
+  endfunction
+
+  function automatic void take_header(logic [127:0] data);
+    if (frame_in_shot)
+      pad_shot();
+    shots_events.push_back(core_cycle);
+    header_cycles.push_back(core_cycle);
+    shot_settings = '{shot_id: data[31:0], normalization: data[47:32],
+                      pixel_threshold: reg_pixel_threshold, spike_threshold: reg_spike_threshold,
+                      avg_shift: reg_avg_shift,
+                      window_a_first: reg_a_first, window_a_last: reg_a_last,
+                      window_b_first: reg_b_first, window_b_last: reg_b_last,
+                      restart: reg_restart_pending || first_shot_after_reset, truncated: 1'b0};
+    if (reg_restart_pending)
+      reg_restart_changed = core_cycle;
+    reg_restart_pending    = 1'b0;
+    first_shot_after_reset = 1'b0;
+    frame_in_shot    = 1'b1;
+    frame_column     = 0;
+    column_read_from = core_cycle;
+  endfunction
+
+  function automatic void take_column(logic [127:0] data);
+    logic [255:0] calibration;
+    bit           known;
+    bin_t         y;
+    if (!frame_in_shot) begin
+      dropped_events.push_back(core_cycle);
+      return;
+    end
+    if (!calibration_column(frame_column, column_read_from, core_cycle, calibration, known))
+      fail($sformatf("bench: a calibration write to column %0d may land during its read", frame_column));
+    else if (!known)
+      fail($sformatf("bench: calibration of column %0d is not known", frame_column));
+    y = column_bin(data, calibration, shot_settings.pixel_threshold, shot_settings.normalization);
+    shot_bins[frame_column] = y;
+    spec_expected.push_back('{data: 32'(y), last: (frame_column == BINS - 1), in_cycle: core_cycle,
+                              shot: shot_index, column: frame_column});
+    frame_column++;
+    column_read_from = core_cycle;
+    if (frame_column == BINS)
+      complete_shot();
+  endfunction
+
+  // The average memory keeps its words through a core reset, unless a shot was still on its way
+  function automatic void core_reset_model();
+    if (frame_in_shot || spec_expected.size() != 0 || record_expected.size() != 0)
+      avg_first_shot = shot_index;
+    spec_expected    = {};
+    record_expected  = {};
+    frame_in_shot    = 1'b0;
+    frame_column     = 0;
+    first_shot_after_reset = 1'b1;
+    shots_events     = {};
+    records_events   = {};
+    dropped_events   = {};
+    truncated_events = {};
+    set_register_defaults();
+    reg_uncertain    = 1'b0;
+    engine.core_reset();
+    calibration_drop_pending();
+  endfunction
+
+  // ======================================================================
+  // CORE CLOCK DOMAIN: SAMPLE, CHECK, DRIVE
+  // ======================================================================
+
+  logic         s_rst_n = 1'b0;
+  logic         s_in_valid = 1'b0, s_in_first = 1'b0, s_in_ready = 1'b0;
+  logic [127:0] s_in_data = '0;
+  logic         s_spec_ready = 1'b0, s_spec_valid = 1'b0, s_spec_last = 1'b0;
+  logic [31:0]  s_spec_data = '0;
+  logic         s_rec_ready = 1'b0, s_rec_valid = 1'b0, s_rec_last = 1'b0;
+  logic [63:0]  s_rec_data = '0;
+
+  logic         p_rst_n = 1'b0;
+  logic         p_spec_ready = 1'b0, p_spec_valid = 1'b0, p_spec_last = 1'b0;
+  logic [31:0]  p_spec_data = '0;
+  logic         p_rec_ready = 1'b0, p_rec_valid = 1'b0, p_rec_last = 1'b0;
+  logic [63:0]  p_rec_data = '0;
+
+  bit           backpressure_1 = 1'b0;      // a port held a beat against a low ready one sample ago
+  bit           backpressure_2 = 1'b0;      // two samples ago
+  int           reset_quiet = 0;            // samples since the core reset pin was last low
+
+  always @(negedge clk) begin
+    s_rst_n      = rst_n;
+    s_in_valid   = in_valid;
+    s_in_first   = in_first;
+    s_in_data    = in_data;
+    s_in_ready   = in_ready;
+    s_spec_ready = spec_ready;
+    s_spec_valid = spec_valid;
+    s_spec_last  = spec_last;
+    s_spec_data  = spec_data;
+    s_rec_ready  = rec_ready;
+    s_rec_valid  = rec_valid;
+    s_rec_last   = rec_last;
+    s_rec_data   = rec_data;
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(core_drive_ns);
+      core_cycle++;
+      core_edge();
+    end
+  end
+
+  function automatic void check_core_outputs();
+    if (!s_rst_n) begin
+      if (outputs_defined && (s_in_ready !== 1'b0 || s_spec_valid !== 1'b0 || s_rec_valid !== 1'b0))
+        fail($sformatf("core reset: in_ready %b spec_valid %b rec_valid %b must be low",
+                       s_in_ready, s_spec_valid, s_rec_valid));
+      return;
+    end
+    if (!outputs_defined)
+      return;
+    if ($isunknown({s_in_ready, s_spec_valid, s_rec_valid}))
+      fail($sformatf("undefined handshake output: in_ready %b spec_valid %b rec_valid %b",
+                     s_in_ready, s_spec_valid, s_rec_valid));
+    if (s_spec_valid === 1'b1 && $isunknown({s_spec_last, s_spec_data}))
+      fail($sformatf("undefined spectrum beat %h last %b", s_spec_data, s_spec_last));
+    if (s_rec_valid === 1'b1 && $isunknown({s_rec_last, s_rec_data}))
+      fail($sformatf("undefined record word %h last %b", s_rec_data, s_rec_last));
+    if (p_rst_n && p_spec_valid && !p_spec_ready &&
+        (s_spec_valid !== 1'b1 || s_spec_data !== p_spec_data || s_spec_last !== p_spec_last))
+      fail($sformatf("spectrum beat changed while held: was %h last %b, now valid %b %h last %b",
+                     p_spec_data, p_spec_last, s_spec_valid, s_spec_data, s_spec_last));
+    if (p_rst_n && p_rec_valid && !p_rec_ready &&
+        (s_rec_valid !== 1'b1 || s_rec_data !== p_rec_data || s_rec_last !== p_rec_last))
+      fail($sformatf("record word changed while held: was %h last %b, now valid %b %h last %b",
+                     p_rec_data, p_rec_last, s_rec_valid, s_rec_data, s_rec_last));
+  endfunction
+
+  function automatic void spectrum_transfer();
+    spec_item_t item;
+    last_progress = core_cycle;
+    if (spec_expected.size() == 0) begin
+      fail($sformatf("spectrum beat with none expected: data %h last %b", s_spec_data, s_spec_last));
+      return;
+    end
+    item = spec_expected.pop_front();
+    if (s_spec_data !== item.data || s_spec_last !== item.last)
+      fail($sformatf("spectrum shot %0d bin %0d: got %h last %b, expected %h last %b",
+                     item.shot, item.column, s_spec_data, s_spec_last, item.data, item.last));
+    if (item.in_cycle >= 0) begin
+      longint latency = core_cycle - item.in_cycle;
+      if (latency > latency_worst) latency_worst = latency;
+      if (latency < latency_best)  latency_best  = latency;
+    end
+  endfunction
+
+  function automatic void record_transfer();
+    record_item_t item;
+    last_progress = core_cycle;
+    if (record_expected.size() == 0) begin
+      fail($sformatf("record word with none expected: data %h last %b", s_rec_data, s_rec_last));
+      return;
+    end
+    item = record_expected.pop_front();
+    if (s_rec_data !== item.data || s_rec_last !== item.last)
+      fail($sformatf("record shot %0d word %0d: got %h last %b, expected %h last %b",
+                     item.shot, item.word, s_rec_data, s_rec_last, item.data, item.last));
+    if (item.word == 0)
+      shot_records_cycle[item.shot] = core_cycle;
+    if (item.last)
+      records_events.push_back(core_cycle);
+  endfunction
+
+  function automatic void core_edge();
+    bit backpressure_now;
+    bit window;
+
+    check_core_outputs();
+    reset_quiet = s_rst_n ? reset_quiet + 1 : 0;
+
+    // Transfers at this edge. A reset that fell since the sample has already cleared the model.
+    window = frame_in_shot;
+    if (s_rst_n && rst_n && s_in_valid && s_in_ready === 1'b1) begin
+      last_progress = core_cycle;
+      if (s_in_first)
+        take_header(s_in_data);
+      else
+        take_column(s_in_data);
+    end
+    if (s_rst_n && rst_n && s_spec_valid === 1'b1 && s_spec_ready)
+      spectrum_transfer();
+    if (s_rst_n && rst_n && s_rec_valid === 1'b1 && s_rec_ready)
+      record_transfer();
+
+    // back-pressure: in_ready falls one edge after a ready pin is sampled low against a held beat
+    backpressure_now = s_rst_n && ((s_spec_valid === 1'b1 && !s_spec_ready) || (s_rec_valid === 1'b1 && !s_rec_ready));
+    if (reset_quiet >= 3 && backpressure_2 && s_in_ready !== 1'b0)
+      fail("in_ready still high two edges after a ready pin was sampled low against a held beat");
+    if (reset_quiet >= 3 && window && s_in_valid && ingress_saturated) begin
+      if (!s_in_ready) held_edges++;
+      if (backpressure_2) backpressure_edges++;
+      if (!s_in_ready && !backpressure_2)
+        fail("in_ready low inside a shot with no back-pressure two edges before");
+    end
+    backpressure_2 = backpressure_1;
+    backpressure_1 = backpressure_now;
+
+    if (core_cycle - last_progress > progress_limit) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles (%0d bins and %0d record words expected)",
+                     progress_limit, spec_expected.size(), record_expected.size()));
+      last_progress = core_cycle;
+    end
+
+    p_rst_n      = s_rst_n;
+    p_spec_ready = s_spec_ready;
+    p_spec_valid = s_spec_valid;
+    p_spec_last  = s_spec_last;
+    p_spec_data  = s_spec_data;
+    p_rec_ready  = s_rec_ready;
+    p_rec_valid  = s_rec_valid;
+    p_rec_last   = s_rec_last;
+    p_rec_data   = s_rec_data;
+
+    drive_ingress();
+    drive_egress();
+  endfunction
+
+  // ======================================================================
+  // INGRESS STIMULUS
+  // ======================================================================
+
+  function automatic bit beat_allowed(beat_t beat);
+    int next_column;
+    if (beat.first) begin
+      if (register_writes_in_flight != 0 || reg_uncertain)
+        return 1'b0;
+      next_column = 0;
+    end else begin
+      if (!frame_in_shot || frame_column >= BINS - 1)
+        return 1'b1;
+      next_column = frame_column + 1;
+    end
+    return !column_pending(next_column);
+  endfunction
+
+  function automatic void drive_ingress();
+    if (presenting && s_rst_n && rst_n && s_in_valid && s_in_ready === 1'b1) begin
+      void'(ingress_queue.pop_front());
+      presenting = 1'b0;
+      gap_left = -1;
+    end
+    if (!presenting && ingress_queue.size() != 0) begin
+      if (gap_left < 0) begin
+        gap_left = ingress_queue[0].gap;
+        if (gap_percent != 0 && random_chance(rng_gaps, gap_percent))
+          gap_left += random_between(rng_gaps, 1, gap_longest);
+      end
+      if (gap_left > 0)
+        gap_left--;
+      else if (beat_allowed(ingress_queue[0]))
+        presenting = 1'b1;
+    end
+    if (presenting) begin
+      in_valid = 1'b1;
+      in_first = ingress_queue[0].first;
+      in_data  = ingress_queue[0].data;
+    end else begin
+      in_valid = 1'b0;
+      in_first = next_random(rng_junk) % 2;
+      in_data  = {next_random(rng_junk), next_random(rng_junk), next_random(rng_junk), next_random(rng_junk)};
+    end
+  endfunction
+
+  function automatic bit header_on_pins();
+    return presenting && ingress_queue[0].first;
+  endfunction
+
+  // ======================================================================
+  // EGRESS READY
+  // ======================================================================
+
+  typedef struct {
+    int     percent_low;     // chance that a new run is a low one, 0 for always ready
+    int     level;
+    int     left;
+    longint forced_low_until;
+  } ready_pattern_t;
+
+  ready_pattern_t spec_pattern = '{percent_low: 0, level: 1, left: 0, forced_low_until: 0};
+  ready_pattern_t rec_pattern  = '{percent_low: 0, level: 1, left: 0, forced_low_until: 0};
+
+  // Low runs are mostly one, two or three cycles long, with an occasional long one
+  function automatic bit next_ready(ref ready_pattern_t pattern, inout longint unsigned state);
+    if (core_cycle < pattern.forced_low_until)
+      return 1'b0;
+    if (pattern.percent_low == 0)
+      return 1'b1;
+    if (pattern.left == 0) begin
+      int pick;
+      pattern.level = !random_chance(state, pattern.percent_low);
+      pick = random_between(state, 0, 99);
+      if (pattern.level)
+        pattern.left = (pick < 60) ? random_between(state, 1, 4) : random_between(state, 5, 40);
+      else if (pick < 30) pattern.left = 1;
+      else if (pick < 55) pattern.left = 2;
+      else if (pick < 75) pattern.left = 3;
+      else if (pick < 95) pattern.left = random_between(state, 4, 12);
+      else pattern.left = random_between(state, 13, 90);
+    end
+    pattern.left--;
+    return pattern.level;
+  endfunction
+
+  function automatic void drive_egress();
+    spec_ready = next_ready(spec_pattern, rng_spec);
+    rec_ready  = next_ready(rec_pattern, rng_rec);
+  endfunction
+
+  // ======================================================================
+  // FABRIC CLOCK DOMAIN: AHB-LITE MASTER
+  // ======================================================================
+
+  logic         sf_fab_rst_n = 1'b0;
+  logic         sf_hready = 1'b1, sf_hreadyout = 1'b1, sf_hresp = 1'b0;
+  logic [31:0]  sf_hrdata = '0;
+
+  // fab_clk edges since each reset pin rose (0 while it is low), and since rst_n fell
+  int           fab_release_edges = 0;
+  int           core_release_edges = 0;
+  int           core_fall_edges = 0;
+
+  always @(posedge fab_clk) begin
+    fab_release_edges  = fab_rst_n ? fab_release_edges + 1 : 0;
+    core_release_edges = rst_n ? core_release_edges + 1 : 0;
+    core_fall_edges    = rst_n ? 0 : core_fall_edges + 1;
+  end
+
+  always @(negedge fab_clk) begin
+    sf_fab_rst_n = fab_rst_n;
+    sf_hready    = ahb_hready;
+    sf_hreadyout = ahb_hreadyout;
+    sf_hresp     = ahb_hresp;
+    sf_hrdata    = ahb_hrdata;
+  end
+
+  initial begin
+    forever begin
+      @(posedge fab_clk);
+      #(FAB_DRIVE_NS);
+      fab_cycle++;
+      fab_edge();
+    end
+  end
+
+  function automatic logic [31:0] lane_mask(logic [15:0] address, logic [2:0] size);
+    case (size)
+      3'd0:    return 32'hFF << (8 * address[1:0]);
+      3'd1:    return 32'hFFFF << (16 * address[1]);
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic bit is_register_write(ahb_command_t command);
+    return command.kind == AHB_WRITE && command.address >= 16'hF000;
+  endfunction
+
+  function automatic bit can_issue(ahb_command_t command);
+    if (is_register_write(command) && header_on_pins())
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int address_response(ahb_command_t command);
+    logic [15:0] address = command.address;
+    logic [7:0]  offset  = address[7:0] & 8'hFC;
+    if (address < 16'h8000)
+      return RESPONSE_OKAY;
+    if (address < 16'h9000)
+      return (command.kind == AHB_WRITE) ? RESPONSE_ERROR : RESPONSE_OKAY;
+    if (address >= 16'hF000 && address <= 16'hF027) begin
+      if (command.kind == AHB_READ)
+        return RESPONSE_OKAY;
+      return (offset >= 8'h04 && offset <= 8'h18) ? RESPONSE_OKAY : RESPONSE_ERROR;
+    end
+    return RESPONSE_ERROR;
+  endfunction
+
+  // The fabric sees the core reset through a synchronizer, so an address phase in the first five fab_clk cycles
+  // after rst_n rises may still get ERROR, and one soon after rst_n falls may not get it yet
+  function automatic int core_reset_view(ahb_command_t command);
+    if (command.core_edges == 0)
+      return (command.fall_edges >= 4 && !rst_n) ? RESPONSE_ERROR : RESPONSE_EITHER;
+    if (core_reset_fall_fab >= command.start_fab || !rst_n)
+      return RESPONSE_EITHER;
+    if (command.core_edges <= 5)
+      return RESPONSE_EITHER;
+    return RESPONSE_OKAY;
+  endfunction
+
+  function automatic int expected_response(ahb_command_t command);
+    int view = core_reset_view(command);
+    int decode = address_response(command);
+    if (view == RESPONSE_ERROR || decode == RESPONSE_ERROR)
+      return RESPONSE_ERROR;
+    return view;
+  endfunction
+
+  function automatic void complete_transfer(ahb_command_t command, logic response, logic [31:0] rdata);
+    int  expected;
+    bit  reset_since_start;
+    last_progress = core_cycle;
+    if (command.kind == AHB_OTHER)
+      return;
+    if (is_register_write(command))
+      register_writes_in_flight--;
+    if (command.fence)
+      fence_in_flight = 1'b0;
+    expected = expected_response(command);
+    if ($isunknown(response))
+      fail($sformatf("AHB %s %h: undefined hresp", command.kind == AHB_WRITE ? "write" : "read", command.address));
+    else if (expected == RESPONSE_OKAY && response)
+      fail($sformatf("AHB %s %h size %0d: ERROR, expected OKAY",
+                     command.kind == AHB_WRITE ? "write" : "read", command.address, command.size));
+    else if (expected == RESPONSE_ERROR && !response)
+      fail($sformatf("AHB %s %h size %0d: OKAY, expected ERROR",
+                     command.kind == AHB_WRITE ? "write" : "read", command.address, command.size));
+    if (verbose > 2 && command.address < 16'hF000)
+      $display("[%0d f%0d] AHB %s %h data %h: %s", core_cycle, fab_cycle, command.kind == AHB_WRITE ? "write" : "read",
+               command.address, command.kind == AHB_WRITE ? command.data : rdata, response ? "ERROR" : "OKAY");
+    if (verbose && command.address >= 16'hF000 && !command.fence)
+      $display("[%0d] AHB %s %h data %h: %s", core_cycle, command.kind == AHB_WRITE ? "write" : "read",
+               command.address, command.kind == AHB_WRITE ? command.data : rdata, response ? "ERROR" : "OKAY");
+    ahb_done[command.id]     = 1'b1;
+    ahb_rdata_of[command.id] = rdata;
+    if (response !== 1'b0)
+      return;
+
+    reset_since_start = !rst_n || core_reset_fall_fab >= command.start_fab - 4;
+    if (command.kind == AHB_WRITE) begin
+      logic [31:0] mask = lane_mask(command.address, command.size);
+      if (command.address < 16'h8000) begin
+        int w = command.address[14:2];
+        if (reset_since_start)
+          calibration_forget(w);
+        else
+          calibration_written(w, command.data, mask, command.id);
+      end else if (!reset_since_start) begin
+        register_written(command.address, command.data);
+        calibration_fence(command.id);
+      end
+    end else begin
+      if (!reset_since_start) begin
+        check_read(command, rdata);
+        calibration_fence(command.id);
+      end
+    end
+  endfunction
+
+  function automatic void register_written(logic [15:0] address, logic [31:0] data);
+    case (address[7:0] & 8'hFC)
+      8'h04: if (data[0]) begin
+        reg_restart_pending = 1'b1;
+        reg_restart_changed = core_cycle;
+      end
+      8'h08: reg_pixel_threshold = data[15:0];
+      8'h0C: reg_spike_threshold = data[22:0];
+      8'h10: reg_avg_shift = data[3:0];
+      8'h14: begin reg_a_first = data[9:0]; reg_a_last = data[25:16]; end
+      8'h18: begin reg_b_first = data[9:0]; reg_b_last = data[25:16]; end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_read(ahb_command_t command, logic [31:0] rdata);
+    logic [31:0] lanes = lane_mask(command.address, command.size);
+    logic [15:0] address = command.address;
+    if (address < 16'h8000) begin
+      int w = address[14:2];
+      logic [31:0] known = {{8{cal_known_after[w][3]}}, {8{cal_known_after[w][2]}},
+                            {8{cal_known_after[w][1]}}, {8{cal_known_after[w][0]}}};
+      if (((rdata ^ cal_after[w]) & lanes & known) !== 0)
+        fail($sformatf("calibration read %h (column %0d row %0d): got %h, expected %h",
+                       address, w / 8, w % 8, rdata & lanes, cal_after[w] & lanes));
+    end else if (address < 16'h9000) begin
+      check_average_read(address[11:2], rdata, lanes, command.start_core, core_cycle);
+    end else if ($isunknown(rdata & lanes)) begin
+      fail($sformatf("AHB read %h: undefined data %h", address, rdata));
+    end else begin
+      check_register_read(address, rdata, lanes, command.start_core, core_cycle);
+    end
+  endfunction
+
+  // A post pass has surely ended once its records leave, and cannot end within 512 cycles of its shot's last column
+  function automatic void check_average_read(int bin, logic [31:0] rdata, logic [31:0] lanes, longint from, longint to);
+    int newest_done = -1;
+    int newest_possible = -1;
+    string seen = "";
+    for (int k = avg_first_shot; k < shot_index; k++) begin
+      if (shot_records_cycle.exists(k) && shot_records_cycle[k] < from)
+        newest_done = k;
+      if (shot_end_cycle[k] + 512 <= to)
+        newest_possible = k;
+    end
+    if (newest_done < 0)
+      return;
+    if (newest_possible - newest_done >= 8) begin
+      fail("bench: average snapshots overrun");
+      return;
+    end
+    for (int k = newest_done; k <= newest_possible; k++) begin
+      if (((rdata ^ avg_snapshot[k % 8][bin]) & lanes) === 0)
+        return;
+      seen = {seen, $sformatf(" %h (shot %0d)", avg_snapshot[k % 8][bin], k)};
+    end
+    fail($sformatf("average read of bin %0d: got %h, expected one of%s", bin, rdata & lanes, seen));
+  endfunction
+
+  // Counters are read across a crossing, so any value they held while the read was open is right
+  function automatic bit counter_fits(longint events[$], logic [31:0] value, longint from, longint to, int width);
+    int low  = count_until(events, from - 24);
+    int high = count_until(events, to);
+    longint limit = (longint'(1) << width) - 1;
+    if (low > limit) low = limit;
+    if (high > limit) high = limit;
+    return value >= low && value <= high;
+  endfunction
+
+  function automatic logic [31:0] register_value(logic [15:0] address);
+    case (address[7:0] & 8'hFC)
+      8'h00:   return ID_VALUE;
+      8'h04:   return {31'b0, reg_restart_pending};
+      8'h08:   return {16'b0, reg_pixel_threshold};
+      8'h0C:   return {9'b0, reg_spike_threshold};
+      8'h10:   return {28'b0, reg_avg_shift};
+      8'h14:   return {6'b0, reg_a_last, 6'b0, reg_a_first};
+      8'h18:   return {6'b0, reg_b_last, 6'b0, reg_b_first};
+      default: return '0;
+    endcase
+  endfunction
+
+  // A write cut by a fabric reset either landed or never started, and the read tells which
+  function automatic void resolve_uncertain(logic [31:0] rdata);
+    logic [31:0] previous = register_value(uncertain_address);
+    logic [31:0] updated;
+    if (rdata == previous) begin
+      reg_uncertain = 1'b0;
+      return;
+    end
+    register_written(uncertain_address, uncertain_data);
+    updated = register_value(uncertain_address);
+    if (rdata != updated)
+      fail($sformatf("register %h read %h after a write cut by a fabric reset, expected %h or %h",
+                     uncertain_address, rdata, previous, updated));
+    reg_uncertain = 1'b0;
+  endfunction
+
+  function automatic void check_register_read(logic [15:0] address, logic [31:0] rdata, logic [31:0] lanes,
+                                              longint from, longint to);
+    logic [31:0] expected = register_value(address);
+    bit          exact = 1'b1;
+    if (reg_uncertain && (address & 16'hFFFC) == uncertain_address && lanes == 32'hFFFF_FFFF) begin
+      resolve_uncertain(rdata);
+      return;
+    end
+    case (address[7:0] & 8'hFC)
+      8'h00, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18: ;
+      8'h04: begin
+        if (reg_restart_changed >= from - 24)
+          exact = 1'b0;
+        if (!exact && rdata[31:1] != 0)
+          fail($sformatf("CONTROL read %h: unused bits set", rdata));
+      end
+      8'h1C: begin
+        exact = 1'b0;
+        if (!counter_fits(shots_events, rdata, from, to, 32))
+          fail($sformatf("SHOTS read %0d, expected %0d to %0d", rdata,
+                         count_until(shots_events, from - 24), count_until(shots_events, to)));
+      end
+      8'h20: begin
+        exact = 1'b0;
+        if (!counter_fits(records_events, rdata, from, to, 32))
+          fail($sformatf("RECORDS read %0d, expected %0d to %0d", rdata,
+                         count_until(records_events, from - 24), count_until(records_events, to)));
+      end
+      8'h24: begin
+        exact = 1'b0;
+        if (!counter_fits(dropped_events, {16'b0, rdata[15:0]}, from, to, 16) ||
+            !counter_fits(truncated_events, {16'b0, rdata[31:16]}, from, to, 16))
+          fail($sformatf("FRAMING read dropped %0d truncated %0d, expected %0d to %0d and %0d to %0d",
+                         rdata[15:0], rdata[31:16],
+                         count_until(dropped_events, from - 24), count_until(dropped_events, to),
+                         count_until(truncated_events, from - 24), count_until(truncated_events, to)));
+      end
+      default: begin
+        exact = 1'b0;
+        fail($sformatf("bench: read of unmapped register %h answered OKAY", address));
+      end
+    endcase
+    if (exact && ((rdata ^ expected) & lanes) != 0)
+      fail($sformatf("register %h read: got %h, expected %h", address, rdata & lanes, expected & lanes));
+  endfunction
+
+  function automatic void fabric_reset_model();
+    if (address_active) begin
+      if (is_register_write(address_command))
+        register_writes_in_flight--;
+      if (!address_command.fence)
+        ahb_queue.push_front(address_command);
+    end
+    if (data_active && data_command.kind != AHB_OTHER) begin
+      if (is_register_write(data_command)) begin
+        register_writes_in_flight--;
+        reg_uncertain     = 1'b1;
+        uncertain_address = data_command.address & 16'hFFFC;
+        uncertain_data    = data_command.data;
+      end
+      if (data_command.kind == AHB_WRITE && data_command.address < 16'h8000)
+        calibration_forget(data_command.address[14:2]);
+      if (data_command.fence)
+        fence_in_flight = 1'b0;
+      ahb_done[data_command.id] = 1'b1;
+    end
+    address_active = 1'b0;
+    data_active    = 1'b0;
+    error_first    = 1'b0;
+    other_waits_left = 0;
+  endfunction
+
+  function automatic void fab_edge();
+    bit own_phase;
+
+    // a transfer sampled on the first or second edge after fab_rst_n rises is ignored with OKAY
+    if (early_present && fab_release_edges == early_edge)
+      early_present = 1'b0;
+    if (early_edge == 2 && fab_release_edges == 1)
+      early_present = 1'b1;
+    if (early_edge != 0 && fab_release_edges == early_edge + 1) begin
+      if (sf_hreadyout !== 1'b1 || sf_hresp !== 1'b0)
+        fail($sformatf("transfer on edge %0d after fab_rst_n rose: hreadyout %b hresp %b, expected an ignored OKAY",
+                       early_edge, sf_hreadyout, sf_hresp));
+      early_edge = 0;
+    end
+
+    // the bus master leaves reset through its own two-stage synchronizer
+    if (!sf_fab_rst_n || !fab_rst_n || fab_release_edges < 2) begin
+      fab_quiet = 0;
+      drive_bus();
+      return;
+    end
+    fab_quiet++;
+
+    own_phase = data_active && data_command.kind != AHB_OTHER;
+    if (fab_quiet >= 3 && $isunknown({sf_hreadyout, sf_hresp}))
+      fail($sformatf("undefined AHB response: hreadyout %b hresp %b", sf_hreadyout, sf_hresp));
+    if (own_phase) begin
+      if (!sf_hreadyout) begin
+        if (sf_hresp) begin
+          if (error_first)
+            fail("AHB ERROR response: first cycle repeated");
+          error_first = 1'b1;
+          if (address_active && random_chance(rng_bus, cancel_percent)) begin
+            if (is_register_write(address_command))
+              register_writes_in_flight--;
+            if (address_command.fence)
+              fence_in_flight = 1'b0;
+            else
+              ahb_queue.push_front(address_command);
+            address_active = 1'b0;
+          end
+        end else if (error_first) begin
+          fail("AHB ERROR response: second cycle missing");
+          error_first = 1'b0;
+        end
+      end else begin
+        if (sf_hresp && !error_first)
+          fail("AHB ERROR response without its first cycle");
+        if (!sf_hresp && error_first)
+          fail("AHB ERROR response: second cycle missing");
+      end
+    end else if (fab_quiet >= 3 && (sf_hreadyout !== 1'b1 || sf_hresp !== 1'b0)) begin
+      fail($sformatf("AHB slave not ready with OKAY outside its transfers: hreadyout %b hresp %b",
+                     sf_hreadyout, sf_hresp));
+    end
+
+    if (sf_hready) begin
+      if (own_phase)
+        complete_transfer(data_command, sf_hresp, sf_hrdata);
+      data_active = 1'b0;
+      error_first = 1'b0;
+      if (address_active) begin
+        data_active = 1'b1;
+        data_command = address_command;
+        data_command.start_core = core_cycle;
+        data_command.start_fab  = fab_cycle;
+        data_command.core_edges = core_release_edges;
+        data_command.fall_edges = core_fall_edges;
+        data_cycles = 0;
+        slow_reported = 1'b0;
+        other_waits_left = (data_command.kind == AHB_OTHER) ? data_command.other_waits : 0;
+      end
+      address_active = 1'b0;
+      if (ahb_queue.size() != 0 && can_issue(ahb_queue[0])) begin
+        address_command = ahb_queue.pop_front();
+        address_active = 1'b1;
+        if (is_register_write(address_command))
+          register_writes_in_flight++;
+      end else if (ahb_queue.size() == 0 && cal_pending.size() != 0 && !fence_in_flight && rst_n) begin
+        address_command = '{id: ahb_next_id++, kind: AHB_READ, address: REG_ID, size: 3'd2, data: '0,
+                            sequential: 1'b0, other_waits: 0, wait_limit: default_wait_limit,
+                            start_core: 0, start_fab: 0, core_edges: 0, fall_edges: 0, fence: 1'b1};
+        address_active = 1'b1;
+        fence_in_flight = 1'b1;
+      end else if (other_percent != 0 && random_chance(rng_bus, other_percent)) begin
+        address_command = '{id: 0, kind: AHB_OTHER, address: 16'(next_random(rng_bus)), size: 3'd2,
+                            data: '0, sequential: 1'b0, other_waits: random_between(rng_bus, 0, 3),
+                            wait_limit: 100, start_core: 0, start_fab: 0, core_edges: 0, fall_edges: 0,
+                            fence: 1'b0};
+        address_active = 1'b1;
+      end
+    end else begin
+      data_cycles++;
+      if (data_active && data_command.kind == AHB_OTHER && other_waits_left > 0)
+        other_waits_left--;
+      if (own_phase && data_cycles > data_command.wait_limit && !slow_reported) begin
+        fail($sformatf("AHB %s %h waited more than %0d fabric cycles",
+                       data_command.kind == AHB_WRITE ? "write" : "read", data_command.address,
+                       data_command.wait_limit));
+        slow_reported = 1'b1;
+      end
+    end
+    drive_bus();
+  endfunction
+
+  function automatic void drive_bus();
+    if (early_present) begin
+      ahb_hsel    = 1'b1;
+      ahb_htrans  = HTRANS_NONSEQ;
+      ahb_haddr   = early_command.address;
+      ahb_hwrite  = (early_command.kind == AHB_WRITE);
+      ahb_hsize   = early_command.size;
+      ahb_hwdata  = early_command.data;
+      other_phase = 1'b0;
+      other_ready = 1'b1;
+      return;
+    end
+    if (!fab_rst_n || fab_release_edges < 2) begin
+      ahb_hsel    = 1'b0;
+      ahb_htrans  = HTRANS_IDLE;
+      other_phase = 1'b0;
+      other_ready = 1'b1;
+      return;
+    end
+    if (address_active) begin
+      ahb_hsel   = (address_command.kind != AHB_OTHER);
+      ahb_htrans = address_command.sequential ? HTRANS_SEQ : HTRANS_NONSEQ;
+      ahb_haddr  = address_command.address;
+      ahb_hwrite = (address_command.kind == AHB_WRITE);
+      ahb_hsize  = address_command.size;
+    end else begin
+      ahb_hsel   = next_random(rng_junk) % 2;
+      ahb_htrans = HTRANS_IDLE;
+      ahb_haddr  = 16'(next_random(rng_junk));
+      ahb_hwrite = next_random(rng_junk) % 2;
+      ahb_hsize  = 3'(next_random(rng_junk) % 3);
+    end
+    if (data_active && data_command.kind == AHB_WRITE)
+      ahb_hwdata = data_command.data;
+    else
+      ahb_hwdata = next_random(rng_junk);
+    other_phase = data_active && data_command.kind == AHB_OTHER;
+    other_ready = (other_waits_left == 0);
+  endfunction
+
+  // ======================================================================
+  // AHB TASKS FOR THE TEST SEQUENCES
+  // ======================================================================
+
+  function automatic int ahb_post(ahb_kind_t kind, logic [15:0] address, logic [31:0] data, logic [2:0] size,
+                                  bit sequential = 1'b0, int wait_limit = 0);
+    ahb_command_t command;
+    logic [31:0] lanes = lane_mask(address, size);
+    command = '{id: ahb_next_id++, kind: kind, address: address, size: size, data: data, sequential: sequential,
+                other_waits: 0, wait_limit: (wait_limit == 0) ? default_wait_limit : wait_limit,
+                start_core: 0, start_fab: 0, core_edges: 0, fall_edges: 0, fence: 1'b0};
+    // bytes outside the lanes carry junk, except for registers, which take the whole word
+    if (kind == AHB_WRITE && address < 16'hF000)
+      command.data = (data & lanes) | (next_random(rng_junk) & ~lanes);
+    ahb_queue.push_back(command);
+    return command.id;
+  endfunction
+
+  task automatic ahb_wait(int id);
+    while (!ahb_done.exists(id))
+      @(posedge fab_clk);
+  endtask
+
+  task automatic ahb_write(logic [15:0] address, logic [31:0] data, logic [2:0] size = 3'd2);
+    ahb_wait(ahb_post(AHB_WRITE, address, data, size));
+  endtask
+
+  task automatic ahb_read(logic [15:0] address, output logic [31:0] data, input logic [2:0] size = 3'd2,
+                          input int wait_limit = 0);
+    int id = ahb_post(AHB_READ, address, '0, size, 1'b0, wait_limit);
+    ahb_wait(id);
+    data = ahb_rdata_of[id];
+  endtask
+
+  task automatic ahb_idle();
+    while (ahb_queue.size() != 0 || address_active || data_active || cal_pending.size() != 0)
+      @(posedge fab_clk);
+  endtask
+
+  task automatic check_reads(logic [15:0] addresses[$]);
+    logic [31:0] data;
+    foreach (addresses[i])
+      ahb_read(addresses[i], data);
+  endtask
+
+  task automatic read_all_registers();
+    logic [15:0] addresses[$] = '{REG_ID, REG_CONTROL, REG_PIXEL, REG_SPIKE, REG_SHIFT, REG_WINDOW_A, REG_WINDOW_B,
+                                  REG_SHOTS, REG_RECORDS, REG_FRAMING};
+    check_reads(addresses);
+  endtask
+
+  // ERROR responses, each followed by a good access, and narrow register reads
+  task automatic error_sweep();
+    logic [15:0] writes[$] = '{REG_ID, REG_SHOTS, REG_RECORDS, REG_FRAMING, 16'h8000, 16'h8FFC, 16'h9000,
+                               16'hEFFC, 16'hF028, 16'hF0FC, 16'hF100, 16'hFFFC};
+    logic [15:0] reads[$]  = '{16'h9000, 16'hA5A4, 16'hEFFC, 16'hF028, 16'hF0FC, 16'hF100, 16'hFFFC};
+    foreach (writes[i]) begin
+      void'(ahb_post(AHB_WRITE, writes[i], next_random(rng_stimulus), 3'(random_between(rng_stimulus, 0, 2))));
+      void'(ahb_post(AHB_READ, REG_ID, '0, 3'd2));
+    end
+    foreach (reads[i]) begin
+      void'(ahb_post(AHB_READ, reads[i], '0, 3'd2));
+      void'(ahb_post(AHB_READ, REG_WINDOW_B, '0, 3'd2));
+    end
+    for (int b = 0; b < 4; b++)
+      void'(ahb_post(AHB_READ, REG_ID + 16'(b), '0, 3'd0));
+    void'(ahb_post(AHB_READ, REG_WINDOW_A, '0, 3'd1));
+    void'(ahb_post(AHB_READ, REG_WINDOW_A + 2, '0, 3'd1));
+    void'(ahb_post(AHB_READ, REG_FRAMING + 2, '0, 3'd1));
+    ahb_idle();
+  endtask
+
+  task automatic write_window(logic [15:0] address, int first, int last);
+    ahb_write(address, {6'(next_random(rng_junk)), 10'(last), 6'(next_random(rng_junk)), 10'(first)});
+  endtask
+
+  task automatic read_average(int count);
+    logic [31:0] data;
+    for (int i = 0; i < count; i++)
+      ahb_read(16'h8000 + 16'(4 * random_between(rng_stimulus, 0, BINS - 1)), data);
+  endtask
+
+  // ======================================================================
+  // CALIBRATION AND SHOT DATA
+  // ======================================================================
+
+  localparam int CAL_UNIT   = 0;    // gain 1.0, fixed pedestal
+  localparam int CAL_NORMAL = 1;    // gains 0.7 to 1.5, pedestals 40 to 900
+  localparam int CAL_WIDE   = 2;    // any gain and pedestal
+
+  function automatic logic [31:0] calibration_word(int kind, int w);
+    case (kind)
+      CAL_UNIT:   return {16'h4000, 16'd100};
+      CAL_NORMAL: return {16'(random_between(rng_stimulus, 16'h2D00, 16'h6000)),
+                          16'(random_between(rng_stimulus, 40, 900))};
+      default:    return next_random(rng_stimulus);
+    endcase
+  endfunction
+
+  // All 8,192 words, in bursts of word, halfword and byte writes
+  task automatic load_calibration(int kind, bit mixed_sizes = 1'b0);
+    for (int w = 0; w < CAL_WORDS; w++)
+      cal_intended[w] = calibration_word(kind, w);
+    for (int w = 0; w < CAL_WORDS; w++) begin
+      logic [15:0] address = 16'(4 * w);
+      if (mixed_sizes && w % 61 == 7) begin
+        void'(ahb_post(AHB_WRITE, address, cal_intended[w], 3'd1));
+        void'(ahb_post(AHB_WRITE, address + 2, cal_intended[w], 3'd1, 1'b1));
+      end else if (mixed_sizes && w % 61 == 30) begin
+        for (int b = 0; b < 4; b++)
+          void'(ahb_post(AHB_WRITE, address + 16'(b), cal_intended[w], 3'd0, b != 0));
+      end else begin
+        void'(ahb_post(AHB_WRITE, address, cal_intended[w], 3'd2, (w % 16) != 0));
+      end
+    end
+    ahb_idle();
+  endtask
+
+  task automatic repair_calibration();
+    for (int w = 0; w < CAL_WORDS; w++)
+      if (cal_known_after[w] != 4'hF || cal_after[w] != cal_intended[w])
+        void'(ahb_post(AHB_WRITE, 16'(4 * w), cal_intended[w], 3'd2));
+    ahb_idle();
+  endtask
+
+  int target_sum[BINS];          // wanted pixel sum of each column
+  int noise_amplitude = 0;
+  bit raw_samples = 1'b0;        // samples straight from the random stream
+
+  function automatic logic [127:0] column_samples(int column);
+    logic [127:0] samples;
+    int total = target_sum[column];
+    for (int r = 0; r < ROWS; r++) begin
+      longint gain     = longint'(cal_intended[column*ROWS + r][31:16]);
+      longint pedestal = longint'(cal_intended[column*ROWS + r][15:0]);
+      longint share    = longint'(total / ROWS);
+      longint raw;
+      if (r < ((total < 0 ? -total : total) % ROWS))
+        share += (total < 0) ? -1 : 1;
+      if (noise_amplitude != 0)
+        share += random_between(rng_stimulus, -noise_amplitude, noise_amplitude);
+      raw = (gain == 0) ? pedestal : pedestal + (share * 16384 + gain / 2) / gain;
+      if (raw < 0) raw = 0;
+      if (raw > 65535) raw = 65535;
+      samples[16*r +: 16] = raw_samples ? 16'(next_random(rng_stimulus)) : 16'(raw);
+    end
+    return samples;
+  endfunction
+
+  function automatic void flat_target(int level);
+    for (int x = 0; x < BINS; x++)
+      target_sum[x] = level;
+  endfunction
+
+  // Background line plus a set of triangular peaks
+  function automatic void spectrum_target(int peaks, int height_low, int height_high);
+    int offset = random_between(rng_stimulus, -40, 200);
+    int slope_per_mille = random_between(rng_stimulus, -150, 150);
+    for (int x = 0; x < BINS; x++)
+      target_sum[x] = offset + (slope_per_mille * x) / 1000;
+    for (int p = 0; p < peaks; p++) begin
+      int centre = random_between(rng_stimulus, 70, 950);
+      int width  = random_between(rng_stimulus, 0, 8);
+      int height = random_between(rng_stimulus, height_low, height_high);
+      for (int x = centre - width; x <= centre + width; x++)
+        if (x >= 0 && x < BINS)
+          target_sum[x] += height - (height * (x > centre ? x - centre : centre - x)) / (width + 1);
+    end
+  endfunction
+
+  function automatic void queue_header(logic [31:0] shot_id, logic [15:0] normalization, int gap = 0);
+    logic [127:0] data = {next_random(rng_stimulus), next_random(rng_stimulus), next_random(rng_stimulus),
+                          next_random(rng_stimulus)};
+    data[47:0] = {normalization, shot_id};
+    ingress_queue.push_back('{first: 1'b1, data: data, gap: gap});
+  endfunction
+
+  function automatic void queue_columns(int first_column, int count, int gap = 0);
+    for (int c = first_column; c < first_column + count; c++)
+      ingress_queue.push_back('{first: 1'b0, data: column_samples(c % BINS), gap: (c == first_column) ? gap : 0});
+  endfunction
+
+  function automatic void queue_shot(logic [31:0] shot_id, logic [15:0] normalization, int columns = BINS,
+                                     int gap = 0);
+    queue_header(shot_id, normalization, gap);
+    queue_columns(0, columns);
+  endfunction
+
+  // Both wait for at least one edge and return just after the bench has driven for it
+  task automatic wait_core(int cycles);
+    repeat ((cycles < 1) ? 1 : cycles) @(posedge clk);
+    #(core_drive_ns + 0.1);
+  endtask
+
+  task automatic wait_fab(int cycles);
+    repeat ((cycles < 1) ? 1 : cycles) @(posedge fab_clk);
+    #(FAB_DRIVE_NS + 0.1);
+  endtask
+
+  task automatic wait_ingress_empty();
+    while (ingress_queue.size() != 0)
+      @(posedge clk);
+    #(core_drive_ns + 0.1);
+  endtask
+
+  task automatic wait_column(int column);
+    while (!(frame_in_shot && frame_column > column))
+      @(posedge clk);
+    #(core_drive_ns + 0.1);
+  endtask
+
+  // Ingress drained, every bin and record out, and the fabric idle
+  task automatic wait_quiet();
+    while (ingress_queue.size() != 0 || frame_in_shot || spec_expected.size() != 0 || record_expected.size() != 0)
+      @(posedge clk);
+    ahb_idle();
+    wait_core(40);
+  endtask
+
+  // ======================================================================
+  // RESETS
+  // ======================================================================
+
+  task automatic core_reset_pulse(real length_ns);
+    wait_core(0);
+    rst_n = 1'b0;
+    core_reset_fall_fab   = fab_cycle;
+    core_reset_model();
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // An early edge of 1 or 2 puts a write on the bus that the slave samples on that edge after the release
+  task automatic fabric_reset_pulse(real length_ns, int early = 0, logic [15:0] early_address = REG_SPIKE,
+                                    logic [31:0] early_data = '0);
+    wait_fab(0);
+    if (verbose > 2)
+      $display("[%0d f%0d] fabric reset, data phase %0d %h", core_cycle, fab_cycle, data_active, data_command.address);
+    fab_rst_n = 1'b0;
+    fabric_reset_model();
+    drive_bus();
+    #(length_ns);
+    if (early != 0) begin
+      early_command = '{id: 0, kind: AHB_WRITE, address: early_address, size: 3'd2, data: early_data,
+                        sequential: 1'b0, other_waits: 0, wait_limit: 0, start_core: 0, start_fab: 0,
+                        core_edges: 0, fall_edges: 0, fence: 1'b0};
+      early_edge = early;
+      early_present = (early == 1);
+      drive_bus();
+    end
+    fab_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse(real length_ns);
+    wait_fab(0);
+    rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    core_reset_fall_fab   = fab_cycle;
+    core_reset_model();
+    fabric_reset_model();
+    drive_bus();
+    #(length_ns);
+    rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+  endtask
+
+  // Settings back to what the model believes, after a reset left them uncertain
+  task automatic restore_registers();
+    ahb_write(REG_PIXEL, {16'b0, reg_pixel_threshold});
+    ahb_write(REG_SPIKE, {9'b0, reg_spike_threshold});
+    ahb_write(REG_SHIFT, {28'b0, reg_avg_shift});
+    write_window(REG_WINDOW_A, reg_a_first, reg_a_last);
+    write_window(REG_WINDOW_B, reg_b_first, reg_b_last);
+    reg_uncertain = 1'b0;
+  endtask
+
+  // ======================================================================
+  // RUN START AND END
+  // ======================================================================
+
+  // Both resets from time 0 for the minimum length, with both clocks running
+  task automatic power_up();
+    rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    wait_core(4);
+    outputs_defined = 1'b1;
+    wait_fab(12);
+  endtask
+
+  task automatic finish_run();
+    spec_pattern.percent_low = 0;
+    rec_pattern.percent_low = 0;
+    wait_quiet();
+    read_all_registers();
+    wait_core(200);
+    if (spec_expected.size() != 0 || record_expected.size() != 0)
+      fail("bench: egress not drained at the end");
+    $write("run %s: %0d shots, %0d core cycles, %0d fabric cycles, ", test_name, shot_index, core_cycle, fab_cycle);
+    $display("latency %0d to %0d, %0d held edges, %0d back-pressure edges",
+             latency_best, latency_worst, held_edges, backpressure_edges);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic print_figures();
+    longint worst_interval = 0;
+    for (int i = 2; i < header_cycles.size(); i++)
+      if (header_cycles[i] - header_cycles[i-1] > worst_interval)
+        worst_interval = header_cycles[i] - header_cycles[i-1];
+    if (header_cycles.size() < 4)
+      fail("bench: too few shots for the shot rate");
+    $display("FIGURE cycles_per_shot %0d", worst_interval);
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    if (worst_interval > 1040)
+      fail($sformatf("shot period %0d cycles, the specification's limit is 1040", worst_interval));
+    if (latency_worst > 13)
+      fail($sformatf("latency %0d cycles, the specification's limit is 13", latency_worst));
+  endtask
+
+  // ======================================================================
+  // RUNS
+  // ======================================================================
+
+  task automatic run_workload();
+    load_calibration(CAL_NORMAL);
+    ahb_write(REG_SPIKE, 23'd400);
+    for (int s = 0; s < 6; s++) begin
+      spectrum_target(random_between(rng_stimulus, 4, 30), 300, 6000);
+      noise_amplitude = 6;
+      queue_shot(32'hA000_0000 + 32'(s * 977), 16'(random_between(rng_stimulus, 16'h6000, 16'hA000)));
+    end
+    wait_quiet();
+    print_figures();
+    read_average(24);
+  endtask
+
+  task automatic run_backpressure();
+    other_percent = 10;
+    load_calibration(CAL_NORMAL, 1'b1);
+    spec_pattern.percent_low = 35;
+    rec_pattern.percent_low = 35;
+    ahb_write(REG_SPIKE, 23'd200);
+    for (int s = 0; s < 4; s++) begin
+      spectrum_target(random_between(rng_stimulus, 20, 60), 300, 4000);
+      noise_amplitude = 10;
+      queue_shot(32'hB000_0000 + 32'(s), 16'(random_between(rng_stimulus, 16'h4000, 16'hC000)));
+    end
+    for (int i = 0; i < 12; i++) begin
+      logic [31:0] data;
+      wait_core(random_between(rng_stimulus, 100, 400));
+      ahb_read(REG_SHOTS, data);
+      ahb_read(REG_RECORDS, data);
+      ahb_read(16'(4 * random_between(rng_stimulus, 0, CAL_WORDS - 1)), data);
+      read_average(1);
+    end
+    wait_quiet();
+    read_average(16);
+  endtask
+
+  task automatic run_gaps();
+    other_percent = 10;
+    load_calibration(CAL_NORMAL);
+    gap_percent = 40;
+    gap_longest = 6;
+    spec_pattern.percent_low = 10;
+    for (int s = 0; s < 4; s++) begin
+      spectrum_target(10, 500, 5000);
+      noise_amplitude = 4;
+      queue_shot(32'hC000_0000 + 32'(s), 16'h8000, BINS, random_between(rng_stimulus, 0, 30));
+      if (s == 1)
+        gap_longest = 40;
+    end
+    wait_quiet();
+    read_average(16);
+  endtask
+
+  task automatic wait_headers(int count);
+    while (header_cycles.size() < count)
+      @(posedge clk);
+    #(core_drive_ns + 0.1);
+  endtask
+
+  function automatic logic [31:0] new_calibration(int w);
+    cal_intended[w] = calibration_word(CAL_NORMAL, w);
+    return cal_intended[w];
+  endfunction
+
+  // Writes new calibration words into a range of columns, and reads some of them back
+  task automatic rewrite_columns(int first_column, int count, int reads = 4, int wait_limit = 0);
+    for (int w = first_column * ROWS; w < (first_column + count) * ROWS; w++)
+      void'(ahb_post(AHB_WRITE, 16'(4 * w), new_calibration(w), 3'd2, (w % 8) != 0, wait_limit));
+    for (int i = 0; i < reads; i++)
+      void'(ahb_post(AHB_READ,
+                     16'(4 * random_between(rng_stimulus, first_column * ROWS, (first_column + count) * ROWS - 1)),
+                     '0, 3'(random_between(rng_stimulus, 0, 2)), 1'b0, wait_limit));
+  endtask
+
+  // The first access after a reset reads the ID, on the first edge the bus master may use
+  task automatic post_reset_probe();
+    void'(ahb_post(AHB_READ, REG_ID, '0, 3'd2));
+    ahb_queue.push_front(ahb_queue.pop_back());
+  endtask
+
+  // RUN: SETTINGS
+  task automatic run_settings();
+    logic [31:0] data;
+    other_percent = 10;
+    load_calibration(CAL_NORMAL);
+    noise_amplitude = 5;
+
+    spectrum_target(12, 400, 5000);
+    queue_shot(32'h5E77_0000, 16'h8000);
+    wait_quiet();
+    read_all_registers();
+    read_average(8);
+
+    // new settings between shots, windows overlapping
+    ahb_write(REG_PIXEL, 32'd25);
+    ahb_write(REG_SPIKE, 32'd300);
+    ahb_write(REG_SHIFT, 32'd0);
+    write_window(REG_WINDOW_A, 100, 300);
+    write_window(REG_WINDOW_B, 200, 400);
+    read_all_registers();
+    spectrum_target(20, 400, 5000);
+    queue_shot(32'h5E77_0001, 16'h7000);
+
+    // thresholds changed right after a header reach only the next shot
+    spectrum_target(20, 400, 5000);
+    queue_shot(32'h5E77_0002, 16'h9000);
+    spectrum_target(20, 400, 5000);
+    queue_shot(32'h5E77_0003, 16'h8800);
+    wait_headers(3);
+    ahb_write(REG_SPIKE, 32'd2500);
+    ahb_write(REG_PIXEL, 32'h0000_FFD8);
+    ahb_write(REG_SHIFT, 32'd15);
+    write_window(REG_WINDOW_A, 1023, 0);
+    write_window(REG_WINDOW_B, 10, 10);
+
+    // average restart requested during a shot, taken by the next header
+    wait_headers(4);
+    ahb_write(REG_CONTROL, 32'h1);
+    ahb_read(REG_CONTROL, data);
+    ahb_write(REG_SHIFT, 32'h0000_0002, 3'd0);
+    ahb_write(REG_SPIKE, 32'h0012_3456, 3'd1);
+    write_window(REG_WINDOW_A, 0, 1023);
+    write_window(REG_WINDOW_B, 1023, 0);
+    read_all_registers();
+    spectrum_target(8, 400, 5000);
+    queue_shot(32'h5E77_0004, 16'h8000);
+    wait_headers(5);
+    ahb_read(REG_CONTROL, data);
+    wait_quiet();
+    read_average(16);
+
+    error_sweep();
+
+    // writing 0 to CONTROL requests nothing, and spike threshold 0 acts as 1
+    ahb_write(REG_CONTROL, 32'h0);
+    ahb_write(REG_SPIKE, 32'h0);
+    ahb_write(REG_PIXEL, 32'h0000_8000);
+    ahb_write(REG_SHIFT, 32'd15);
+    write_window(REG_WINDOW_A, 500, 499);
+    write_window(REG_WINDOW_B, 0, 1023);
+    spectrum_target(8, 400, 5000);
+    queue_shot(32'h5E77_0005, 16'h8000);
+    wait_quiet();
+    read_all_registers();
+    read_average(16);
+
+    // a restart request as the last access: only the first of the next two shots takes it
+    ahb_write(REG_CONTROL, 32'h1);
+    spectrum_target(8, 400, 5000);
+    queue_shot(32'h5E77_0006, 16'h8000);
+    spectrum_target(8, 400, 5000);
+    queue_shot(32'h5E77_0007, 16'h8000);
+    wait_quiet();
+    ahb_read(REG_CONTROL, data);
+  endtask
+
+  // RUN: SPIKES
+  task automatic run_spikes();
+    int x;
+    load_calibration(CAL_UNIT);
+    ahb_write(REG_SPIKE, 32'd50);
+    write_window(REG_WINDOW_A, 5, 4);
+    write_window(REG_WINDOW_B, 7, 6);
+
+    // table overflow with repeated intensities, and bins on either side of the threshold
+    flat_target(0);
+    x = 2;
+    while (x < 1010) begin
+      int width = random_between(rng_stimulus, 1, 4);
+      int level = random_between(rng_stimulus, 0, 5);
+      for (int i = 0; i < width && x < BINS; i++, x++)
+        target_sum[x] = (level == 0) ? 60 : (level == 1) ? 80 : (level == 2) ? 50 : (level == 3) ? 1000
+                      : random_between(rng_stimulus, 51, 4000);
+      x += random_between(rng_stimulus, 1, 3);
+    end
+    target_sum[1] = 49;
+    queue_shot(32'h5B1C_0000, 16'h8000);
+
+    // equal intensities keep bin order
+    flat_target(0);
+    for (int k = 0; k < 60; k++)
+      target_sum[3 + 7 * k] = 100;
+    queue_shot(32'h5B1C_0001, 16'h8000);
+
+    // runs at bins 0, 1021 and 1023, a single bin, a wide spike
+    flat_target(0);
+    target_sum[0] = 300;
+    target_sum[1] = 200;
+    target_sum[2] = 100;
+    target_sum[500] = 1000;
+    for (int b = 600; b <= 950; b++)
+      target_sum[b] = 60 + (b % 17) * 3;
+    target_sum[1021] = 77;
+    target_sum[1023] = 77;
+    queue_shot(32'h5B1C_0002, 16'h8000);
+
+    // 512 spikes, one every other bin
+    flat_target(0);
+    for (int b = 0; b < BINS; b += 2)
+      target_sum[b] = random_between(rng_stimulus, 50, 5000);
+    queue_shot(32'h5B1C_0003, 16'h8000);
+
+    // every other bin ending in the last pair
+    flat_target(0);
+    for (int b = 1; b < BINS; b += 2)
+      target_sum[b] = 60 + (b % 5);
+    queue_shot(32'h5B1C_0004, 16'h8000);
+    wait_quiet();
+    read_average(8);
+  endtask
+
+  // RUN: FIT EDGES
+  task automatic run_fit_edges();
+    load_calibration(CAL_UNIT);
+    for (int w = 0; w < 2 * ROWS; w++)
+      cal_intended[w] = {16'hFFFF, 16'h8000};
+    for (int w = (BINS - 2) * ROWS; w < BINS * ROWS; w++)
+      cal_intended[w] = {16'hFFFF, 16'h8000};
+    repair_calibration();
+    ahb_write(REG_PIXEL, 32'h0000_8000);
+
+    // dark shot
+    ahb_write(REG_SPIKE, 32'd5000);
+    for (int b = 0; b < BINS; b++)
+      target_sum[b] = random_between(rng_stimulus, -60, 60);
+    queue_shot(32'hF17E_0000, 16'h8000);
+
+    // both windows empty, then one-bin windows
+    wait_headers(1);
+    ahb_write(REG_SPIKE, 32'd200);
+    write_window(REG_WINDOW_A, 1, 0);
+    write_window(REG_WINDOW_B, 1023, 1022);
+    spectrum_target(20, 300, 3000);
+    queue_shot(32'hF17E_0001, 16'h8000);
+    wait_headers(2);
+    write_window(REG_WINDOW_A, 10, 10);
+    write_window(REG_WINDOW_B, 10, 10);
+    spectrum_target(20, 300, 3000);
+    queue_shot(32'hF17E_0002, 16'h8000);
+
+    // the steepest slopes, from two neighbouring bins, saturate the corrected bins far away
+    wait_headers(3);
+    write_window(REG_WINDOW_A, 0, 0);
+    write_window(REG_WINDOW_B, 1, 1);
+    ahb_write(REG_SPIKE, 32'd1);
+    spectrum_target(20, 300, 3000);
+    target_sum[0] = -1048576;
+    target_sum[1] = 1048576;
+    queue_shot(32'hF17E_0003, 16'hFFFF);
+    wait_headers(4);
+    ahb_write(REG_SPIKE, 32'h7F_FFFF);
+    target_sum[0] = 1048576;
+    target_sum[1] = -1048576;
+    queue_shot(32'hF17E_0004, 16'hFFFF);
+
+    // the last pair of bins extrapolated back to bin 0
+    wait_headers(5);
+    write_window(REG_WINDOW_A, 1022, 1022);
+    write_window(REG_WINDOW_B, 1023, 1023);
+    ahb_write(REG_SPIKE, 32'd1000);
+    spectrum_target(5, 300, 3000);
+    target_sum[1022] = 1048576;
+    target_sum[1023] = -1048576;
+    queue_shot(32'hF17E_0005, 16'h8000);
+
+    // one window holding every bin
+    wait_headers(6);
+    write_window(REG_WINDOW_A, 0, 1023);
+    write_window(REG_WINDOW_B, 0, 1023);
+    spectrum_target(10, 300, 3000);
+    queue_shot(32'hF17E_0006, 16'h8000);
+    wait_quiet();
+    read_average(8);
+  endtask
+
+  // RUN: FRAMING
+  task automatic run_framing();
+    logic [31:0] data;
+    load_calibration(CAL_NORMAL);
+    noise_amplitude = 3;
+    spectrum_target(10, 300, 3000);
+    queue_columns(0, 5);
+    queue_shot(32'hF4A0_0000, 16'h8000);
+    queue_columns(10, 3, 7);
+    spectrum_target(10, 300, 3000);
+    queue_shot(32'hF4A0_0001, 16'h8000, 700);
+    spectrum_target(10, 300, 3000);
+    queue_shot(32'hF4A0_0002, 16'h8000);
+    queue_header(32'hF4A0_0003, 16'h8000);
+    spectrum_target(10, 300, 3000);
+    queue_shot(32'hF4A0_0004, 16'h8000);
+    queue_shot(32'hF4A0_0005, 16'h8000, 1023);
+    queue_shot(32'hF4A0_0006, 16'h8000, 1);
+    queue_shot(32'hF4A0_0007, 16'h8000);
+    wait_headers(3);
+    ahb_read(REG_FRAMING, data);
+    wait_quiet();
+    read_average(8);
+
+    // the dropped count saturates
+    for (int i = 0; i < 65540; i++)
+      ingress_queue.push_back('{first: 1'b0, data: {4{next_random(rng_stimulus)}}, gap: 0});
+    wait_ingress_empty();
+    ahb_read(REG_FRAMING, data);
+    queue_shot(32'hF4A0_0008, 16'h8000);
+    wait_quiet();
+  endtask
+
+  // RUN: SATURATION
+  task automatic run_saturation();
+    load_calibration(CAL_WIDE);
+    raw_samples = 1'b1;
+    queue_shot(32'h5A70_0000, 16'hFFFF);
+    wait_headers(1);
+    ahb_write(REG_PIXEL, 32'h0000_8000);
+    queue_shot(32'h5A70_0001, 16'hFFFE);
+    wait_headers(2);
+    ahb_write(REG_PIXEL, 32'd1000);
+    queue_shot(32'h5A70_0002, 16'h8001);
+    wait_headers(3);
+    ahb_write(REG_PIXEL, 32'h0000_FE0C);
+    queue_shot(32'h5A70_0003, 16'h0001);
+    wait_headers(4);
+    ahb_write(REG_PIXEL, 32'h0000_7FFF);
+    queue_shot(32'h5A70_0004, 16'hC000);
+    wait_quiet();
+    read_average(8);
+  endtask
+
+  // RUN: COLLISIONS
+  task automatic wait_shots_complete(int count);
+    while (shot_index < count)
+      @(posedge clk);
+    #(core_drive_ns + 0.1);
+  endtask
+
+  task automatic run_collisions();
+    logic [31:0] data;
+    other_percent = 5;
+    load_calibration(CAL_NORMAL, 1'b1);
+    ahb_write(REG_SPIKE, 32'd300);
+    noise_amplitude = 5;
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'hC011_0000, 16'h8000);
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'hC011_0001, 16'h8000);
+
+    // columns behind the running shot, used again by the next one
+    wait_headers(1);
+    wait_column(600);
+    rewrite_columns(0, 32, 6);
+
+    // columns ahead of the running shot, and settings for the next shot
+    wait_headers(2);
+    wait_column(100);
+    rewrite_columns(900, 8, 4);
+    ahb_write(REG_SPIKE, 32'd350);
+    write_window(REG_WINDOW_A, 10, 90);
+    ahb_read(REG_SHOTS, data);
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'hC011_0002, 16'h8000);
+
+    // average read while the post pass owns the port
+    wait_shots_complete(2);
+    wait_core(150);
+    for (int i = 0; i < 3; i++)
+      void'(ahb_post(AHB_READ, 16'h8000 + 16'(4 * random_between(rng_stimulus, 0, BINS - 1)), '0, 3'd2, 1'b0, 400));
+    ahb_idle();
+
+    // a long egress stall never holds the fabric
+    wait_headers(3);
+    wait_column(300);
+    spec_pattern.forced_low_until = core_cycle + 3000;
+    rec_pattern.forced_low_until  = core_cycle + 3000;
+    wait_core(20);
+    for (int i = 0; i < 4; i++) begin
+      void'(ahb_post(AHB_READ, 16'h8000 + 16'(4 * random_between(rng_stimulus, 0, BINS - 1)), '0, 3'd2, 1'b0, 60));
+      void'(ahb_post(AHB_READ, REG_RECORDS, '0, 3'd2, 1'b0, 60));
+    end
+    rewrite_columns(10, 4, 4, 60);
+    ahb_idle();
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'hC011_0003, 16'h8000);
+    wait_quiet();
+    read_average(16);
+  endtask
+
+  // RUN: RESETS ALONE
+  task automatic run_resets_alone();
+    load_calibration(CAL_NORMAL);
+    noise_amplitude = 5;
+    ahb_write(REG_SPIKE, 32'd250);
+    write_window(REG_WINDOW_A, 0, 80);
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h2E5E_0000, 16'h8000);
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h2E5E_0001, 16'h8000);
+
+    // core reset in a shot with accesses in flight, after which the rest of the shot is dropped
+    wait_headers(2);
+    wait_column(500);
+    void'(ahb_post(AHB_READ, REG_SHOTS, '0, 3'd2));
+    void'(ahb_post(AHB_WRITE, REG_PIXEL, 32'd7, 3'd2));
+    rewrite_columns(0, 2, 2);
+    wait_fab(3);
+    core_reset_pulse(300.0);
+    post_reset_probe();
+    wait_ingress_empty();
+    ahb_idle();
+    read_all_registers();
+    repair_calibration();
+    ahb_write(REG_SPIKE, 32'd250);
+    write_window(REG_WINDOW_A, 20, 120);
+    write_window(REG_WINDOW_B, 800, 900);
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h2E5E_0002, 16'h8000);
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h2E5E_0003, 16'h8000);
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h2E5E_0004, 16'h8000);
+
+    // fabric reset in a burst of writes and reads, while the core keeps its settings and shots
+    wait_headers(4);
+    wait_column(300);
+    rewrite_columns(0, 8, 3);
+    void'(ahb_post(AHB_WRITE, REG_PIXEL, 32'd3, 3'd2));
+    void'(ahb_post(AHB_READ, 16'h8010, '0, 3'd2));
+    wait_fab(random_between(rng_stimulus, 8, 30));
+    fabric_reset_pulse(200.0);
+    post_reset_probe();
+    wait_fab(40);
+    ahb_idle();
+    read_all_registers();
+    for (int w = 0; w < 8 * ROWS; w += 3)
+      void'(ahb_post(AHB_READ, 16'(4 * w), '0, 3'd2));
+    repair_calibration();
+    wait_quiet();
+
+    // fabric reset while a calibration read waits for a free slot of the running shot, then new accesses at once
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h2E5E_0005, 16'h8000);
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h2E5E_0006, 16'h8000);
+    wait_headers(6);
+    wait_column(200);
+    void'(ahb_post(AHB_READ, 16'(4 * random_between(rng_stimulus, 0, CAL_WORDS - 1)), '0, 3'd2));
+    wait_fab(12);
+    fabric_reset_pulse(RESET_MIN_NS);
+    post_reset_probe();
+    void'(ahb_post(AHB_READ, REG_WINDOW_A, '0, 3'd2));
+    void'(ahb_post(AHB_WRITE, REG_PIXEL, 32'd5, 3'd2));
+    void'(ahb_post(AHB_READ, REG_PIXEL, '0, 3'd2));
+    void'(ahb_post(AHB_READ, REG_SPIKE, '0, 3'd2));
+    ahb_idle();
+    wait_quiet();
+
+    // core reset while idle: the settings return to reset values, the average memory keeps its words
+    core_reset_pulse(200.0);
+    post_reset_probe();
+    read_average(4);
+    ahb_idle();
+    read_all_registers();
+    write_window(REG_WINDOW_B, 900, 1000);
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h2E5E_0007, 16'h8000);
+    wait_quiet();
+    read_average(16);
+  endtask
+
+  // RUN: RESET LENGTH
+  task automatic reset_in_crossing(bit write, bit core, int offset);
+    int id;
+    logic [31:0] data;
+    if (write)
+      id = ahb_post(AHB_WRITE, REG_SPIKE, 32'(random_between(rng_stimulus, 2, 8000)), 3'd2);
+    else
+      id = ahb_post(AHB_READ, REG_SPIKE, '0, 3'd2);
+    while (!(data_active && data_command.id == id) && !ahb_done.exists(id))
+      @(posedge fab_clk);
+    #(FAB_DRIVE_NS + 0.1);
+    for (int i = 0; i < offset && !ahb_done.exists(id); i++)
+      wait_fab(1);
+    if (core)
+      core_reset_pulse(RESET_MIN_NS);
+    else
+      fabric_reset_pulse(RESET_MIN_NS);
+    wait_fab(20);
+    ahb_read(REG_ID, data);
+    ahb_read(REG_SPIKE, data);
+  endtask
+
+  task automatic calibration_write_in_crossing(bit core, int offset);
+    int w = random_between(rng_stimulus, 0, CAL_WORDS - 1);
+    int id = ahb_post(AHB_WRITE, 16'(4 * w), new_calibration(w), 3'd2);
+    ahb_wait(id);
+    wait_fab(offset);
+    if (core)
+      core_reset_pulse(RESET_MIN_NS);
+    else
+      fabric_reset_pulse(RESET_MIN_NS);
+    wait_fab(20);
+    void'(ahb_post(AHB_READ, 16'(4 * w), '0, 3'd2));
+    ahb_idle();
+  endtask
+
+  task automatic run_reset_length();
+    int write_length;
+    int read_length;
+    int id;
+    load_calibration(CAL_NORMAL);
+    noise_amplitude = 5;
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h7E57_0000, 16'h8000);
+    wait_quiet();
+
+    // each reset alone and both together, at the minimum length
+    ahb_write(REG_SPIKE, 32'd321);
+    write_window(REG_WINDOW_A, 30, 70);
+    core_reset_pulse(RESET_MIN_NS);
+    post_reset_probe();
+    read_average(4);
+    ahb_idle();
+    read_all_registers();
+    ahb_write(REG_SPIKE, 32'd321);
+    write_window(REG_WINDOW_A, 40, 140);
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h7E57_0001, 16'h8000);
+    wait_quiet();
+    fabric_reset_pulse(RESET_MIN_NS, 1, REG_SPIKE, 32'h0000_5A5A);
+    post_reset_probe();
+    ahb_idle();
+    read_all_registers();
+    fabric_reset_pulse(RESET_MIN_NS, 2, REG_WINDOW_B, 32'h0123_0045);
+    post_reset_probe();
+    ahb_idle();
+    read_all_registers();
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h7E57_0002, 16'h8000);
+    wait_quiet();
+    both_reset_pulse(RESET_MIN_NS);
+    post_reset_probe();
+    ahb_idle();
+    read_all_registers();
+
+    // length of each crossing
+    id = ahb_post(AHB_WRITE, REG_SPIKE, 32'd77, 3'd2);
+    while (!(data_active && data_command.id == id)) @(posedge fab_clk);
+    write_length = 0;
+    while (!ahb_done.exists(id)) begin
+      @(posedge fab_clk);
+      write_length++;
+    end
+    id = ahb_post(AHB_READ, REG_SPIKE, '0, 3'd2);
+    while (!(data_active && data_command.id == id)) @(posedge fab_clk);
+    read_length = 0;
+    while (!ahb_done.exists(id)) begin
+      @(posedge fab_clk);
+      read_length++;
+    end
+    $display("crossing: write %0d, read %0d fabric cycles", write_length, read_length);
+
+    // a reset in each cycle of a write crossing and of a read crossing
+    for (int k = 0; k <= write_length + 1; k++) begin
+      reset_in_crossing(1'b1, 1'b0, k);
+      reset_in_crossing(1'b1, 1'b1, k);
+    end
+    for (int k = 0; k <= read_length + 1; k++) begin
+      reset_in_crossing(1'b0, 1'b0, k);
+      reset_in_crossing(1'b0, 1'b1, k);
+    end
+    for (int k = 0; k < 6; k++) begin
+      calibration_write_in_crossing(1'b0, k);
+      calibration_write_in_crossing(1'b1, k);
+    end
+    repair_calibration();
+    ahb_write(REG_SPIKE, 32'd300);
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h7E57_0003, 16'h8000);
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h7E57_0004, 16'h8000);
+    wait_quiet();
+    read_average(16);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("verbose=%d", verbose));
+    ingress_saturated = (test_name != "gaps" && test_name != "framing");
+    core_drive_ns = period_ns / 4.0;
+    rng_stimulus ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
+    rng_gaps     ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+    rng_spec     ^= 64'(seed) * 64'hBF58_476D_1CE4_E5B9;
+    rng_rec      ^= 64'(seed) * 64'h94D0_49BB_1331_11EB;
+    rng_bus      ^= 64'(seed) * 64'hD6E8_FEB8_6659_FD93;
+    engine = new(SPIKE_DEPTH);
+    calibration_init();
+    set_register_defaults();
+    core_reset_model();
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(real'(next_random(rng_bus) % 1000) / 100.0);
+        forever begin
+          fab_clk = 1'b1;
+          #(FAB_PERIOD_NS / 2.0);
+          fab_clk = 1'b0;
+          #(FAB_PERIOD_NS / 2.0);
+        end
+      end
+      begin
+        #(5_000_000.0);
+        fail("watchdog: time limit");
+        $finish;
+      end
+    join_none
+    power_up();
+    case (test_name)
+      "workload":     run_workload();
+      "backpressure": run_backpressure();
+      "gaps":         run_gaps();
+      "resets_alone": run_resets_alone();
+      "reset_length": run_reset_length();
+      "collisions":   run_collisions();
+      "settings":     run_settings();
+      "spikes":       run_spikes();
+      "fit_edges":    run_fit_edges();
+      "framing":      run_framing();
+      "saturation":   run_saturation();
+      default:        fail($sformatf("bench: unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
