@@ -1,4 +1,4 @@
-include tools/tools.mk
+include tools/tools.mk tools/equiv.mk
 
 TOP := saluda_sme
 BUILD := build
@@ -151,7 +151,7 @@ KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, sg13g2_stdcell/veril
 
 # SCAN SHIFT SIMULATION
 # Any stage's netlist can be flushed, for example with SCAN_NETLIST=$(BUILD)/route/$(TOP).v.
-SCAN_NETLIST := $(BUILD)/place/$(TOP).v
+SCAN_NETLIST := $(BUILD)/final/$(TOP).v
 SCAN_DIR = $(BUILD)/scan-sim/$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
 
 scan-sim: $(SCAN_NETLIST)
@@ -228,6 +228,45 @@ test-xcheck:
 	    echo "$$case: fails as expected"; grep FAIL $$log; \
 	done
 
+# EQUIVALENCE
+# The check runs in the real folder behind the build link, which it needs, with its inputs one folder below. Any
+# other netlist can be given with EQUIV_NETLIST, and EQUIV_DIR keeps its run apart.
+EQUIV_NETLIST := $(BUILD)/final/$(TOP).v
+EQUIV_DIR := $(BUILD)/equiv
+
+.PHONY: equiv test-equiv
+
+equiv: $(EQUIV_NETLIST) $(BUILD)/synth/$(TOP).v
+	@mkdir -p $(EQUIV_DIR)/inputs
+	@$(EQUIV_REFERENCE) --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) \
+	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; echo "equiv: FAIL, no reference"; exit 1; }
+	@$(EQUIV_JOB) --netlist $(EQUIV_NETLIST) --dir $(EQUIV_DIR) --design design.json --hints $(BUILD)/synth/stages
+	@(cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml) > $(EQUIV_DIR)/run.log 2>&1; \
+	    $(EQUIV_VERDICT) --status $$? --report $(EQUIV_DIR)/report.json
+
+# Each case changes a gate of the final netlist, and the check must fail with every line that its '# expect:'
+# comments give.
+EQUIV_CASES := $(wildcard tests/cases/equiv_*.txt)
+
+test-equiv: $(BUILD)/final/$(TOP).v $(BUILD)/synth/$(TOP).v
+	@test -n "$(EQUIV_CASES)" || { echo "no equivalence cases in tests/cases"; exit 1; }
+	@mkdir -p $(BUILD)/equiv/cases
+	@for case in $(EQUIV_CASES); do \
+	    name=$$(basename $$case .txt); \
+	    $(PYTHON) tests/equiv/break_gate.py $< $$case $(BUILD)/equiv/cases/$$name.v || exit 1; \
+	    log=$(BUILD)/equiv/cases/$$name.log; \
+	    if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/equiv/cases/$$name.v \
+	        EQUIV_DIR=$(BUILD)/equiv/cases/$$name > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    sed -n 's/^# expect: //p' $$case > $$log.expect; \
+	    test -s $$log.expect || { echo "$$case: no '# expect:' line"; exit 1; }; \
+	    while IFS= read -r expected; do \
+	        grep -qF "$$expected" $$log || { echo "$$case: fails otherwise than expected"; grep FAIL $$log; exit 1; }; \
+	    done < $$log.expect; \
+	    echo "$$case: fails as expected"; grep "^equiv:" $$log; \
+	done
+
 early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
 
@@ -237,11 +276,18 @@ clean:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := function place check-floorplan test-check-floorplan early
+CI_STEPS := function finish check-floorplan test-check-floorplan early layout-check scan-sim test-scan-sim \
+    xcheck test-xcheck
 
-.PHONY: ci function
+.PHONY: ci function layout-check
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+
+# Routed-layout checks of the sign-off command: legal macros, connected supplies, routed nets, router rules,
+# constraints that match, and slack.
+layout-check: $(BUILD)/final/$(TOP).gds
+	signoff run signoff/$(TOP).toml --only placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions \
+	    --out $(BUILD)/signoff-layout
 
 ci:
 	@passed=0; failed=0; \

@@ -189,3 +189,22 @@ Findings
        (specification, "Framing"). A core reset in mid-shot leaves a partial frame, so the framer is reset with
        the core (saluda-sme interface, "Integration notes").
      - ``test=framing``
+   * - RV1
+     - Found by the testbench while it was written. A transfer sampled on the second ``fab_clk`` edge after
+       ``fab_rst_n`` rises was answered OKAY with no effect, because the AHB slave was still in reset behind its
+       synchronizer. The plan gave no release timing, so the bench's master started at once.
+     - medium
+     - The specification now gives the release of each domain ("Clocks, resets and modes"). The slave takes
+       transfers from the third ``fab_clk`` edge and ignores, with OKAY, a transfer sampled earlier, because
+       ``ahb_hreadyout`` stays high in reset as AHB-Lite requires and the raw reset pin may reach only the
+       synchronizers. The bus master leaves reset through a two-stage synchronizer (interface, "Integration
+       notes"). No design change.
+     - ``test=resets_alone``, ``test=reset_length,seed=3`` (writes on edges 1 and 2 are checked to be ignored)
+   * - RV2
+     - Found by the testbench. ``FIT_SATURATED`` cannot be reached from the pins. Bins stay below 2^19, so the slope
+       stays below about 2^36 and the intercept below about 2^39 in their formats, far under the 48-bit clamp.
+     - low
+     - None. The clamp and flag stay as the specification states, for windows and formats that may change, and
+       the reference model implements them.
+     - not covered: no test reaches the clamp from the pins
+

@@ -79,24 +79,30 @@ proc output_net {block inst} {
     return $net
 }
 
-# A scan output carries the tie cell of the RTL until it is stitched.
+# A scan output carries a tie cell of the RTL, and synthesis may have put a buffer behind it. Once the port moves
+# to its chain, that driver chain reads nothing and is removed back to the tie.
 proc attach_scan_out {block name net} {
     set bterm [$block findBTerm $name]
     set old [$bterm getNet]
     $bterm disconnect
     $bterm connect $net
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+        set driver ""
         set loads 0
         foreach iterm [$old getITerms] {
             if {[$iterm isInputSignal]} { incr loads }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$loads == 0} {
-            foreach iterm [$old getITerms] {
-                set driver [$iterm getInst]
-                if {[string match sg13g2_tie* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
-            }
-            if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+        if {$loads > 0 || $driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} break
+        set next "NULL"
+        if {[string match sg13g2_buf_* $master]} {
+            set next [[$driver findITerm A] getNet]
         }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        set old $next
     }
 }
 

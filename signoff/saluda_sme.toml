@@ -117,3 +117,9 @@ reason = "test_mode bypasses the reset synchronizers while the chains shift"
 
 [decks]
 extra_rules = false
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ and NONSEQ transfers alike, so only ahb_htrans[1] (a transfer or not) is read"
