@@ -277,7 +277,7 @@ clean:
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := function finish check-floorplan test-check-floorplan early layout-check scan-sim test-scan-sim \
-    xcheck test-xcheck
+    xcheck test-xcheck equiv test-equiv
 
 .PHONY: ci function layout-check
 function:
