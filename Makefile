@@ -298,3 +298,25 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# SIGN-OFF
+# Rebuilds every stage from the committed files, runs the whole sign-off command and then the project's own
+# checks. Each step runs even when an earlier one failed, and the last line counts them.
+SIGNOFF_STEPS := signoff-run check-floorplan test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck \
+    equiv test-equiv
+
+.PHONY: signoff signoff-run
+signoff-run: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
+	signoff run signoff/$(TOP).toml
+
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory finish
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
