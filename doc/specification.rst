@@ -467,6 +467,26 @@ netlist (before tree and repair buffers) and the macros fill 62% of it. The firs
 - Every macro has a 20 um halo for the hold buffers that its inputs need (hold into a macro is about 0.85 ns on
   ``A_ADDR`` and 1.05 ns on ``A_DIN`` at the slow corner).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a606149, after the first whole sign-off run (runs/, signoff-1) asked for no RTL
+change. The outline is frozen with it and the flow no longer sizes the die from the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 3139.20 x 1961.82 um (6.159 mm2, aspect 1.6001)
+   * - core
+     - 3098.88 x 1916.46 um, lower left corner at (20.16, 22.68) um, 507 rows of 6,456 sites
+   * - starting utilization
+     - 61.88% (2.153 mm2 of scan-netlist cells and 1.522 mm2 of macros)
+
+A later RTL change needs a reason from a report, a review or a failing test.
+
 Clocking
 ~~~~~~~~
 

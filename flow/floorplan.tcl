@@ -42,6 +42,16 @@ set core_height [expr {$rows * $row_height}]
 set core_width [expr {$die_aspect * ($core_height + 2 * $margin_y) - 2 * $margin_x}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+
+# The outline is frozen: the netlist's own size is printed for comparison but no longer moves the die.
+if {[info exists frozen_rows]} {
+    puts [format "floorplan: the netlist asks for %d rows of %d sites, the frozen outline has %d of %d" \
+        $rows $sites $frozen_rows $frozen_sites]
+    set rows $frozen_rows
+    set sites $frozen_sites
+    set core_height [expr {$rows * $row_height}]
+    set core_width [expr {$sites * $site_width}]
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
