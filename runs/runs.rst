@@ -58,3 +58,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 2.33
      - `First routed layout <route-1.rst>`_
+   * - signoff-1
+     - 4292cc5
+     - sign-off, 27 of 30 checks
+     - +0.229
+     - 0.000
+     - -0.001
+     - n/a
+     - 0
+     - 2.33
+     - `First whole sign-off run <signoff-1.rst>`_
