@@ -176,7 +176,7 @@ def main():
     sizes = read_lef_sizes()
     settings = read_settings(args.settings)
     for key in ("target_utilization", "die_aspect", "macro_halo", "min_routing_layer", "max_routing_layer",
-                "supply_stripe_layer", "macro_stripe_layer"):
+                "supply_stripe_layer", "stripe_layer"):
         if key not in settings:
             raise ValueError(f"{args.settings}: no setting {key}")
     halo = float(settings["macro_halo"])
@@ -187,8 +187,8 @@ def main():
     layers_ok = (settings["min_routing_layer"] in SIGNAL_LAYERS and settings["max_routing_layer"] in SIGNAL_LAYERS)
     check.expect(layers_ok, f"signal routing layers {settings['min_routing_layer']}-{settings['max_routing_layer']}"
                  " within Metal1..Metal5")
-    check.expect(settings["supply_stripe_layer"] == "TopMetal1" and settings["macro_stripe_layer"] == "Metal5",
-                 "supply stripes on TopMetal1, macro stripes on Metal5")
+    check.expect(settings["supply_stripe_layer"] == "TopMetal1" and settings["stripe_layer"] == "Metal5",
+                 "supply stripes on TopMetal1, grid stripes on Metal5")
 
     # STARTING UTILIZATION
     scan = parse_layout(args.scan_def)
