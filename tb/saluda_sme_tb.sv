@@ -276,6 +276,7 @@ module saluda_sme_tb;
   longint latency_best = NEVER;
   int     held_edges = 0;
   int     backpressure_edges = 0;
+  int     idle_first_edges = 0;        // in_first high with in_valid low
   longint last_progress = 0;
   longint core_reset_fall_fab = -1000;
   bit     outputs_defined = 1'b0;
@@ -605,6 +606,8 @@ module saluda_sme_tb;
       else
         take_column(s_in_data);
     end
+    if (s_rst_n && !s_in_valid && s_in_first)
+      idle_first_edges++;
     if (s_rst_n && rst_n && s_spec_valid === 1'b1 && s_spec_ready)
       spectrum_transfer();
     if (s_rst_n && rst_n && s_rec_valid === 1'b1 && s_rec_ready)
@@ -1489,6 +1492,8 @@ module saluda_sme_tb;
     wait_core(200);
     if (spec_expected.size() != 0 || record_expected.size() != 0)
       fail("bench: egress not drained at the end");
+    if (idle_first_edges == 0)
+      fail("bench: in_first never high while in_valid was low");
     $write("run %s: %0d shots, %0d core cycles, %0d fabric cycles, ", test_name, shot_index, core_cycle, fab_cycle);
     $display("latency %0d to %0d, %0d held edges, %0d back-pressure edges",
              latency_best, latency_worst, held_edges, backpressure_edges);
@@ -2114,6 +2119,7 @@ module saluda_sme_tb;
     rng_spec     ^= 64'(seed) * 64'hBF58_476D_1CE4_E5B9;
     rng_rec      ^= 64'(seed) * 64'h94D0_49BB_1331_11EB;
     rng_bus      ^= 64'(seed) * 64'hD6E8_FEB8_6659_FD93;
+    rng_junk     ^= 64'(seed) * 64'h8E4B_2D6C_1F35_A9E7;
     engine = new(SPIKE_DEPTH);
     calibration_init();
     set_register_defaults();
