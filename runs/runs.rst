@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run that decided something, newest last. Slack is at the slow corner in ``func`` with 5% derates and 280 ps of
+Every run that decided something, newest last. ``signoff.csv`` holds the main figures of the last whole sign-off
+run, written by the sign-off command with ``--record``; the command's record check compares later runs with it. Slack is at the slow corner in ``func`` with 5% derates and 280 ps of
 setup uncertainty, hold at the fast corner. Before the clock tree, hold is timed with ideal clocks and is only a
 guide. Overflow is the global router's. Area is the standard-cell area of the placed design (design area less the 1.522 mm2 of macros).
 
@@ -68,3 +69,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 2.33
      - `First whole sign-off run <signoff-1.rst>`_
+   * - signoff-2
+     - 6844f66
+     - sign-off, SIGNOFF PASS
+     - +0.356
+     - 0.000
+     - +0.049
+     - n/a
+     - 0
+     - 2.32
+     - `Second whole sign-off run <signoff-2.rst>`_
