@@ -35,3 +35,25 @@ under 0.1% on each rail, no router, DRC or LVS violation, and the mutant check p
 The DRC ran without the kit's extra rules, which a design of over 10,000 cells may leave out, and without the
 density rules, since the GDS holds no metal fill. The SRAMs are the kit's black boxes in DRC and LVS. The static
 drop feeds each rail at all of its TopMetal1 pins, so it is the block's share of the chip's budget only.
+
+Mutant survivors
+----------------
+
+The control draw left survivors in the CI run of the same commit. One got a better test, and three cannot be
+reached from the pins:
+
+- ``stage1_valid`` stuck at 1 in the ingress header decode (rtl/sme_ingress.sv, ``stage1_valid & stage1_first``).
+  The testbench's stream of idle values was never seeded, so ``in_first`` was never high between beats. It is now
+  seeded, and every run fails if ``in_first`` was never high while ``in_valid`` was low (commit after 7190f3b). All
+  twelve runs fail on this mutant.
+- ``~page_busy[next_page]`` stuck at 1 in the header interlock. Every stall holds the whole engine and the
+  ingress together, so the header of shot s+2 comes at least 2,050 moving edges after that of shot s, while the
+  page of shot s is read about 1,600 edges after its header. The interlock never binds.
+- The restart flag of an average word loaded on the inverted condition (rtl/sme_average.sv,
+  ``!hold && second_pair``). The flag it copies changes only when a post pass starts, which cannot happen within
+  the two edges between a word's second pair and its write.
+- The fit job accepted without ``fit_job_ready`` (rtl/sme_fit.sv). Ready is low only while the shared multiplier
+  serves moment jobs, which end about 800 edges after a shot's last column, well before the next shot's fit.
+
+These three stay in the design as guards and are listed here as weaknesses of the testbench that no pin-level
+test can close.
