@@ -44,7 +44,7 @@ reached from the pins:
 
 - ``stage1_valid`` stuck at 1 in the ingress header decode (rtl/sme_ingress.sv, ``stage1_valid & stage1_first``).
   The testbench's stream of idle values was never seeded, so ``in_first`` was never high between beats. It is now
-  seeded, and every run fails if ``in_first`` was never high while ``in_valid`` was low (commit after 7190f3b). All
+  seeded, and every run fails if ``in_first`` was never high while ``in_valid`` was low (commit 60b59a1). All
   twelve runs fail on this mutant.
 - ``~page_busy[next_page]`` stuck at 1 in the header interlock. Every stall holds the whole engine and the
   ingress together, so the header of shot s+2 comes at least 2,050 moving edges after that of shot s, while the
