@@ -320,3 +320,12 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# PICTURES FOR THE RECORDS
+# runs/images holds small pictures of the placed and routed layout, made here from the stage databases.
+.PHONY: runs-images
+runs-images: $(BUILD)/place/$(TOP).def $(BUILD)/final/$(TOP).odb
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(BUILD)/place/$(TOP).def IMAGE_FILE=runs/images/place.png \
+	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/place/image_small.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_FILE=runs/images/route.png \
+	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/final/image_small.log 2>&1

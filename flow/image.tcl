@@ -5,4 +5,6 @@ read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 read_def $::env(IMAGE_DEF)
 
-save_image -width 2400 $::env(IMAGE_FILE)
+set width 2400
+if {[info exists ::env(IMAGE_WIDTH)]} { set width $::env(IMAGE_WIDTH) }
+save_image -width $width $::env(IMAGE_FILE)
