@@ -79,3 +79,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 2.32
      - `Second whole sign-off run <signoff-2.rst>`_
+   * - signoff-3
+     - 7190f3b
+     - make signoff from a clean checkout, 29 of 30 (record: power after a testbench change, renewed)
+     - +0.356
+     - 0.000
+     - +0.049
+     - n/a
+     - 0
+     - 2.32
+     - `Sign-off from a clean checkout <signoff-3.rst>`_

@@ -10,7 +10,7 @@ saluda_sme,exceptions,10
 saluda_sme,hold_slack_ns,0.048576
 saluda_sme,max_delays_ns,49.259
 saluda_sme,period_ns,9.259
-saluda_sme,power_mw,45.0738
+saluda_sme,power_mw,48.5263
 saluda_sme,setup_slack_ns,0.355893
 saluda_sme,synth_cells,110880
 saluda_sme,timed_endpoints,87998
