@@ -147,8 +147,10 @@ Findings
        that the requirements estimate.
      - low
      - The first synthesis sets ``SPIKE_DEPTH``. If the design is still off the planned size at a depth within
-       12 to 64, the planned size is corrected, and the design is neither padded nor cut.
-     - first placement run (``runs/``)
+       12 to 64, the planned size is corrected, and the design is neither padded nor cut. The sweep measured
+       about 770 cells a slot (36,000 cells between depths 12 and 48), and depth 12 gave 108,662 cells, nearest
+       105,000 (specification, "Sizing").
+     - depth sweep of the first synthesis (``runs/``)
    * - SR1
      - With ``rec_ready`` held low (framer link down), a calibration write followed by a status read keeps
        ``ahb_hreadyout`` low for as long as the stall lasts, because the stall gates every macro enable and bars
