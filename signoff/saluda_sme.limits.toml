@@ -71,6 +71,23 @@ top_supply_layer = "TopMetal1"
 figure = "die_area_um2"
 max = 7000000
 
+# Outline frozen at RTL freeze: 6456 sites by 507 rows of core, 3139.20 x 1961.82 um of die.
+[[goal]]
+figure = "frozen_die_area_um2"
+value = "die_area_um2"
+min = 6158000
+max = 6159100
+
+[[goal]]
+figure = "die_width_um"
+min = 3139.1
+max = 3139.3
+
+[[goal]]
+figure = "die_height_um"
+min = 1961.7
+max = 1961.9
+
 [[goal]]
 figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
