@@ -36,12 +36,18 @@ set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric -max $scan_delay [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -max $scan_delay [get_ports {scan_out[8]}]
+set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -max $scan_delay -add_delay [get_ports scan_en]
 
 # RESETS
 set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_input_delay {*}$fabric 0.0 [get_ports fab_rst_n]
-# The reset pins assert asynchronously and are released through each domain's two-flop synchronizer (bypassed in
-# shift mode), so only their delay is bounded.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n fab_rst_n}]
+# rst_n asserts asynchronously and is released through the core's two-flop synchronizer (bypassed in shift mode),
+# so only its delay is bounded.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 # No hold relation exists for an asynchronous reset.
-set_false_path -hold -from [get_ports {rst_n fab_rst_n}]
+set_false_path -hold -from [get_ports rst_n]
+
+# fab_rst_n is released on a fab_clk edge within the AHB budget and has no synchronizer, so its release is timed
+# as recovery and removal at every fabric register.
+set_input_delay {*}$fabric -min 0.0 [get_ports fab_rst_n]
+set_input_delay {*}$fabric -max 9.0 [get_ports fab_rst_n]

@@ -46,7 +46,7 @@ Ports
      - 1
      - released on ``fab_clk``
      - south
-     - fabric reset, active low, asserted asynchronously
+     - fabric reset, active low, asserted asynchronously, released on a ``fab_clk`` edge within the AHB budget
    * - ``in_valid``
      - in
      - 1
@@ -190,7 +190,7 @@ Ports
      - 1
      - static in func
      - south
-     - scan mode, bypasses the reset synchronizers
+     - scan mode, bypasses the core reset synchronizer
    * - ``scan_in``
      - in
      - 9
@@ -419,14 +419,16 @@ either outcome is correct and a test must accept both.
    * - fabric during an egress stall
      - Accesses complete, because the memories serve the fabric while the pipeline is held.
    * - fabric during a reset
-     - Every access gets ERROR while the core is in reset. During a fabric reset the slave takes no transfer.
+     - Every access gets ERROR while the core is in reset. During a fabric reset the slave samples no transfer.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer of its own domain, which
-``test_mode`` bypasses during scan. Each reset must be held low for at least eight ``fab_clk`` cycles (160 ns)
-while both clocks run. No port accepts a transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously and must be held low for at least eight ``fab_clk`` cycles (160 ns) while
+both clocks run. ``rst_n`` is released through a two-flop synchronizer on ``clk``, which ``test_mode`` bypasses
+during scan. ``fab_rst_n`` has no synchronizer and must rise 0 to 9 ns after a rising ``fab_clk`` edge, the same
+budget as the AHB inputs. The block times that release as recovery and removal. No port accepts a transfer while
+the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +445,8 @@ while both clocks run. No port accepts a transfer while the logic behind it is i
        the fabric domain sees the release through its synchronizer. The memories keep their contents, and the
        first shot after the reset writes the running average instead of updating it (``AVERAGE_RESTARTED``).
    * - ``fab_rst_n`` alone
-     - The AHB-Lite slave and the request side of the handshake are reset, and the slave takes no transfer.
+     - The AHB-Lite slave and the request side of the handshake are reset, and the slave samples no transfer.
+       It takes a transfer whose address phase is on the first ``fab_clk`` edge after ``fab_rst_n`` rises.
        Writes already answered OKAY still reach the calibration memory. A register or read access in flight is
        either completed or never started by the core (order free). The core keeps running shots with the
        settings it has.
@@ -459,9 +462,9 @@ Integration notes
 - The framer should be reset with the core. A core reset in mid-shot ends the spectrum without ``spec_last``,
   and only a framer reset discards that partial frame.
 - The calibration memory is loaded before the first shot, and calibration is changed between shots.
-- The AHB master must leave reset through a synchronizer of at least two stages on ``fab_clk``. The slave takes
-  transfers from the third ``fab_clk`` edge after ``fab_rst_n`` rises and ignores, with OKAY, a transfer sampled
-  earlier. After a core reset, accesses can get ERROR for five ``fab_clk`` cycles after ``rst_n`` rises.
+- ``fab_rst_n`` is released by the chip's reset controller on a ``fab_clk`` edge, like the bus master's own reset.
+  The slave takes a transfer from the first ``fab_clk`` edge after ``fab_rst_n`` rises. After a core reset,
+  accesses can get ERROR for five ``fab_clk`` cycles after ``rst_n`` rises.
 - Scan has two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and both clocks
   run at 25 MHz (40 ns). Chains 0 to 7 are in the core domain and chain 8 in the fabric domain, and no chain mixes
   domains. The chains are stitched in layout, so ``scan_out`` is 0 in the RTL.

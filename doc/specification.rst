@@ -413,8 +413,11 @@ Clocks, resets and modes
      - 40 ns
      - AHB-Lite slave, write side of the FIFO, request side of the handshake
 
-The clocks are asynchronous to each other. Each reset is asserted asynchronously and released through a two-flop
-synchronizer of its own domain, which ``test_mode`` bypasses during scan.
+The clocks are asynchronous to each other. Each reset is asserted asynchronously. The core reset is released
+through a two-flop synchronizer on ``clk``, which ``test_mode`` bypasses during scan. The fabric reset has no
+synchronizer. The chip releases ``fab_rst_n`` on a rising ``fab_clk`` edge, within the fabric input budget (0 to
+9 ns after the edge), and the release is timed at the pin as recovery and removal against ``fab_clk``. The fabric
+side then leaves reset on one edge, like the bus master beside it.
 
 Each end of a crossing is reset only within its own domain, so neither reset can clear a register that the other
 clock is sampling.
@@ -432,11 +435,10 @@ clock is sampling.
   are low during a core reset, and the AHB slave answers ERROR as above.
 - Release is synchronous in each domain. The core leaves reset on the second rising ``clk`` edge after ``rst_n``
   rises, and the fabric side sees that within three ``fab_clk`` edges more, so an access whose address phase falls
-  in the first five ``fab_clk`` cycles after ``rst_n`` rises can still get ERROR. The AHB slave leaves reset on the
-  second rising ``fab_clk`` edge after ``fab_rst_n`` rises and takes transfers from the third. A transfer sampled on
-  the first or second edge is ignored with an OKAY response, because ``ahb_hreadyout`` stays high in reset as
-  AHB-Lite requires and the raw reset pin may reach only the synchronizers. The bus master must therefore leave
-  reset through a synchronizer of at least two stages on ``fab_clk``.
+  in the first five ``fab_clk`` cycles after ``rst_n`` rises gets ERROR or completes normally, and changes
+  nothing when it gets ERROR. The AHB slave leaves reset on the first rising ``fab_clk`` edge after ``fab_rst_n``
+  rises, and a transfer whose address phase is sampled on that edge completes like any other. ``ahb_hreadyout``
+  is high during a fabric reset, as AHB-Lite requires, and the slave samples no transfer then.
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and both clocks run
 at 25 MHz. Scan chains never mix domains: eight chains in the core domain and one in the fabric domain, stitched
@@ -620,4 +622,4 @@ synchronized core reset ``rst_n`` and, where they hold pipeline registers, the `
      - clock gate wrapper (``sg13g2_slgcp_1``)
    * - ``sme_sync``, ``sme_reset_sync``
      - at the crossing
-     - two-flop synchronizer, reset synchronizer with ``test_mode`` bypass
+     - two-flop synchronizer, core reset synchronizer with ``test_mode`` bypass

@@ -45,7 +45,6 @@ module saluda_sme #(
 
   // RESETS
   logic core_rst_n;
-  logic fabric_rst_n;
 
   sme_reset_sync u_core_reset (
     .clk       (clk),
@@ -54,12 +53,8 @@ module saluda_sme #(
     .rst_n_out (core_rst_n)
   );
 
-  sme_reset_sync u_fabric_reset (
-    .clk       (fab_clk),
-    .rst_n_in  (fab_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (fabric_rst_n)
-  );
+  // The chip releases fab_rst_n on a fab_clk edge, and the release is timed at the pin as recovery and removal, so
+  // the fabric side has no synchronizer and takes an AHB transfer on the first edge after the pin rises.
 
   // STALL
   logic spec_stall;
@@ -679,7 +674,7 @@ module saluda_sme #(
 
   sme_ahb u_ahb (
     .fab_clk           (fab_clk),
-    .fab_rst_n         (fabric_rst_n),
+    .fab_rst_n         (fab_rst_n),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
@@ -708,7 +703,7 @@ module saluda_sme #(
 
   sme_fabric_cdc u_fabric_cdc (
     .fab_clk           (fab_clk),
-    .fab_rst_n         (fabric_rst_n),
+    .fab_rst_n         (fab_rst_n),
     .core_reset_seen   (core_reset_seen),
     .write_push        (write_push),
     .write_address     (write_address),

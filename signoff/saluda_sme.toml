@@ -88,8 +88,14 @@ name = "*clk"
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = "*rst_n"
+name = "rst_n"
 input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+
+# The fabric reset is released on a fab_clk edge within the AHB budget.
+[[timing.port]]
+name = "fab_rst_n"
+input_ns = [0.0, 9.0]
 driver = "sg13g2_buf_4"
 
 # CROSSINGS
@@ -105,15 +111,15 @@ reason = "FIFO words are read only behind the synchronized write pointer; reques
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "fab_rst_n"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "each reset pin is asserted asynchronously and released through its own domain's two-flop synchronizer"
+reason = "the core reset is asserted asynchronously and released through the core's two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "fab_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers while the chains shift"
+reason = "test_mode bypasses the core reset synchronizer while the chains shift"
 
 [decks]
 extra_rules = false
