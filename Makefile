@@ -272,22 +272,238 @@ early: $(BUILD)/place/$(TOP).def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/final
+	    $(BUILD)/final $(BUILD)/views
+
+# BLOCK VIEWS
+# The chip's views of the block, from the final database: abstract, timing models, netlists, parasitics and
+# constraints. VIEWS_DB names another database folder, such as a copy of an earlier run. The database is read as it
+# stands: the rules follow the DEF that the final stage writes beside it, so that make never reruns the flow for
+# them.
+VIEWS_DB := $(BUILD)/final
+VIEWS_DIR := $(BUILD)/views
+VIEWS_LAYOUT := $(VIEWS_DB)/$(TOP).def
+VIEW_CORNERS := slow fast
+VIEW_RCS := max min
+VIEW_MODES := func shift
+
+VIEW_SCRIPTS := flow/views/views.tcl $(SETTINGS) tools/tools.mk
+VIEW_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_RULES := $(foreach rc,$(VIEW_RCS),$(VIEWS_DIR)/rc/$(rc).rules)
+VIEW_SPEFS := $(foreach rc,$(VIEW_RCS),$(VIEWS_DIR)/$(TOP)_rc$(rc).spef)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_RULES) $(VIEW_SPEFS) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+    $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v
+
+.PHONY: views check-views test-check-views
+
+views check-views test-check-views: PNR_THREADS = 4
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/rc/%.rules: flow/views/rc_rules.tcl
+	@mkdir -p $(@D)
+	tclsh flow/views/rc_rules.tcl $* $@
+
+$(VIEWS_DIR)/work/func_model.sdc: flow/views/model_sdc.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	tclsh flow/views/model_sdc.tcl constraints/func.sdc $@
+
+$(VIEWS_DIR)/$(TOP)_rc%.spef: $(VIEWS_LAYOUT) $(VIEWS_DIR)/rc/%.rules flow/views/extract.tcl $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS_DIR)/work
+	$(VIEW_ENV) VIEW_RC=$* $(PNR_RUN) -log $(VIEWS_DIR)/work/extract_$*.log flow/views/extract.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/work/extract_$*.log; exit 1; }
+
+# Each corner's model is written in a session of its own, with only that corner's libraries loaded.
+$(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_LAYOUT) $(VIEW_SPEFS) $(VIEWS_DIR)/work/func_model.sdc \
+    flow/views/liberty.tcl $(VIEW_SCRIPTS)
+	$(VIEW_ENV) VIEW_CORNER=$* $(PNR_RUN) -log $(VIEWS_DIR)/work/liberty_$*.log flow/views/liberty.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/work/liberty_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_LAYOUT) flow/views/lef.tcl $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS_DIR)/work
+	$(VIEW_ENV) $(PNR_RUN) -log $(VIEWS_DIR)/work/lef.log flow/views/lef.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(VIEWS_DIR)/work/lef.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_LAYOUT) $(VIEW_SPEFS) flow/views/sdc.tcl $(VIEW_SCRIPTS) $(CONSTRAINTS)
+	$(VIEW_ENV) VIEW_MODE=$* $(PNR_RUN) -log $(VIEWS_DIR)/work/sdc_$*.log flow/views/sdc.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(VIEWS_DIR)/work/sdc_$*.log; exit 1; }
+
+# The stream, and the netlists with and without supply pins, are the final stage's own.
+$(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v: $(VIEWS_DIR)/%: $(VIEWS_LAYOUT)
+	@mkdir -p $(@D)
+	cp $(VIEWS_DB)/$* $@
+
+# VIEW CHECK
+# The timer's figures at each corner, on the database that the views came from, against the abstract and models.
+$(VIEWS_DIR)/timer_%.txt: $(VIEWS_LAYOUT) $(VIEW_RULES) \
+    $(VIEWS_DIR)/work/func_model.sdc flow/views/timer.tcl $(VIEW_SCRIPTS)
+	$(VIEW_ENV) VIEW_CORNER=$* $(PNR_RUN) -log $(VIEWS_DIR)/work/timer_$*.log flow/views/timer.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/work/timer_$*.log; exit 1; }
+
+VIEW_TIMERS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timer_$(corner).txt)
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(VIEWS_LAYOUT) \
+    $(foreach corner,$(VIEW_CORNERS),--timer $(corner)=$(VIEWS_DIR)/timer_$(corner).txt)
+
+check-views: views $(VIEW_TIMERS) $(VIEWS_LAYOUT)
+	$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(TOP).lef \
+	    $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+
+# Each case is an awk script that edits a copy of the view named on its '# edits:' line, and the check must fail on
+# it with every line that its '# expect:' comments give.
+VIEW_CASES := $(wildcard tests/cases/views_*.awk)
+
+test-check-views: views $(VIEW_TIMERS) $(VIEWS_LAYOUT)
+	@test -n "$(VIEW_CASES)" || { echo "no view cases in tests/cases"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)/cases
+	@for case in $(VIEW_CASES); do \
+	    name=$$(basename $$case .awk); \
+	    edited=$$(sed -n 's/^# edits: //p' $$case); \
+	    test -f "$(VIEWS_DIR)/$$edited" || { echo "$$case: no view '$$edited' to edit"; exit 1; }; \
+	    rm -rf $(VIEWS_DIR)/cases/$$name; \
+	    mkdir -p $(VIEWS_DIR)/cases/$$name; \
+	    cp $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEWS_DIR)/cases/$$name/; \
+	    awk -f $$case $(VIEWS_DIR)/$$edited > $(VIEWS_DIR)/cases/$$name/$$edited || exit 1; \
+	    if cmp -s $(VIEWS_DIR)/$$edited $(VIEWS_DIR)/cases/$$name/$$edited; then \
+	        echo "$$case: leaves $$edited unchanged"; exit 1; \
+	    fi; \
+	    log=$(VIEWS_DIR)/cases/$$name.log; \
+	    if $(VIEW_CHECK) --lef $(VIEWS_DIR)/cases/$$name/$(TOP).lef \
+	        $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/cases/$$name/$(TOP)_$(corner).lib) \
+	        > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    sed -n 's/^# expect: //p' $$case > $$log.expect; \
+	    test -s $$log.expect || { echo "$$case: no '# expect:' line"; exit 1; }; \
+	    while IFS= read -r expected; do \
+	        grep -qF "$$expected" $$log || { echo "$$case: fails otherwise than expected"; cat $$log; exit 1; }; \
+	    done < $$log.expect; \
+	    echo "$$case: fails as expected"; grep -v "^views:" $$log | head -3; \
+	done
+
+# REPORTS
+# The clock and scan enable reports read a final database with its SPEF as it stands, and write their logs and
+# tables beside it. They take four threads so that they can run beside the flow.
+REPORT_DB := $(BUILD)/final
+SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)
+UNIT_DEF := $(BUILD)/place/$(TOP).def
+UNIT_IMAGE := runs/images/place_units.png
+UNIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, sg13g2_tech.lef sg13g2_stdcell.lef \
+    RM_IHPSG13_1P_1024x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
+
+.PHONY: report-clocks report-scan-enable worst-paths unit-image
+
+report-clocks report-scan-enable test-report-clocks test-report-scan-enable: PNR_THREADS = 4
+
+report-clocks: $(REPORT_DB)/$(TOP).spef
+	@for corner in slow fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(REPORT_DB) $(PNR_RUN) -log $(REPORT_DB)/clocks_$$corner.log \
+	        flow/report_clocks.tcl > /dev/null 2>&1; \
+	    status=$$?; \
+	    grep "^clocks " $(REPORT_DB)/clocks_$$corner.log || tail -20 $(REPORT_DB)/clocks_$$corner.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+report-scan-enable: $(REPORT_DB)/$(TOP).spef
+	@SCAN_ENABLE_DB=$(REPORT_DB) $(PNR_RUN) -log $(REPORT_DB)/scan_enable.log flow/report_scan_enable.tcl \
+	    > /dev/null 2>&1; \
+	    status=$$?; \
+	    grep "^scan_en" $(REPORT_DB)/scan_enable.log || tail -20 $(REPORT_DB)/scan_enable.log; \
+	    test $$status -eq 0
+
+# The digest is reStructuredText for a run record, made from the timing reports that a sign-off run left.
+worst-paths:
+	@$(PYTHON) scripts/worst_paths.py $(SIGNOFF_RUN)
+
+unit-image: $(UNIT_DEF) scripts/unit_image.py
+	$(PYTHON) scripts/unit_image.py --def $(UNIT_DEF) $(addprefix --lef ,$(UNIT_LEFS)) --image $(UNIT_IMAGE)
+
+# REPORT CASES
+# A clock or scan enable case edits a copy of the final database, and a digest case a copy of the sign-off
+# reports. The report must then fail with every line that the case's '# expect:' comments give.
+REPORT_CASES_DIR := $(BUILD)/report-cases
+CLOCK_CASES := $(wildcard tests/cases/clocks_*.tcl)
+SCAN_ENABLE_CASES := $(wildcard tests/cases/scan_enable_*.tcl)
+WORST_PATHS_CASES := $(wildcard tests/cases/worst_paths_*.txt)
+
+.PHONY: test-report-clocks test-report-scan-enable test-worst-paths
+
+# $(call expect_failure,CASE,LOG) holds a failed report's log to the case's expected lines.
+expect_failure = \
+    sed -n 's/^\# expect: //p' $(1) > $(2).expect; \
+    test -s $(2).expect || { echo "$(1): no '\# expect:' line"; exit 1; }; \
+    while IFS= read -r expected; do \
+        grep -qF "$$expected" $(2) || { echo "$(1): fails otherwise than expected"; grep FAIL $(2); exit 1; }; \
+    done < $(2).expect; \
+    echo "$(1): fails as expected"; grep FAIL $(2)
+
+# $(call break_database,CASE,FOLDER) writes the edited database and links the SPEF beside it.
+break_database = \
+    mkdir -p $(2); \
+    BREAK_DB=$(REPORT_DB)/$(TOP).odb BREAK_CASE=$(1) BREAK_OUT=$(2)/$(TOP).odb $(PNR_RUN) -log $(2)/break.log \
+        tests/reports/break_database.tcl > /dev/null 2>&1 || { tail -20 $(2)/break.log; exit 1; }; \
+    ln -sf $(abspath $(REPORT_DB))/$(TOP).spef $(2)/$(TOP).spef
+
+test-report-clocks: $(REPORT_DB)/$(TOP).spef
+	@test -n "$(CLOCK_CASES)" || { echo "no clock report cases in tests/cases"; exit 1; }
+	@for case in $(CLOCK_CASES); do \
+	    folder=$(REPORT_CASES_DIR)/$$(basename $$case .tcl); \
+	    $(call break_database,$$case,$$folder); \
+	    log=$$folder/report.log; \
+	    if CLOCK_CORNER=slow CLOCK_DB=$$folder $(PNR_RUN) -log $$log flow/report_clocks.tcl > /dev/null 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    $(call expect_failure,$$case,$$log); \
+	done
+
+test-report-scan-enable: $(REPORT_DB)/$(TOP).spef
+	@test -n "$(SCAN_ENABLE_CASES)" || { echo "no scan enable report cases in tests/cases"; exit 1; }
+	@for case in $(SCAN_ENABLE_CASES); do \
+	    folder=$(REPORT_CASES_DIR)/$$(basename $$case .tcl); \
+	    $(call break_database,$$case,$$folder); \
+	    log=$$folder/report.log; \
+	    if SCAN_ENABLE_DB=$$folder $(PNR_RUN) -log $$log flow/report_scan_enable.tcl > /dev/null 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    $(call expect_failure,$$case,$$log); \
+	done
+
+test-worst-paths:
+	@test -n "$(WORST_PATHS_CASES)" || { echo "no worst path cases in tests/cases"; exit 1; }
+	@for case in $(WORST_PATHS_CASES); do \
+	    folder=$(REPORT_CASES_DIR)/$$(basename $$case .txt); \
+	    $(PYTHON) tests/reports/break_timing.py $(SIGNOFF_RUN) $$case $$folder || exit 1; \
+	    log=$$folder.log; \
+	    if $(PYTHON) scripts/worst_paths.py $$folder > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    $(call expect_failure,$$case,$$log); \
+	done
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := function finish check-floorplan test-check-floorplan early layout-check scan-sim test-scan-sim \
-    xcheck test-xcheck equiv test-equiv
+CI_STEPS := function finish check-floorplan test-check-floorplan early views layout-check scan-sim test-scan-sim \
+    xcheck test-xcheck equiv test-equiv check-views test-check-views report-clocks test-report-clocks \
+    report-scan-enable test-report-scan-enable ci-worst-paths test-ci-worst-paths
 
 .PHONY: ci function layout-check
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 # Routed-layout checks of the sign-off command: legal macros, connected supplies, routed nets, router rules,
-# constraints that match, and slack.
+# constraints that match, slack, and the committed views against the ones just built.
 layout-check: $(BUILD)/final/$(TOP).gds
-	signoff run signoff/$(TOP).toml --only placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions \
+	signoff run signoff/$(TOP).toml \
+	    --only placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions,rebuilt \
 	    --out $(BUILD)/signoff-layout
+
+# The digest of the worst paths is made from the routed-layout checks' timing reports.
+.PHONY: ci-worst-paths test-ci-worst-paths
+ci-worst-paths:
+	@$(MAKE) --no-print-directory worst-paths SIGNOFF_RUN=$(BUILD)/signoff-layout
+
+test-ci-worst-paths:
+	@$(MAKE) --no-print-directory test-worst-paths SIGNOFF_RUN=$(BUILD)/signoff-layout
 
 ci:
 	@passed=0; failed=0; \
@@ -303,10 +519,11 @@ ci:
 # Rebuilds every stage from the committed files, runs the whole sign-off command and then the project's own
 # checks. Each step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_STEPS := signoff-run check-floorplan test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck \
-    equiv test-equiv
+    equiv test-equiv check-views test-check-views report-clocks test-report-clocks report-scan-enable \
+    test-report-scan-enable worst-paths test-worst-paths
 
 .PHONY: signoff signoff-run
-signoff-run: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
+signoff-run: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png views
 	signoff run signoff/$(TOP).toml
 
 signoff:
