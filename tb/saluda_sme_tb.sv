@@ -112,6 +112,7 @@ module saluda_sme_tb;
   longint unsigned rng_rec      = 64'hA24B_AED4_963E_E407;
   longint unsigned rng_bus      = 64'h5851_F42D_4C95_7F2D;
   longint unsigned rng_junk     = 64'h1405_7B7E_F767_814F;
+  longint unsigned rng_reset    = 64'h3C6E_F372_FE94_F82B;
 
   function automatic int unsigned next_random(inout longint unsigned state);
     state ^= state << 13;
@@ -193,10 +194,15 @@ module saluda_sme_tb;
   int           other_waits_left = 0;
   int           register_writes_in_flight = 0;
   bit           fence_in_flight = 1'b0;
-  int           fab_quiet = 0;          // fabric cycles since the bench's bus master left reset
-  int           early_edge = 0;         // edge after fab_rst_n rises of a transfer the slave must ignore
-  bit           early_present = 1'b0;
-  ahb_command_t early_command;
+  bit           master_in_reset = 1'b1;   // the bench's bus master shares fab_rst_n with the slave
+  bit           issue_held = 1'b0;        // no new address phase, so that the bus can go idle before a release
+  int           first_access_id = 0;      // access that must be sampled on the first edge after a release
+  bit           first_after_fabric = 1'b0;
+  bit           first_after_core = 1'b0;
+  int           first_access_count = 0;
+  bit           first_access_sampled[int];
+  int           first_access_okay = 0;
+  int           first_access_error = 0;
   int           default_wait_limit = 1500;
   int           cancel_percent = 30;
   int           other_percent = 0;
@@ -741,11 +747,11 @@ module saluda_sme_tb;
   // FABRIC CLOCK DOMAIN: AHB-LITE MASTER
   // ======================================================================
 
-  logic         sf_fab_rst_n = 1'b0;
   logic         sf_hready = 1'b1, sf_hreadyout = 1'b1, sf_hresp = 1'b0;
   logic [31:0]  sf_hrdata = '0;
 
-  // fab_clk edges since each reset pin rose (0 while it is low), and since rst_n fell
+  // fab_clk edges since each reset pin rose (0 while it is low), and since rst_n fell. Both resets rise between
+  // edges, so an edge counts the level that the slave saw on it.
   int           fab_release_edges = 0;
   int           core_release_edges = 0;
   int           core_fall_edges = 0;
@@ -757,7 +763,6 @@ module saluda_sme_tb;
   end
 
   always @(negedge fab_clk) begin
-    sf_fab_rst_n = fab_rst_n;
     sf_hready    = ahb_hready;
     sf_hreadyout = ahb_hreadyout;
     sf_hresp     = ahb_hresp;
@@ -853,6 +858,10 @@ module saluda_sme_tb;
                command.address, command.kind == AHB_WRITE ? command.data : rdata, response ? "ERROR" : "OKAY");
     ahb_done[command.id]     = 1'b1;
     ahb_rdata_of[command.id] = rdata;
+    if (first_access_sampled.exists(command.id)) begin
+      if (response === 1'b0) first_access_okay++;
+      else first_access_error++;
+    end
     if (response !== 1'b0)
       return;
 
@@ -911,7 +920,8 @@ module saluda_sme_tb;
     end
   endfunction
 
-  // A post pass has surely ended once its records leave, and cannot end within 512 cycles of its shot's last column
+  // A post pass has surely ended once its records leave. It updates two bins a cycle after its shot's last column,
+  // so bin b cannot change within b/2 cycles of that column.
   function automatic void check_average_read(int bin, logic [31:0] rdata, logic [31:0] lanes, longint from, longint to);
     int newest_done = -1;
     int newest_possible = -1;
@@ -919,7 +929,7 @@ module saluda_sme_tb;
     for (int k = avg_first_shot; k < shot_index; k++) begin
       if (shot_records_cycle.exists(k) && shot_records_cycle[k] < from)
         newest_done = k;
-      if (shot_end_cycle[k] + 512 <= to)
+      if (shot_end_cycle[k] + bin / 2 <= to)
         newest_possible = k;
     end
     if (newest_done < 0)
@@ -1047,31 +1057,50 @@ module saluda_sme_tb;
     other_waits_left = 0;
   endfunction
 
+  // Starts the address phase of the next queued access, of a fence read or of another slave's transfer
+  function automatic void issue_next();
+    if (issue_held)
+      return;
+    if (ahb_queue.size() != 0 && can_issue(ahb_queue[0])) begin
+      address_command = ahb_queue.pop_front();
+      address_active = 1'b1;
+      if (is_register_write(address_command))
+        register_writes_in_flight++;
+    end else if (ahb_queue.size() == 0 && cal_pending.size() != 0 && !fence_in_flight && rst_n) begin
+      address_command = '{id: ahb_next_id++, kind: AHB_READ, address: REG_ID, size: 3'd2, data: '0,
+                          sequential: 1'b0, other_waits: 0, wait_limit: default_wait_limit,
+                          start_core: 0, start_fab: 0, core_edges: 0, fall_edges: 0, fence: 1'b1};
+      address_active = 1'b1;
+      fence_in_flight = 1'b1;
+    end else if (other_percent != 0 && random_chance(rng_bus, other_percent)) begin
+      address_command = '{id: 0, kind: AHB_OTHER, address: 16'(next_random(rng_bus)), size: 3'd2,
+                          data: '0, sequential: 1'b0, other_waits: random_between(rng_bus, 0, 3),
+                          wait_limit: 100, start_core: 0, start_fab: 0, core_edges: 0, fall_edges: 0,
+                          fence: 1'b0};
+      address_active = 1'b1;
+    end
+  endfunction
+
+  function automatic void check_first_access();
+    if ((first_after_fabric && fab_release_edges != 1) || (first_after_core && core_release_edges != 1))
+      fail($sformatf("bench: first access after a release sampled on edge %0d after fab_rst_n rose, %0d after rst_n",
+                     fab_release_edges, core_release_edges));
+    first_access_sampled[first_access_id] = 1'b1;
+    first_access_id = 0;
+    first_access_count++;
+  endfunction
+
   function automatic void fab_edge();
     bit own_phase;
 
-    // a transfer sampled on the first or second edge after fab_rst_n rises is ignored with OKAY
-    if (early_present && fab_release_edges == early_edge)
-      early_present = 1'b0;
-    if (early_edge == 2 && fab_release_edges == 1)
-      early_present = 1'b1;
-    if (early_edge != 0 && fab_release_edges == early_edge + 1) begin
-      if (sf_hreadyout !== 1'b1 || sf_hresp !== 1'b0)
-        fail($sformatf("transfer on edge %0d after fab_rst_n rose: hreadyout %b hresp %b, expected an ignored OKAY",
-                       early_edge, sf_hreadyout, sf_hresp));
-      early_edge = 0;
-    end
-
-    // the bus master leaves reset through its own two-stage synchronizer
-    if (!sf_fab_rst_n || !fab_rst_n || fab_release_edges < 2) begin
-      fab_quiet = 0;
+    // the bus master was in reset with the slave on this edge, so nothing was sampled
+    if (fab_release_edges == 0) begin
       drive_bus();
       return;
     end
-    fab_quiet++;
 
     own_phase = data_active && data_command.kind != AHB_OTHER;
-    if (fab_quiet >= 3 && $isunknown({sf_hreadyout, sf_hresp}))
+    if ($isunknown({sf_hreadyout, sf_hresp}))
       fail($sformatf("undefined AHB response: hreadyout %b hresp %b", sf_hreadyout, sf_hresp));
     if (own_phase) begin
       if (!sf_hreadyout) begin
@@ -1098,7 +1127,7 @@ module saluda_sme_tb;
         if (!sf_hresp && error_first)
           fail("AHB ERROR response: second cycle missing");
       end
-    end else if (fab_quiet >= 3 && (sf_hreadyout !== 1'b1 || sf_hresp !== 1'b0)) begin
+    end else if (sf_hreadyout !== 1'b1 || sf_hresp !== 1'b0) begin
       fail($sformatf("AHB slave not ready with OKAY outside its transfers: hreadyout %b hresp %b",
                      sf_hreadyout, sf_hresp));
     end
@@ -1109,6 +1138,8 @@ module saluda_sme_tb;
       data_active = 1'b0;
       error_first = 1'b0;
       if (address_active) begin
+        if (first_access_id != 0 && address_command.id == first_access_id)
+          check_first_access();
         data_active = 1'b1;
         data_command = address_command;
         data_command.start_core = core_cycle;
@@ -1120,24 +1151,7 @@ module saluda_sme_tb;
         other_waits_left = (data_command.kind == AHB_OTHER) ? data_command.other_waits : 0;
       end
       address_active = 1'b0;
-      if (ahb_queue.size() != 0 && can_issue(ahb_queue[0])) begin
-        address_command = ahb_queue.pop_front();
-        address_active = 1'b1;
-        if (is_register_write(address_command))
-          register_writes_in_flight++;
-      end else if (ahb_queue.size() == 0 && cal_pending.size() != 0 && !fence_in_flight && rst_n) begin
-        address_command = '{id: ahb_next_id++, kind: AHB_READ, address: REG_ID, size: 3'd2, data: '0,
-                            sequential: 1'b0, other_waits: 0, wait_limit: default_wait_limit,
-                            start_core: 0, start_fab: 0, core_edges: 0, fall_edges: 0, fence: 1'b1};
-        address_active = 1'b1;
-        fence_in_flight = 1'b1;
-      end else if (other_percent != 0 && random_chance(rng_bus, other_percent)) begin
-        address_command = '{id: 0, kind: AHB_OTHER, address: 16'(next_random(rng_bus)), size: 3'd2,
-                            data: '0, sequential: 1'b0, other_waits: random_between(rng_bus, 0, 3),
-                            wait_limit: 100, start_core: 0, start_fab: 0, core_edges: 0, fall_edges: 0,
-                            fence: 1'b0};
-        address_active = 1'b1;
-      end
+      issue_next();
     end else begin
       data_cycles++;
       if (data_active && data_command.kind == AHB_OTHER && other_waits_left > 0)
@@ -1153,18 +1167,7 @@ module saluda_sme_tb;
   endfunction
 
   function automatic void drive_bus();
-    if (early_present) begin
-      ahb_hsel    = 1'b1;
-      ahb_htrans  = HTRANS_NONSEQ;
-      ahb_haddr   = early_command.address;
-      ahb_hwrite  = (early_command.kind == AHB_WRITE);
-      ahb_hsize   = early_command.size;
-      ahb_hwdata  = early_command.data;
-      other_phase = 1'b0;
-      other_ready = 1'b1;
-      return;
-    end
-    if (!fab_rst_n || fab_release_edges < 2) begin
+    if (master_in_reset) begin
       ahb_hsel    = 1'b0;
       ahb_htrans  = HTRANS_IDLE;
       other_phase = 1'b0;
@@ -1415,47 +1418,99 @@ module saluda_sme_tb;
   // RESETS
   // ======================================================================
 
-  task automatic core_reset_pulse(real length_ns);
-    wait_core(0);
-    rst_n = 1'b0;
-    core_reset_fall_fab   = fab_cycle;
-    core_reset_model();
-    #(length_ns);
+  // A register write, a calibration write and a read of each, ahead of every queued access. The lead picks which
+  // of the four is sampled on the first edge after the release.
+  function automatic void queue_first_accesses(int lead, bit after_fabric, bit after_core);
+    ahb_command_t accesses[4];
+    int w = random_between(rng_stimulus, 0, CAL_WORDS - 1);
+    void'(ahb_post(AHB_WRITE, REG_SPIKE, 32'(random_between(rng_stimulus, 200, 450)), 3'd2));
+    void'(ahb_post(AHB_WRITE, 16'(4 * w), new_calibration(w), 3'd2));
+    void'(ahb_post(AHB_READ, REG_SPIKE, '0, 3'd2));
+    void'(ahb_post(AHB_READ, 16'(4 * w), '0, 3'd2));
+    for (int i = 3; i >= 0; i--)
+      accesses[i] = ahb_queue.pop_back();
+    for (int i = 3; i >= 0; i--)
+      ahb_queue.push_front(accesses[(i + lead) % 4]);
+    if (first_access_id != 0)
+      fail("bench: the first access after the last release was never sampled");
+    first_access_id    = ahb_queue[0].id;
+    first_after_fabric = after_fabric;
+    first_after_core   = after_core;
+  endfunction
+
+  // fab_rst_n rises 0.1 to 9 ns after a fab_clk edge, as the chip releases it, and at least length_ns after it fell.
+  // The bench's bus master leaves reset with it and puts its first address phase on the bus at once.
+  task automatic release_fabric(real fall_time, real length_ns, bit with_core, int lead);
+    real delay = real'(random_between(rng_reset, 1, 90)) / 10.0;
+    do @(posedge fab_clk);
+    while ($realtime + delay < fall_time + length_ns);
+    #(delay);
+    if (with_core)
+      rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    master_in_reset = 1'b0;
+    if (lead >= 0)
+      queue_first_accesses(lead, 1'b1, with_core);
+    issue_next();
+    drive_bus();
+  endtask
+
+  // rst_n rises at a random point of a fab_clk cycle. For first accesses the master stops issuing near the end of
+  // the pulse, and once the bus is idle it starts the first of them in the cycle in which rst_n rises.
+  task automatic release_core(real fall_time, real length_ns, int lead);
+    real delay = real'(random_between(rng_reset, 1, 199)) / 10.0;
+    if (lead >= 0) begin
+      if (fall_time + length_ns - 40.0 > $realtime)
+        #(fall_time + length_ns - 40.0 - $realtime);
+      issue_held = 1'b1;
+    end
+    do @(posedge fab_clk);
+    while ($realtime + delay < fall_time + length_ns || (lead >= 0 && (address_active || data_active)));
+    if (lead >= 0) begin
+      queue_first_accesses(lead, 1'b0, 1'b1);
+      issue_held = 1'b0;
+    end
+    #(delay);
     rst_n = 1'b1;
   endtask
 
-  // An early edge of 1 or 2 puts a write on the bus that the slave samples on that edge after the release
-  task automatic fabric_reset_pulse(real length_ns, int early = 0, logic [15:0] early_address = REG_SPIKE,
-                                    logic [31:0] early_data = '0);
+  // A lead of 0 to 3 puts a write or a read on the bus for the first fab_clk edge after the release
+  task automatic core_reset_pulse(real length_ns, int lead = -1);
+    real fall_time;
+    wait_core(0);
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    core_reset_fall_fab = fab_cycle;
+    core_reset_model();
+    release_core(fall_time, length_ns, lead);
+  endtask
+
+  task automatic fabric_reset_pulse(real length_ns, int lead = -1);
+    real fall_time;
     wait_fab(0);
     if (verbose > 2)
       $display("[%0d f%0d] fabric reset, data phase %0d %h", core_cycle, fab_cycle, data_active, data_command.address);
     fab_rst_n = 1'b0;
+    master_in_reset = 1'b1;
+    fall_time = $realtime;
     fabric_reset_model();
     drive_bus();
-    #(length_ns);
-    if (early != 0) begin
-      early_command = '{id: 0, kind: AHB_WRITE, address: early_address, size: 3'd2, data: early_data,
-                        sequential: 1'b0, other_waits: 0, wait_limit: 0, start_core: 0, start_fab: 0,
-                        core_edges: 0, fall_edges: 0, fence: 1'b0};
-      early_edge = early;
-      early_present = (early == 1);
-      drive_bus();
-    end
-    fab_rst_n = 1'b1;
+    release_fabric(fall_time, length_ns, 1'b0, lead);
   endtask
 
-  task automatic both_reset_pulse(real length_ns);
+  // The core reset drops whatever the fabric reset cut, so its model goes last
+  task automatic both_reset_pulse(real length_ns, int lead = -1);
+    real fall_time;
     wait_fab(0);
     rst_n = 1'b0;
     fab_rst_n = 1'b0;
-    core_reset_fall_fab   = fab_cycle;
-    core_reset_model();
+    master_in_reset = 1'b1;
+    fall_time = $realtime;
+    core_reset_fall_fab = fab_cycle;
     fabric_reset_model();
+    core_reset_model();
     drive_bus();
-    #(length_ns);
-    rst_n = 1'b1;
-    fab_rst_n = 1'b1;
+    release_fabric(fall_time, length_ns, 1'b1, lead);
   endtask
 
   // Settings back to what the model believes, after a reset left them uncertain
@@ -1476,9 +1531,7 @@ module saluda_sme_tb;
   task automatic power_up();
     rst_n = 1'b0;
     fab_rst_n = 1'b0;
-    #(RESET_MIN_NS);
-    rst_n = 1'b1;
-    fab_rst_n = 1'b1;
+    release_fabric(0.0, RESET_MIN_NS, 1'b1, -1);
     wait_core(4);
     outputs_defined = 1'b1;
     wait_fab(12);
@@ -1494,6 +1547,11 @@ module saluda_sme_tb;
       fail("bench: egress not drained at the end");
     if (idle_first_edges == 0)
       fail("bench: in_first never high while in_valid was low");
+    if (first_access_id != 0)
+      fail("bench: the first access after the last release was never sampled");
+    if (first_access_count != 0)
+      $display("first accesses after a release: %0d, each sampled on the first fab_clk edge, %0d OKAY, %0d ERROR",
+               first_access_count, first_access_okay, first_access_error);
     $write("run %s: %0d shots, %0d core cycles, %0d fabric cycles, ", test_name, shot_index, core_cycle, fab_cycle);
     $display("latency %0d to %0d, %0d held edges, %0d back-pressure edges",
              latency_best, latency_worst, held_edges, backpressure_edges);
@@ -1595,12 +1653,6 @@ module saluda_sme_tb;
       void'(ahb_post(AHB_READ,
                      16'(4 * random_between(rng_stimulus, first_column * ROWS, (first_column + count) * ROWS - 1)),
                      '0, 3'(random_between(rng_stimulus, 0, 2)), 1'b0, wait_limit));
-  endtask
-
-  // The first access after a reset reads the ID, on the first edge the bus master may use
-  task automatic post_reset_probe();
-    void'(ahb_post(AHB_READ, REG_ID, '0, 3'd2));
-    ahb_queue.push_front(ahb_queue.pop_back());
   endtask
 
   // RUN: SETTINGS
@@ -1921,15 +1973,15 @@ module saluda_sme_tb;
     spectrum_target(15, 400, 4000);
     queue_shot(32'h2E5E_0001, 16'h8000);
 
-    // core reset in a shot with accesses in flight, after which the rest of the shot is dropped
+    // core reset in a shot with accesses in flight, after which the rest of the shot is dropped, and a register
+    // write on the first fab_clk edge after rst_n rises
     wait_headers(2);
     wait_column(500);
     void'(ahb_post(AHB_READ, REG_SHOTS, '0, 3'd2));
     void'(ahb_post(AHB_WRITE, REG_PIXEL, 32'd7, 3'd2));
     rewrite_columns(0, 2, 2);
     wait_fab(3);
-    core_reset_pulse(300.0);
-    post_reset_probe();
+    core_reset_pulse(300.0, 0);
     wait_ingress_empty();
     ahb_idle();
     read_all_registers();
@@ -1944,15 +1996,15 @@ module saluda_sme_tb;
     spectrum_target(15, 400, 4000);
     queue_shot(32'h2E5E_0004, 16'h8000);
 
-    // fabric reset in a burst of writes and reads, while the core keeps its settings and shots
+    // fabric reset in a burst of writes and reads, while the core keeps its settings and shots, and a calibration
+    // write on the first edge after the release
     wait_headers(4);
     wait_column(300);
     rewrite_columns(0, 8, 3);
     void'(ahb_post(AHB_WRITE, REG_PIXEL, 32'd3, 3'd2));
     void'(ahb_post(AHB_READ, 16'h8010, '0, 3'd2));
     wait_fab(random_between(rng_stimulus, 8, 30));
-    fabric_reset_pulse(200.0);
-    post_reset_probe();
+    fabric_reset_pulse(200.0, 1);
     wait_fab(40);
     ahb_idle();
     read_all_registers();
@@ -1970,8 +2022,7 @@ module saluda_sme_tb;
     wait_column(200);
     void'(ahb_post(AHB_READ, 16'(4 * random_between(rng_stimulus, 0, CAL_WORDS - 1)), '0, 3'd2));
     wait_fab(12);
-    fabric_reset_pulse(RESET_MIN_NS);
-    post_reset_probe();
+    fabric_reset_pulse(RESET_MIN_NS, 2);
     void'(ahb_post(AHB_READ, REG_WINDOW_A, '0, 3'd2));
     void'(ahb_post(AHB_WRITE, REG_PIXEL, 32'd5, 3'd2));
     void'(ahb_post(AHB_READ, REG_PIXEL, '0, 3'd2));
@@ -1979,9 +2030,9 @@ module saluda_sme_tb;
     ahb_idle();
     wait_quiet();
 
-    // core reset while idle: the settings return to reset values, the average memory keeps its words
-    core_reset_pulse(200.0);
-    post_reset_probe();
+    // core reset while idle: the settings return to reset values, the average memory keeps its words. The next
+    // shot shows whether the write on the first edge after rst_n rose took effect.
+    core_reset_pulse(200.0, 3);
     read_average(4);
     ahb_idle();
     read_all_registers();
@@ -1993,9 +2044,19 @@ module saluda_sme_tb;
   endtask
 
   // RUN: RESET LENGTH
-  task automatic reset_in_crossing(bit write, bit core, int offset);
+  localparam int RESET_FABRIC = 0, RESET_CORE = 1, RESET_BOTH = 2;
+
+  task automatic reset_pulse(int which, int lead);
+    case (which)
+      RESET_FABRIC: fabric_reset_pulse(RESET_MIN_NS, lead);
+      RESET_CORE:   core_reset_pulse(RESET_MIN_NS, lead);
+      default:      both_reset_pulse(RESET_MIN_NS, lead);
+    endcase
+  endtask
+
+  // The release is followed by first accesses, whose lead turns with the offset
+  task automatic reset_in_crossing(bit write, int which, int offset);
     int id;
-    logic [31:0] data;
     if (write)
       id = ahb_post(AHB_WRITE, REG_SPIKE, 32'(random_between(rng_stimulus, 2, 8000)), 3'd2);
     else
@@ -2005,13 +2066,8 @@ module saluda_sme_tb;
     #(FAB_DRIVE_NS + 0.1);
     for (int i = 0; i < offset && !ahb_done.exists(id); i++)
       wait_fab(1);
-    if (core)
-      core_reset_pulse(RESET_MIN_NS);
-    else
-      fabric_reset_pulse(RESET_MIN_NS);
-    wait_fab(20);
-    ahb_read(REG_ID, data);
-    ahb_read(REG_SPIKE, data);
+    reset_pulse(which, offset % 4);
+    ahb_idle();
   endtask
 
   task automatic calibration_write_in_crossing(bit core, int offset);
@@ -2038,34 +2094,34 @@ module saluda_sme_tb;
     queue_shot(32'h7E57_0000, 16'h8000);
     wait_quiet();
 
-    // each reset alone and both together, at the minimum length
+    // each reset alone and both together, at the minimum length, with a write or a read on the first fab_clk edge
+    // after the release. The shot after each pair shows the effect of the spike threshold and calibration written.
     ahb_write(REG_SPIKE, 32'd321);
     write_window(REG_WINDOW_A, 30, 70);
-    core_reset_pulse(RESET_MIN_NS);
-    post_reset_probe();
+    core_reset_pulse(RESET_MIN_NS, 2);
     read_average(4);
     ahb_idle();
     read_all_registers();
-    ahb_write(REG_SPIKE, 32'd321);
     write_window(REG_WINDOW_A, 40, 140);
     spectrum_target(15, 400, 4000);
     queue_shot(32'h7E57_0001, 16'h8000);
     wait_quiet();
-    fabric_reset_pulse(RESET_MIN_NS, 1, REG_SPIKE, 32'h0000_5A5A);
-    post_reset_probe();
+    fabric_reset_pulse(RESET_MIN_NS, 0);
     ahb_idle();
     read_all_registers();
-    fabric_reset_pulse(RESET_MIN_NS, 2, REG_WINDOW_B, 32'h0123_0045);
-    post_reset_probe();
+    fabric_reset_pulse(RESET_MIN_NS, 1);
     ahb_idle();
     read_all_registers();
     spectrum_target(15, 400, 4000);
     queue_shot(32'h7E57_0002, 16'h8000);
     wait_quiet();
-    both_reset_pulse(RESET_MIN_NS);
-    post_reset_probe();
+    both_reset_pulse(RESET_MIN_NS, 3);
     ahb_idle();
     read_all_registers();
+    repair_calibration();
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h7E57_0003, 16'h8000);
+    wait_quiet();
 
     // length of each crossing
     id = ahb_post(AHB_WRITE, REG_SPIKE, 32'd77, 3'd2);
@@ -2085,14 +2141,12 @@ module saluda_sme_tb;
     $display("crossing: write %0d, read %0d fabric cycles", write_length, read_length);
 
     // a reset in each cycle of a write crossing and of a read crossing
-    for (int k = 0; k <= write_length + 1; k++) begin
-      reset_in_crossing(1'b1, 1'b0, k);
-      reset_in_crossing(1'b1, 1'b1, k);
-    end
-    for (int k = 0; k <= read_length + 1; k++) begin
-      reset_in_crossing(1'b0, 1'b0, k);
-      reset_in_crossing(1'b0, 1'b1, k);
-    end
+    for (int k = 0; k <= write_length + 1; k++)
+      for (int which = RESET_FABRIC; which <= RESET_BOTH; which++)
+        reset_in_crossing(1'b1, which, k);
+    for (int k = 0; k <= read_length + 1; k++)
+      for (int which = RESET_FABRIC; which <= RESET_BOTH; which++)
+        reset_in_crossing(1'b0, which, k);
     for (int k = 0; k < 6; k++) begin
       calibration_write_in_crossing(1'b0, k);
       calibration_write_in_crossing(1'b1, k);
@@ -2100,9 +2154,9 @@ module saluda_sme_tb;
     repair_calibration();
     ahb_write(REG_SPIKE, 32'd300);
     spectrum_target(15, 400, 4000);
-    queue_shot(32'h7E57_0003, 16'h8000);
-    spectrum_target(15, 400, 4000);
     queue_shot(32'h7E57_0004, 16'h8000);
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h7E57_0005, 16'h8000);
     wait_quiet();
     read_average(16);
   endtask
@@ -2120,6 +2174,7 @@ module saluda_sme_tb;
     rng_rec      ^= 64'(seed) * 64'h94D0_49BB_1331_11EB;
     rng_bus      ^= 64'(seed) * 64'hD6E8_FEB8_6659_FD93;
     rng_junk     ^= 64'(seed) * 64'h8E4B_2D6C_1F35_A9E7;
+    rng_reset    ^= 64'(seed) * 64'hC2B2_AE3D_27D4_EB4F;
     engine = new(SPIKE_DEPTH);
     calibration_init();
     set_register_defaults();
