@@ -228,6 +228,41 @@ test-xcheck:
 	    echo "$$case: fails as expected"; grep FAIL $$log; \
 	done
 
+# ASSERTION CASES
+# Each case is a patch of the RTL, applied to a copy, that makes the condition of one assertion arise. One bench
+# run on the copy, named by the case's '# run:' line, must fail, and its log must hold every line that the case's
+# '# expect:' comments give.
+ASSERTION_CASES := $(wildcard tests/cases/assert_*.patch)
+ASSERTION_DIR := $(BUILD)/assertions
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: test-assertions
+
+test-assertions:
+	@test -n "$(ASSERTION_CASES)" || { echo "no assertion cases in tests/cases"; exit 1; }
+	@test -n "$(BENCH_FILES)" || { echo "no bench files in design.json"; exit 1; }
+	@for case in $(ASSERTION_CASES); do \
+	    copy=$(ASSERTION_DIR)/$$(basename $$case .patch); \
+	    rm -rf $$copy; \
+	    mkdir -p $$copy; \
+	    cp --parents $(RTL_FILES) $$copy/; \
+	    patch --batch --forward --silent -p1 -d $$copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
+	    run=$$(sed -n 's/^# run: //p' $$case); \
+	    test -n "$$run" || { echo "$$case: no '# run:' line"; exit 1; }; \
+	    printf '%s\n' $(KIT_MODELS) $(addprefix $$copy/,$(RTL_FILES)) $(BENCH_FILES) > $$copy/files.f; \
+	    log=$$copy.log; \
+	    if $(call sim_check,saluda_sme_tb,$$copy/files.f) $$run > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    sed -n 's/^# expect: //p' $$case > $$log.expect; \
+	    test -s $$log.expect || { echo "$$case: no '# expect:' line"; exit 1; }; \
+	    while IFS= read -r expected; do \
+	        grep -qF "$$expected" $$log || { echo "$$case: fails otherwise than expected"; grep -m 5 -i error $$log; \
+	            exit 1; }; \
+	    done < $$log.expect; \
+	    echo "$$case: fails as expected"; grep -m 1 -F "$$(head -1 $$log.expect)" $$log; \
+	done
+
 # EQUIVALENCE
 # The check runs in the real folder behind the build link, which it needs, with its inputs one folder below. Any
 # other netlist can be given with EQUIV_NETLIST, and EQUIV_DIR keeps its run apart.
@@ -483,8 +518,8 @@ test-worst-paths:
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := function finish check-floorplan test-check-floorplan early views layout-check scan-sim test-scan-sim \
-    xcheck test-xcheck equiv test-equiv check-views test-check-views report-clocks test-report-clocks \
-    report-scan-enable test-report-scan-enable ci-worst-paths test-ci-worst-paths
+    xcheck test-xcheck test-assertions equiv test-equiv check-views test-check-views report-clocks \
+    test-report-clocks report-scan-enable test-report-scan-enable ci-worst-paths test-ci-worst-paths
 
 .PHONY: ci function layout-check
 function:
@@ -519,7 +554,7 @@ ci:
 # Rebuilds every stage from the committed files, runs the whole sign-off command and then the project's own
 # checks. Each step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_STEPS := signoff-run check-floorplan test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck \
-    equiv test-equiv check-views test-check-views report-clocks test-report-clocks report-scan-enable \
+    test-assertions equiv test-equiv check-views test-check-views report-clocks test-report-clocks report-scan-enable \
     test-report-scan-enable worst-paths test-worst-paths
 
 .PHONY: signoff signoff-run

@@ -214,4 +214,11 @@ module sme_average (
     end
   end
 
+  // ASSERTIONS
+  // The restart flag changes only when a post pass starts, which never falls between a word's second pair and
+  // its write.
+  restart_stable_until_write: assert property (@(posedge clk) disable iff (!rst_n)
+      write_wait || write_due |-> $stable(update_restart))
+    else $error("average restart flag changed between a word's second pair and its write");
+
 endmodule

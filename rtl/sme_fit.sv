@@ -129,4 +129,16 @@ module sme_fit (
     end
   end
 
+  // ASSERTIONS
+  // The multiplier is busy only with moment jobs, which end about 800 edges after a shot's last column, so it is
+  // free whenever the next fit job is offered. Bins stay below 2^19, which keeps both fit quotients far inside the
+  // 48-bit clamp.
+  fit_job_never_waits: assert property (@(posedge clk) disable iff (!rst_n)
+      fit_job_valid && !hold |-> fit_job_ready)
+    else $error("fit job offered while the shared multiplier is busy");
+
+  fit_never_saturates: assert property (@(posedge clk) disable iff (!rst_n)
+      fit_result_valid |-> !fit_saturated)
+    else $error("fit quotient clamped to 48 bits, FIT_SATURATED set");
+
 endmodule
