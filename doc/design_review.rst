@@ -5,7 +5,8 @@ The design review read the requirements and the architecture plan before any des
 in ordinary operation, in limits, errors and mode changes, and in the budgets, and it stated each fault as a
 concrete failing case (an input pattern, a cycle or a figure that breaks the plan), so that the fix is checked
 against the same case. The review eased no requirement. A second reading of the plan later gave four more cases,
-SR1 to SR4, which were found by reading alone.
+SR1 to SR4, which were found by reading alone. A closure review read the routed design, its documents,
+constraints, flow and run records (nothing was run for it) and gave CR1 to CR5.
 
 The table gives each finding with its severity, the fix as the saluda-sme specification now states it, and the
 testbench run or layout run that covers it. Testbench runs are named by test and seed. Layout runs are recorded
@@ -196,17 +197,65 @@ Findings
        ``fab_rst_n`` rises was answered OKAY with no effect, because the AHB slave was still in reset behind its
        synchronizer. The plan gave no release timing, so the bench's master started at once.
      - medium
-     - The specification now gives the release of each domain ("Clocks, resets and modes"). The slave takes
-       transfers from the third ``fab_clk`` edge and ignores, with OKAY, a transfer sampled earlier, because
-       ``ahb_hreadyout`` stays high in reset as AHB-Lite requires and the raw reset pin may reach only the
-       synchronizers. The bus master leaves reset through a two-stage synchronizer (interface, "Integration
-       notes"). No design change.
-     - ``test=resets_alone``, ``test=reset_length,seed=3`` (writes on edges 1 and 2 are checked to be ignored)
+     - First answered by a release rule alone (the slave took transfers from the third edge and the master had
+       to leave reset through a two-stage synchronizer). That answer broke the rule that no port accepts a
+       transfer while the logic behind it is in reset, and CR1 replaced it with a design change.
+     - see CR1
    * - RV2
      - Found by the testbench. ``FIT_SATURATED`` cannot be reached from the pins. Bins stay below 2^19, so the slope
        stays below about 2^36 and the intercept below about 2^39 in their formats, far under the 48-bit clamp.
      - low
      - None. The clamp and flag stay as the specification states, for windows and formats that may change, and
        the reference model implements them.
-     - not covered: no test reaches the clamp from the pins
-
+     - No test reaches the clamp from the pins. ``fit_never_saturates`` checks in every bench run that none does
+       (CR5).
+   * - CR1
+     - ``fab_rst_n`` rises, and a bus master whose own reset ends on the next ``fab_clk`` edge starts a
+       calibration or register write in that first cycle. The slave is still held by its two-flop synchronizer,
+       keeps ``ahb_hreadyout`` high, answers OKAY and loses the write.
+     - high
+     - The fabric side has no reset synchronizer. The chip releases ``fab_rst_n`` on a ``fab_clk`` edge within
+       the AHB input budget (0 to 9 ns), the release is timed at every fabric register as recovery and removal,
+       and the slave takes a transfer on the first edge after the pin rises (specification, "Clocks, resets and
+       modes"). After ``rst_n`` rises an access gets ERROR with no effect, or completes, for five ``fab_clk``
+       cycles, as before.
+     - ``test=resets_alone``, ``test=reset_length,seed=3``: a read and a write in the first ``fab_clk`` cycle
+       after each reset, alone and together, at the minimum length and in each cycle of a transfer between
+       clocks. The same runs on the RTL before the change fail with a lost register write. Recovery and removal
+       of ``fab_rst_n`` in every whole sign-off run.
+   * - CR2
+     - ``scan_en`` is held by case analysis in both modes, so its buffer tree to about 21,000 scan flops and
+       clock gates is never timed. A tree that settles in 30 ns passes, and the capture edge after the last
+       shift fails on the tester.
+     - high
+     - In ``shift`` ``scan_en`` is timed as an input with the 9 ns budget of the scan pins, against both clocks,
+       and only ``test_mode`` stays constant. The shift paths, the capture paths at 25 MHz and the ``scan_en``
+       tree are all timed, and the flow repairs them in both modes.
+     - Slack in ``shift`` in every whole sign-off run. ``make report-scan-enable`` gives the tree's depth, worst
+       slack and slew (runs/, clock-1).
+   * - CR3
+     - The run records give the worst slack but not its paths, and the ``clk`` latency of route-1 spreads over
+       0.56 ns against a 0.2 ns skew target without an explanation.
+     - medium
+     - Each whole run's record lists the five worst setup and hold paths in ``func`` and the worst of ``shift``,
+       with the units they cross (``make worst-paths``). ``make report-clocks`` gives latency and skew per clock
+       and corner for the SRAM clock pins, the gated flops and the free flops apart. The spread is 5% derates,
+       SRAM clock pins about one buffer ahead of the flops, and 0.2 ns of skew over the flops. The early SRAM
+       clocks carry the hold margin into the SRAMs and cost setup nothing, so the tree is kept.
+     - runs/, clock-1, and the record of each whole run
+   * - CR4
+     - The layout pictures show the macros and a uniform sea of cells, so the floorplan's data flow cannot be
+       read from them.
+     - low
+     - ``make unit-image`` colours the placed cells by unit. The picture is in the specification's floorplan
+       section, with a note on where each unit sits against the plan.
+     - runs/images/place_units.png
+   * - CR5
+     - The page interlock, the average restart flag load and the fit job's ready (three mutant survivors) and
+       ``FIT_SATURATED`` (RV2) are argued never to bind by reasoning alone. A later schedule change could make
+       one bind and no run would notice.
+     - low
+     - Each argument is an assertion in the RTL unit that holds it (``page_interlock_never_waits``,
+       ``restart_stable_until_write``, ``fit_job_never_waits``, ``fit_never_saturates``), checked in every bench
+       run. The survivors stay listed, and the design is unchanged.
+     - every bench run. ``make test-assertions`` makes each condition arise by a patch and sees its run fail.

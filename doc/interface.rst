@@ -456,15 +456,200 @@ the logic behind it is in reset.
 Integration notes
 -----------------
 
+These notes give what the chip needs to place, connect and time the block. Figures are from the release layout
+(runs/, release-1.0) unless another run is named.
+
+Placement and views
+~~~~~~~~~~~~~~~~~~~
+
+The block is a hard macro of 3139.20 x 1961.82 um, placed in R0 with its long side east-west, so that the west
+pins face the detector front end and the east pins the link framer. Signal pins on the west and east edges are on
+Metal3, and those on the south edge on Metal2. The block routes on Metal1 to Metal5 and its supply pins are on
+TopMetal1, so the chip may route over it on TopMetal2 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - use
+   * - layout
+     - ``build/views/saluda_sme.gds``
+     - the merged stream that sign-off read
+   * - abstract
+     - ``views/saluda_sme.lef``
+     - outline, pins, TopMetal1 supply pins, obstructions on Metal1 to Metal5 and TopMetal1
+   * - timing, slow
+     - ``views/saluda_sme_slow.lib``
+     - 1.08 V, 125 C, maximum RC, mode ``func``
+   * - timing, fast
+     - ``views/saluda_sme_fast.lib``
+     - 1.32 V, -40 C, minimum RC, mode ``func``
+   * - netlist
+     - ``build/views/saluda_sme.v``, ``build/views/saluda_sme_power.v``
+     - without and with supply pins
+   * - parasitics
+     - ``build/views/saluda_sme_rcmax.spef``, ``build/views/saluda_sme_rcmin.spef``
+     - maximum RC for the slow corner, minimum RC for the fast corner
+   * - constraints
+     - ``build/views/saluda_sme_func.sdc``, ``build/views/saluda_sme_shift.sdc``
+     - the block's constraints for each mode, self-contained
+
+``make views`` builds them all from the final database, and ``make check-views`` holds the abstract to the DEF and
+each timing model to the timer on the same database and corner, within 10 ps. The timing models cover ``func``
+only. They hold the setup and hold of every input, the clock-to-output of every output, the recovery and removal of
+``fab_rst_n``, the clock pins' insertion delay, pin capacitances and the supply pins. They leave out ``shift`` (use
+the ``shift`` constraints with the netlist and parasitics), paths inside the block, which show only as each clock's
+minimum period, the bound on ``rst_n``, which is in the constraints, clock uncertainty and power. Setup, hold,
+recovery and removal include the block's 5% derates, while clock-to-output and insertion delays do not, so the chip
+applies its own.
+
+Supply
+~~~~~~
+
+The supply pins are vertical TopMetal1 stripes, 5.0 um wide, that run the full die height. There are 40 for VDD and
+41 for VSS, each net at a pitch of 75.6 um and the two nets 37.8 um apart. The first VSS stripe is centred at
+x = 57.96 um and the first VDD stripe at x = 95.76 um. The chip's TopMetal2 grid must cross and strap every stripe.
+TopMetal2 is free over the whole block. Where the chip's TopMetal2 lines are wider than 5 um and run side by side for
+over 50 um, they must stay 5 um apart (the kit's rule TM2.bR), in straps and rings as well.
+
+The static drop inside the block, fed at all its TopMetal1 pins, is IR_FIGURE of the 3% allowed on each rail, so
+the chip's grid may take the rest, IR_LEFT, up to the block's pins.
+
+Fill
+~~~~
+
+The block carries no metal or active fill, and its timing was signed off without fill. The kit's density rules
+apply over the whole die, so the chip's fill must enter the block on every layer that it fills (Activ, GatPoly,
+Metal1 to Metal5, TopMetal1 and TopMetal2), working from the merged GDS and keeping the deck's spacing to the
+block's shapes. Fill next to the block's signal wires adds coupling capacitance that its sign-off did not see. This
+was not measured, and the chip's timing after fill should read the block with parasitics extracted with the fill.
+
+Clocks
+~~~~~~
+
+Insertion delay from the clock pin to the registers, from the timing models, at the smallest input transition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow, min to max
+     - fast, min to max
+   * - ``clk``
+     - 1.234 to 1.621 ns
+     - 0.505 to 0.676 ns
+   * - ``fab_clk``
+     - 0.445 to 0.462 ns
+     - 0.195 to 0.203 ns
+
+The SRAM clock pins are at the early end of the ``clk`` range (runs/, clock-1). The block was timed with each clock
+pin driven by an ``sg13g2_buf_4``, which gives about 66 ps of transition at the slow corner. The chip's tree should
+deliver at most 150 ps at each clock pin, and the insertion delay grows with that transition as the timing models
+give it. The two clocks are asynchronous inside the block, so the chip need not balance one against the other.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the block's registers. Each input is timed as driven by an
+``sg13g2_buf_4`` and each output with a load of 20 fF. Every port has a buffer at its pin, which the table does not
+count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - side
+     - clock
+     - ``func``: the block may take
+     - ``shift``
+     - inside the block
+   * - ``in_valid``, ``in_first``, ``in_data``, ``in_ready``
+     - west
+     - ``clk``
+     - 3.7 ns of 9.259 ns, inputs and output
+     - as in ``func``, at 40 ns
+     - ``in_ready`` comes straight from a register. The inputs reach the first ingress register through one
+       gate.
+   * - ``spec_*``, ``rec_*``
+     - east
+     - ``clk``
+     - 4.6 ns of 9.259 ns
+     - as in ``func``, at 40 ns
+     - Every output comes straight from a register. ``spec_ready`` and ``rec_ready`` reach the stall register
+       through a few gates.
+   * - ``ahb_*``
+     - south
+     - ``fab_clk``
+     - 9.0 ns of 20 ns
+     - as in ``func``, at 40 ns
+     - ``ahb_hrdata`` comes from a register, ``ahb_hresp`` from two registers through one gate, and
+       ``ahb_hreadyout`` from the slave's state registers and the FIFO's full flag through a few gates. The
+       inputs are decoded before the slave's registers.
+   * - ``fab_rst_n``
+     - south
+     - ``fab_clk``
+     - released 0 to 9.0 ns after the edge
+     - the same
+     - recovery and removal at every fabric register
+   * - ``rst_n``
+     - south
+     - ``clk``
+     - asynchronous, within one core period to the synchronizer
+     - the same, and bypassed
+     - two-flop synchronizer
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - ``clk`` (chains 0 to 7), ``fab_clk`` (chain 8)
+     - static, 2.3 ns kept outside
+     - 9.0 ns of 40 ns
+     - ``scan_out`` comes straight from the last flop of its chain.
+
+Resets
+~~~~~~
+
+- ``rst_n`` may be asserted and released at any time. The core leaves reset on the second ``clk`` edge after it
+  rises. ``fab_rst_n`` is asserted at any time and released by the chip's reset controller 0 to 9 ns after a
+  ``fab_clk`` edge, like the bus master's own reset. The slave takes a transfer from the first ``fab_clk`` edge
+  after ``fab_rst_n`` rises.
+- Each reset is held low for at least eight ``fab_clk`` cycles (160 ns) with both clocks running.
+- After a core reset, accesses can get ERROR for five ``fab_clk`` cycles after ``rst_n`` rises, and an access that
+  gets ERROR changes nothing.
+- The framer should be reset with the core. A core reset in mid-shot ends the spectrum without ``spec_last``,
+  and only a framer reset discards that partial frame.
+
+Scan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - domain
+     - flops
+     - pins
+   * - 0 to 6
+     - ``clk``
+     - 2,550 each
+     - ``scan_in[0..6]``, ``scan_out[0..6]``
+   * - 7
+     - ``clk``
+     - 2,548
+     - ``scan_in[7]``, ``scan_out[7]``
+   * - 8
+     - ``fab_clk``
+     - 508
+     - ``scan_in[8]``, ``scan_out[8]``
+
+In ``func`` ``scan_en`` and ``test_mode`` are 0. In ``shift`` ``test_mode`` is 1 and bypasses the core reset
+synchronizer, both clocks run at 25 MHz (40 ns), and ``scan_en`` is 1 to shift and 0 for the capture edge. Its
+tree is timed in that mode (runs/, clock-1). No chain mixes domains, and each chain shifts on the rising edge of
+its clock. The chains are stitched in layout, so ``scan_out`` is 0 in the RTL and the netlist gives the order.
+
+Streams and software
+~~~~~~~~~~~~~~~~~~~~
+
 - The framer must take bins without waiting for records. A shot's records leave during the next shot's
   spectrum, and a record word held by ``rec_ready`` stops the spectrum as well. Neither ready pin may wait on the
   other port's beats.
-- The framer should be reset with the core. A core reset in mid-shot ends the spectrum without ``spec_last``,
-  and only a framer reset discards that partial frame.
 - The calibration memory is loaded before the first shot, and calibration is changed between shots.
-- ``fab_rst_n`` is released by the chip's reset controller on a ``fab_clk`` edge, like the bus master's own reset.
-  The slave takes a transfer from the first ``fab_clk`` edge after ``fab_rst_n`` rises. After a core reset,
-  accesses can get ERROR for five ``fab_clk`` cycles after ``rst_n`` rises.
-- Scan has two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and both clocks
-  run at 25 MHz (40 ns). Chains 0 to 7 are in the core domain and chain 8 in the fabric domain, and no chain mixes
-  domains. The chains are stitched in layout, so ``scan_out`` is 0 in the RTL.

@@ -469,6 +469,30 @@ netlist (before tree and repair buffers) and the macros fill 62% of it. The firs
 - Every macro has a 20 um halo for the hold buffers that its inputs need (hold into a macro is about 0.85 ns on
   ``A_ADDR`` and 1.05 ns on ``A_DIN`` at the slow corner).
 
+The picture shows the placed standard cells coloured by unit (``make unit-image``, from the placement database).
+Most synthesized gates carry no unit in their name, so each takes the unit of the registers that it feeds or is fed
+by, found by a walk through the netlist. On the layout of commit 0a22a34 every one of the 123,707 placed cells got a
+unit.
+
+.. image:: ../runs/images/place_units.png
+   :width: 600
+
+Against the plan above:
+
+- The lanes, the ingress and the column sum sit at the west end of the band, next to the ingress pins, as planned.
+  Lanes 4 to 7 lie along the south pair's pin edge, but lanes 0 to 3 sit about 700 um south of the north pair's
+  pin edge, in the middle of the band.
+- The pager sits under the projection stack, and the average logic at and over its stack, as planned. The post
+  pass lies just west of the gap between the two stacks, not in it.
+- The divider and fit (45,704 cells with their repair buffers) fill the east third of the die, and the segmenter
+  and spike table fill the middle of the band. These two groups traded the places that the plan gave them. The
+  placer chose this without fences, and timing, density and routing were met, so we keep it. As a result the
+  record and spectrum output logic is centred about 1.5 mm west of the egress pins, and its outputs still keep
+  1.8 ns of their 4.6 ns budget at the slow corner.
+- The moments multiplier sits at the north-east end of the band and under the west end of the projection stack,
+  between the pager and the divider.
+- The fabric side lies behind the AHB pins on the south edge, mostly west of them above calibration macro 3.
+
 RTL freeze
 ~~~~~~~~~~
 
