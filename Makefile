@@ -558,8 +558,9 @@ SIGNOFF_STEPS := signoff-run check-floorplan test-check-floorplan scan-sim test-
     test-report-scan-enable worst-paths test-worst-paths
 
 .PHONY: signoff signoff-run
+# The whole run holds the release bars, so that nothing may stay open.
 signoff-run: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png views
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml --release
 
 signoff:
 	$(MAKE) --no-print-directory clean

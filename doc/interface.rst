@@ -513,8 +513,10 @@ x = 57.96 um and the first VDD stripe at x = 95.76 um. The chip's TopMetal2 grid
 TopMetal2 is free over the whole block. Where the chip's TopMetal2 lines are wider than 5 um and run side by side for
 over 50 um, they must stay 5 um apart (the kit's rule TM2.bR), in straps and rings as well.
 
-The static drop inside the block, fed at all its TopMetal1 pins, is IR_FIGURE of the 3% allowed on each rail, so
-the chip's grid may take the rest, IR_LEFT, up to the block's pins.
+The static drop inside the block, fed at all its TopMetal1 pins with the workload's power (47.7 mW at the typical
+corner), is 0.096% on VDD (1.15 mV) and 0.135% on VSS (1.62 mV). Of the 3% allowed on each rail, the chip's grid
+may therefore take about 2.85% up to the block's pins. The figure takes every TopMetal1 stripe as an ideal supply
+along its whole length, so the drop along a stripe between the chip's TopMetal2 straps falls in the chip's share.
 
 Fill
 ~~~~

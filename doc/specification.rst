@@ -488,7 +488,7 @@ Against the plan above:
   and spike table fill the middle of the band. These two groups traded the places that the plan gave them. The
   placer chose this without fences, and timing, density and routing were met, so we keep it. As a result the
   record and spectrum output logic is centred about 1.5 mm west of the egress pins, and its outputs still keep
-  1.8 ns of their 4.6 ns budget at the slow corner.
+  1.8 ns of their 4.6 ns budget at the slow corner (runs/, signoff-4).
 - The moments multiplier sits at the north-east end of the band and under the west end of the projection stack,
   between the pager and the divider.
 - The fabric side lies behind the AHB pins on the south edge, mostly west of them above calibration macro 3.
@@ -521,6 +521,11 @@ Clocking
 1,024-word macros are not clocked early against their read-data registers, whose path leaves about 0.9 ns at the
 slow corner. The clock gates of the pipeline groups sit in their regions and are balanced against the free
 branches. Port budgets count from the mean clock arrival at the registers.
+
+Seven of the nine SRAM clock pins end up about one buffer ahead of the flops, because each takes a leaf net that
+drives no register. That skew is kept. It gives the hold margin into the SRAMs' data and address pins and costs the
+calibration read paths nothing, since the two macros with the worst reads are clocked with the flops (runs/,
+clock-1). ``scan_en`` has a buffer tree of its own, built for fanout and slew and timed in ``shift``.
 
 Power grid
 ~~~~~~~~~~
