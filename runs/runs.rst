@@ -89,3 +89,23 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 2.32
      - `Sign-off from a clean checkout <signoff-3.rst>`_
+   * - clock-1
+     - 0a22a34
+     - final layout, clock and ``scan_en`` tree reports
+     - +0.332 (flow)
+     - 0.000
+     - +0.023 (flow)
+     - n/a
+     - n/a
+     - 2.32
+     - `Clock trees and the scan enable tree <clock-1.rst>`_
+   * - signoff-4
+     - d02cd39
+     - sign-off, SIGNOFF PASS, recorded
+     - +0.314
+     - 0.000
+     - +0.003
+     - n/a
+     - 0
+     - 2.32
+     - `Closure sign-off run <signoff-4.rst>`_

@@ -1,17 +1,18 @@
 name,figure,value
 saluda_sme,bench_cycles_per_shot,1025
 saluda_sme,bench_latency_cycles,12
-saluda_sme,cell_area_um2,2.3217e+06
+saluda_sme,cell_area_um2,2.32037e+06
 saluda_sme,core_area_um2,5.93888e+06
 saluda_sme,die_area_um2,6.15855e+06
 saluda_sme,die_aspect_ratio,1.60015
-saluda_sme,excepted_endpoints,2596
-saluda_sme,exceptions,10
-saluda_sme,hold_slack_ns,0.048576
+saluda_sme,excepted_endpoints,44536
+saluda_sme,exceptions,9
+saluda_sme,frozen_die_area_um2,6.15855e+06
+saluda_sme,hold_slack_ns,0.003046
 saluda_sme,max_delays_ns,49.259
 saluda_sme,period_ns,9.259
-saluda_sme,power_mw,48.5263
-saluda_sme,setup_slack_ns,0.355893
-saluda_sme,synth_cells,110880
-saluda_sme,timed_endpoints,87998
-saluda_sme,wire_length_um,6.16671e+06
+saluda_sme,power_mw,47.7402
+saluda_sme,setup_slack_ns,0.313808
+saluda_sme,synth_cells,110601
+saluda_sme,timed_endpoints,109000
+saluda_sme,wire_length_um,6.44047e+06
