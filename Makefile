@@ -558,9 +558,12 @@ SIGNOFF_STEPS := signoff-run check-floorplan test-check-floorplan scan-sim test-
     test-report-scan-enable worst-paths test-worst-paths
 
 .PHONY: signoff signoff-run
-# The whole run holds the release bars, so that nothing may stay open.
+# The whole run holds the release bars, so that nothing may stay open. Eight cores keep its memory within the
+# machine's beside a flow run.
+SIGNOFF_CORES := 8
+
 signoff-run: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png views
-	signoff run signoff/$(TOP).toml --release
+	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_CORES)
 
 signoff:
 	$(MAKE) --no-print-directory clean
