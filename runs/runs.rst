@@ -109,3 +109,23 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 2.32
      - `Closure sign-off run <signoff-4.rst>`_
+   * - release-1.0
+     - 93ae4be
+     - make signoff from a clean checkout, release bars, SIGNOFF PASS, 18 own steps passed
+     - +0.314
+     - 0.000
+     - +0.003
+     - n/a
+     - 0
+     - 2.32
+     - `Release 1.0 from a clean checkout <release-1.0.rst>`_
+   * - drc-extra-1
+     - 93ae4be layout
+     - DRC with the kit's extra rules, no marker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2.32
+     - `DRC with the kit's extra rules <drc-extra-1.rst>`_
