@@ -9,8 +9,8 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # PORT BUFFERS
-# Every port that switches gets a buffer at its pin. Scan enable and test mode are constant in each mode, and scan
-# enable gets its buffer tree from repair_design.
+# Every port that switches in func gets a buffer at its pin. Scan enable and test mode are constant in func, so
+# they get none here, and scan enable gets its buffer tree from repair_design, which times it in shift as well.
 buffer_ports -inputs -outputs
 
 # MACRO CLOCK PINS
