@@ -306,7 +306,7 @@ def main():
     check.expect(not above, f"signal wires only on Metal1..Metal5 ({', '.join(above)})")
 
     # SCAN CHAINS
-    # A chain end may reach its port through the buffers of repair.
+    # A chain end may reach its port through the buffers of repair, some of which hold repair made delay cells.
     if check.expect(layout["has_nets"], "the layout has nets"):
         scan_flops = {n for n, c in components.items() if c["master"].startswith("sg13g2_sdf")}
         net_of = {}
@@ -323,7 +323,8 @@ def main():
                 if any(inst in scan_flops and term == pin for inst, term in connections):
                     return True
                 buffers = [inst for inst, term in connections
-                           if inst in components and components[inst]["master"].startswith("sg13g2_buf_")
+                           if inst in components
+                           and components[inst]["master"].startswith(("sg13g2_buf_", "sg13g2_dlygate"))
                            and term == ("A" if forward else "X")]
                 if len(buffers) != 1:
                     return False
