@@ -2,6 +2,12 @@ include tools/tools.mk tools/equiv.mk
 
 TOP := saluda_sme
 BUILD := build
+
+# RELEASE
+# Release 1.1 is an ECO on the routed database of release 1.0 (section ECO 1). The stages of the flow still build
+# release 1.0, and the checks, reports and views take the ECO's layout and its sign-off configuration.
+ECO := $(BUILD)/eco
+RELEASE_TOML := signoff/$(TOP)_eco1.toml
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth/$(TOP).v
@@ -112,6 +118,12 @@ check-floorplan: $(BUILD)/place/$(TOP).def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --scan-def $(BUILD)/scan/$(TOP).def \
 	    --settings $(SETTINGS)
 
+# The same targets on the ECO's final layout, whose cells of the release have not moved.
+.PHONY: eco-check-floorplan
+eco-check-floorplan: $(ECO)/final/$(TOP).def
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO)/final/$(TOP).def --scan-def $(BUILD)/scan/$(TOP).def \
+	    --settings $(SETTINGS)
+
 # Each case must fail with the line that its '# expect:' comment gives.
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.def)
 
@@ -151,7 +163,7 @@ KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, sg13g2_stdcell/veril
 
 # SCAN SHIFT SIMULATION
 # Any stage's netlist can be flushed, for example with SCAN_NETLIST=$(BUILD)/route/$(TOP).v.
-SCAN_NETLIST := $(BUILD)/final/$(TOP).v
+SCAN_NETLIST := $(ECO)/final/$(TOP).v
 SCAN_DIR = $(BUILD)/scan-sim/$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
 
 scan-sim: $(SCAN_NETLIST)
@@ -192,10 +204,10 @@ test-scan-sim: $(BUILD)/place/$(TOP).v
 
 # RESET X CHECK
 # XCHECK_SOURCE is the folder that holds the RTL, so that a case can run on a patched copy.
-XCHECK_SOURCE := .
+XCHECK_SOURCE := $(ECO)/src
 XCHECK_DIR := $(BUILD)/xcheck
 
-xcheck:
+xcheck: $(ECO)/src/design.json
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' $(KIT_MODELS) $(addprefix $(XCHECK_SOURCE)/,$(RTL_FILES)) tests/xcheck/reset_xcheck_tb.sv \
 	    > $(XCHECK_DIR)/files.f
@@ -266,16 +278,20 @@ test-assertions:
 # EQUIVALENCE
 # The check runs in the real folder behind the build link, which it needs, with its inputs one folder below. Any
 # other netlist can be given with EQUIV_NETLIST, and EQUIV_DIR keeps its run apart.
-EQUIV_NETLIST := $(BUILD)/final/$(TOP).v
+# The reference is the patched RTL, whose synthesis guides the proof.
+EQUIV_NETLIST := $(ECO)/final/$(TOP).v
+EQUIV_SOURCE := $(ECO)/src
+EQUIV_SYNTH := $(ECO)/synth
 EQUIV_DIR := $(BUILD)/equiv
 
 .PHONY: equiv test-equiv
 
-equiv: $(EQUIV_NETLIST) $(BUILD)/synth/$(TOP).v
+equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/$(TOP).v
 	@mkdir -p $(EQUIV_DIR)/inputs
-	@$(EQUIV_REFERENCE) --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) \
-	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; echo "equiv: FAIL, no reference"; exit 1; }
-	@$(EQUIV_JOB) --netlist $(EQUIV_NETLIST) --dir $(EQUIV_DIR) --design design.json --hints $(BUILD)/synth/stages
+	@$(EQUIV_REFERENCE) --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v \
+	    $(addprefix $(EQUIV_SOURCE)/,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1 || \
+	    { tail -20 $(EQUIV_DIR)/reference.log; echo "equiv: FAIL, no reference"; exit 1; }
+	@$(EQUIV_JOB) --netlist $(EQUIV_NETLIST) --dir $(EQUIV_DIR) --design design.json --hints $(EQUIV_SYNTH)/stages
 	@(cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml) > $(EQUIV_DIR)/run.log 2>&1; \
 	    $(EQUIV_VERDICT) --status $$? --report $(EQUIV_DIR)/report.json
 
@@ -283,7 +299,7 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/synth/$(TOP).v
 # comments give.
 EQUIV_CASES := $(wildcard tests/cases/equiv_*.txt)
 
-test-equiv: $(BUILD)/final/$(TOP).v $(BUILD)/synth/$(TOP).v
+test-equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/$(TOP).v
 	@test -n "$(EQUIV_CASES)" || { echo "no equivalence cases in tests/cases"; exit 1; }
 	@mkdir -p $(BUILD)/equiv/cases
 	@for case in $(EQUIV_CASES); do \
@@ -307,14 +323,14 @@ early: $(BUILD)/place/$(TOP).def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/final $(BUILD)/views
+	    $(BUILD)/final $(BUILD)/views $(ECO)
 
 # BLOCK VIEWS
 # The chip's views of the block, from the final database: abstract, timing models, netlists, parasitics and
 # constraints. VIEWS_DB names another database folder, such as a copy of an earlier run. The database is read as it
 # stands: the rules follow the DEF that the final stage writes beside it, so that make never reruns the flow for
 # them.
-VIEWS_DB := $(BUILD)/final
+VIEWS_DB := $(ECO)/final
 VIEWS_DIR := $(BUILD)/views
 VIEWS_LAYOUT := $(VIEWS_DB)/$(TOP).def
 VIEW_CORNERS := slow fast
@@ -325,7 +341,16 @@ VIEW_SCRIPTS := flow/views/views.tcl $(SETTINGS) tools/tools.mk
 VIEW_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR)
 VIEW_RULES := $(foreach rc,$(VIEW_RCS),$(VIEWS_DIR)/rc/$(rc).rules)
 VIEW_SPEFS := $(foreach rc,$(VIEW_RCS),$(VIEWS_DIR)/$(TOP)_rc$(rc).spef)
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+
+# TIMING MODELS
+# A model's stem is its corner, preceded by the mode for all but func, whose models keep the names that the chip
+# already reads. The library, the model file and the timer's figures all take it.
+model_stem = $(if $(filter func,$(1)),,$(1)_)$(2)
+stem_mode = $(if $(findstring _,$(1)),$(firstword $(subst _, ,$(1))),func)
+stem_corner = $(lastword $(subst _, ,$(1)))
+VIEW_STEMS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_stem,$(mode),$(corner))))
+VIEW_MODEL_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/work/$(mode)_model.sdc)
+VIEW_LIBS := $(foreach stem,$(VIEW_STEMS),$(VIEWS_DIR)/$(TOP)_$(stem).lib)
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_RULES) $(VIEW_SPEFS) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
     $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v
@@ -340,20 +365,22 @@ $(VIEWS_DIR)/rc/%.rules: flow/views/rc_rules.tcl
 	@mkdir -p $(@D)
 	tclsh flow/views/rc_rules.tcl $* $@
 
-$(VIEWS_DIR)/work/func_model.sdc: flow/views/model_sdc.tcl $(CONSTRAINTS)
+$(VIEW_MODEL_SDCS): $(VIEWS_DIR)/work/%_model.sdc: flow/views/model_sdc.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
-	tclsh flow/views/model_sdc.tcl constraints/func.sdc $@
+	tclsh flow/views/model_sdc.tcl constraints/$*.sdc $@
 
 $(VIEWS_DIR)/$(TOP)_rc%.spef: $(VIEWS_LAYOUT) $(VIEWS_DIR)/rc/%.rules flow/views/extract.tcl $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS_DIR)/work
 	$(VIEW_ENV) VIEW_RC=$* $(PNR_RUN) -log $(VIEWS_DIR)/work/extract_$*.log flow/views/extract.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/work/extract_$*.log; exit 1; }
 
-# Each corner's model is written in a session of its own, with only that corner's libraries loaded.
-$(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_LAYOUT) $(VIEW_SPEFS) $(VIEWS_DIR)/work/func_model.sdc \
-    flow/views/liberty.tcl $(VIEW_SCRIPTS)
-	$(VIEW_ENV) VIEW_CORNER=$* $(PNR_RUN) -log $(VIEWS_DIR)/work/liberty_$*.log flow/views/liberty.tcl \
-	    > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/work/liberty_$*.log; exit 1; }
+# Each model is written in a session of its own, with only its corner's libraries loaded.
+$(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_LAYOUT) $(VIEW_SPEFS) $(VIEW_MODEL_SDCS) flow/views/liberty.tcl \
+    $(VIEW_SCRIPTS)
+	$(VIEW_ENV) VIEW_MODE=$(call stem_mode,$*) VIEW_CORNER=$(call stem_corner,$*) $(PNR_RUN) \
+	    -log $(VIEWS_DIR)/work/liberty_$*.log flow/views/liberty.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(VIEWS_DIR)/work/liberty_$*.log; exit 1; }
+	@test -s $@ || { echo "views: the session wrote no $(@F)"; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_LAYOUT) flow/views/lef.tcl $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS_DIR)/work
@@ -370,22 +397,28 @@ $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v: $(VIE
 	cp $(VIEWS_DB)/$* $@
 
 # VIEW CHECK
-# The timer's figures at each corner, on the database that the views came from, against the abstract and models.
-$(VIEWS_DIR)/timer_%.txt: $(VIEWS_LAYOUT) $(VIEW_RULES) \
-    $(VIEWS_DIR)/work/func_model.sdc flow/views/timer.tcl $(VIEW_SCRIPTS)
-	$(VIEW_ENV) VIEW_CORNER=$* $(PNR_RUN) -log $(VIEWS_DIR)/work/timer_$*.log flow/views/timer.tcl \
-	    > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/work/timer_$*.log; exit 1; }
+# The timer's figures for each model, on the database that the views came from, against the abstract and models.
+VIEW_TIMERS := $(foreach stem,$(VIEW_STEMS),$(VIEWS_DIR)/timer_$(stem).txt)
 
-VIEW_TIMERS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timer_$(corner).txt)
-VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(VIEWS_LAYOUT) \
-    $(foreach corner,$(VIEW_CORNERS),--timer $(corner)=$(VIEWS_DIR)/timer_$(corner).txt)
+$(VIEW_TIMERS): $(VIEWS_DIR)/timer_%.txt: $(VIEWS_LAYOUT) $(VIEW_RULES) $(VIEW_MODEL_SDCS) flow/views/timer.tcl \
+    $(VIEW_SCRIPTS)
+	$(VIEW_ENV) VIEW_MODE=$(call stem_mode,$*) VIEW_CORNER=$(call stem_corner,$*) $(PNR_RUN) \
+	    -log $(VIEWS_DIR)/work/timer_$*.log flow/views/timer.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(VIEWS_DIR)/work/timer_$*.log; exit 1; }
+	@test -s $@ || { echo "views: the session wrote no $(@F)"; exit 1; }
+
+# $(call view_models,FOLDER) names every model in the folder, by mode and corner.
+view_models = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    --liberty $(mode):$(corner)=$(1)/$(TOP)_$(call model_stem,$(mode),$(corner)).lib))
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(VIEWS_LAYOUT) $(foreach mode,$(VIEW_MODES),\
+    $(foreach corner,$(VIEW_CORNERS),\
+    --timer $(mode):$(corner)=$(VIEWS_DIR)/timer_$(call model_stem,$(mode),$(corner)).txt))
 
 check-views: views $(VIEW_TIMERS) $(VIEWS_LAYOUT)
-	$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(TOP).lef \
-	    $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+	$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(TOP).lef $(call view_models,$(VIEWS_DIR))
 
 # Each case is an awk script that edits a copy of the view named on its '# edits:' line, and the check must fail on
-# it with every line that its '# expect:' comments give.
+# it with every line that its '# expect:' comments give. A case that prints nothing leaves the view out.
 VIEW_CASES := $(wildcard tests/cases/views_*.awk)
 
 test-check-views: views $(VIEW_TIMERS) $(VIEWS_LAYOUT)
@@ -402,9 +435,9 @@ test-check-views: views $(VIEW_TIMERS) $(VIEWS_LAYOUT)
 	    if cmp -s $(VIEWS_DIR)/$$edited $(VIEWS_DIR)/cases/$$name/$$edited; then \
 	        echo "$$case: leaves $$edited unchanged"; exit 1; \
 	    fi; \
+	    test -s $(VIEWS_DIR)/cases/$$name/$$edited || rm $(VIEWS_DIR)/cases/$$name/$$edited; \
 	    log=$(VIEWS_DIR)/cases/$$name.log; \
-	    if $(VIEW_CHECK) --lef $(VIEWS_DIR)/cases/$$name/$(TOP).lef \
-	        $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/cases/$$name/$(TOP)_$(corner).lib) \
+	    if $(VIEW_CHECK) --lef $(VIEWS_DIR)/cases/$$name/$(TOP).lef $(call view_models,$(VIEWS_DIR)/cases/$$name) \
 	        > $$log 2>&1; then \
 	        echo "$$case: passed, but must fail"; exit 1; \
 	    fi; \
@@ -419,8 +452,8 @@ test-check-views: views $(VIEW_TIMERS) $(VIEWS_LAYOUT)
 # REPORTS
 # The clock and scan enable reports read a final database with its SPEF as it stands, and write their logs and
 # tables beside it. They take four threads so that they can run beside the flow.
-REPORT_DB := $(BUILD)/final
-SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)
+REPORT_DB := $(ECO)/final
+SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)_eco1
 UNIT_DEF := $(BUILD)/place/$(TOP).def
 UNIT_IMAGE := runs/images/place_units.png
 UNIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, sg13g2_tech.lef sg13g2_stdcell.lef \
@@ -517,18 +550,18 @@ test-worst-paths:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := function finish check-floorplan test-check-floorplan early views layout-check scan-sim test-scan-sim \
-    xcheck test-xcheck test-assertions equiv test-equiv check-views test-check-views report-clocks \
-    test-report-clocks report-scan-enable test-report-scan-enable ci-worst-paths test-ci-worst-paths
+CI_STEPS := function finish eco check-floorplan test-check-floorplan eco-check-floorplan early views layout-check \
+    scan-sim test-scan-sim xcheck test-xcheck test-assertions equiv test-equiv check-views test-check-views \
+    report-clocks test-report-clocks report-scan-enable test-report-scan-enable ci-worst-paths test-ci-worst-paths
 
 .PHONY: ci function layout-check
-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+function: $(ECO)/src/design.json
+	signoff run $(RELEASE_TOML) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 # Routed-layout checks of the sign-off command: legal macros, connected supplies, routed nets, router rules,
 # constraints that match, slack, and the committed views against the ones just built.
-layout-check: $(BUILD)/final/$(TOP).gds
-	signoff run signoff/$(TOP).toml \
+layout-check: $(ECO)/final/$(TOP).gds views
+	signoff run $(RELEASE_TOML) \
 	    --only placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions,rebuilt \
 	    --out $(BUILD)/signoff-layout
 
@@ -550,24 +583,123 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# ECO 1
+# Release 1.1 is made from the routed database of release 1.0, which the stages above still build unchanged. The
+# patch in eco/ changes a copy of the RTL, the testbench and their list under $(ECO)/src, whose synthesis is the
+# reference of the ECO's equivalence. Each step of flow/eco/ reads the database of the step before it and writes its
+# own, and the final stage of the flow writes the views of the ECO database.
+ECO_PATCH := eco/eco1.patch
+ECO_SOURCES := $(RTL_FILES) $(BENCH_FILES) design.json
+ECO_RTL_FILES := $(addprefix $(ECO)/src/,$(RTL_FILES))
+ECO_ENV = BUILD_DIR=$(ECO) NETLIST=$(ECO)/synth/$(TOP).v ECO_START=$(BUILD)/final/$(TOP).odb \
+    ECO_OLD_REGISTERS=$(BUILD)/synth/registers.txt ECO_NEW_REGISTERS=$(ECO)/synth/registers.txt
+ECO_STEPS := edit place wire hold route
+
+ECO_INPUTS_src := $(ECO_SOURCES) $(ECO_PATCH) scripts/eco_design.py
+ECO_INPUTS_synth := $(ECO)/src/design.json $(CONSTRAINTS) $(TOOL_INPUTS)
+ECO_INPUTS_edit := $(BUILD)/final/$(TOP).odb $(BUILD)/synth/registers.txt $(ECO)/synth/$(TOP).v flow/eco/edit.tcl \
+    $(SETTINGS) tools/tools.mk
+ECO_INPUTS_place := $(ECO)/edit/$(TOP).odb flow/eco/place.tcl $(SETTINGS) tools/tools.mk
+ECO_INPUTS_wire := $(ECO)/place/$(TOP).odb flow/eco/route.tcl $(SETTINGS) tools/tools.mk
+ECO_INPUTS_hold := $(ECO)/wire/$(TOP).odb flow/eco/hold.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
+ECO_INPUTS_route := $(ECO)/hold/$(TOP).odb flow/eco/route.tcl $(SETTINGS) tools/tools.mk
+ECO_INPUTS_final := $(ECO)/route/$(TOP).odb flow/finish.tcl $(SETTINGS) tools/tools.mk
+
+$(ECO)/%/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco $*: inputs changed"; fi
+
+$(ECO)/synth/inputs.sha: $(ECO)/src/design.json
+$(ECO)/edit/inputs.sha: $(BUILD)/final/$(TOP).odb $(ECO)/synth/$(TOP).v
+$(ECO)/place/inputs.sha: $(ECO)/edit/$(TOP).odb
+$(ECO)/wire/inputs.sha: $(ECO)/place/$(TOP).odb
+$(ECO)/hold/inputs.sha: $(ECO)/wire/$(TOP).odb
+$(ECO)/route/inputs.sha: $(ECO)/hold/$(TOP).odb
+$(ECO)/final/inputs.sha: $(ECO)/route/$(TOP).odb
+
+.PHONY: eco eco-src eco-synth
+
+eco-src: $(ECO)/src/design.json
+eco-synth: $(ECO)/synth/$(TOP).v
+eco: $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).png
+
+# The copy is made afresh, and the list of files names the copy, so that sign-off reads the patched sources.
+$(ECO)/src/design.json: $(ECO)/src/inputs.sha
+	rm -rf $(ECO)/src/rtl $(ECO)/src/tb $(ECO)/src/model $(ECO)/src/design.json.orig
+	cp --parents $(ECO_SOURCES) $(ECO)/src/
+	patch --batch --forward --silent -p1 -d $(ECO)/src < $(ECO_PATCH)
+	$(PYTHON) scripts/eco_design.py $(ECO)/src/design.json $(ECO)/src $(ECO)/design.json
+
+$(ECO)/synth/$(TOP).v: $(ECO)/synth/inputs.sha
+	$(SYNTH_RUN) $(ECO)/synth $(ECO_RTL_FILES) > $(ECO)/synth/log.txt 2>&1 || { tail -20 $(ECO)/synth/log.txt; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(ECO)/synth/log.txt
+
+$(ECO)/edit/$(TOP).odb: $(ECO)/edit/inputs.sha
+	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/edit/log.txt flow/eco/edit.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(ECO)/edit/log.txt; exit 1; }
+	@grep -E "^eco: (added|removed) [0-9]|nets touched" $(ECO)/edit/log.txt
+
+$(ECO)/place/$(TOP).odb: $(ECO)/place/inputs.sha
+	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/place/log.txt flow/eco/place.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(ECO)/place/log.txt; exit 1; }
+
+$(ECO)/hold/$(TOP).odb: $(ECO)/hold/inputs.sha
+	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/hold/log.txt flow/eco/hold.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(ECO)/hold/log.txt; exit 1; }
+	@grep -E "^eco:" $(ECO)/hold/log.txt
+
+# The first routing follows the edit, the second the hold repair.
+$(ECO)/wire/$(TOP).odb: $(ECO)/wire/inputs.sha
+	$(ECO_ENV) ECO_FROM=place ECO_TO=wire $(PNR_RUN) -log $(ECO)/wire/log.txt flow/eco/route.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(ECO)/wire/log.txt; exit 1; }
+	@grep -E "^eco:|DRT-0199" $(ECO)/wire/log.txt | tail -2
+
+$(ECO)/route/$(TOP).odb: $(ECO)/route/inputs.sha
+	$(ECO_ENV) ECO_FROM=hold ECO_TO=route $(PNR_RUN) -log $(ECO)/route/log.txt flow/eco/route.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(ECO)/route/log.txt; exit 1; }
+	@for mode in $(TIMING_MODES); do \
+	    $(ECO_ENV) TIMING_STAGE=route TIMING_MODE=$$mode $(PNR_RUN) -log $(ECO)/route/timing_$$mode.txt \
+	        flow/report_timing.tcl > /dev/null 2>&1 || { tail -20 $(ECO)/route/timing_$$mode.txt; exit 1; }; \
+	done
+	@grep -hE "^eco:|DRT-0199|^timing" $(ECO)/route/log.txt $(ECO)/route/timing_*.txt
+
+$(ECO)/final/$(TOP).odb: $(ECO)/final/inputs.sha
+	@mkdir -p $(ECO)/final
+	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/final/log.txt flow/finish.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(ECO)/final/log.txt; exit 1; }
+	@grep -E "^(Net|Corner|Percentage drop)" $(ECO)/final/log.txt | paste - - - || true
+
+$(ECO)/final/$(TOP).v $(ECO)/final/$(TOP).def: $(ECO)/final/$(TOP).odb
+
+$(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).odb flow/gds.py
+	$(PYTHON) flow/gds.py $(ECO)/final/$(TOP).def $@ > $(ECO)/final/gds.log 2>&1 || \
+	    { tail -20 $(ECO)/final/gds.log; exit 1; }
+	@cat $(ECO)/final/gds.log
+
+$(ECO)/final/$(TOP).png: $(ECO)/final/$(TOP).odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO)/final/$(TOP).def IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -no_splash \
+	    flow/image.tcl > $(ECO)/final/image.log 2>&1 || { tail -20 $(ECO)/final/image.log; exit 1; }
+
 # SIGN-OFF
 # Rebuilds every stage from the committed files, runs the whole sign-off command and then the project's own
 # checks. Each step runs even when an earlier one failed, and the last line counts them.
-SIGNOFF_STEPS := signoff-run check-floorplan test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck \
-    test-assertions equiv test-equiv check-views test-check-views report-clocks test-report-clocks report-scan-enable \
-    test-report-scan-enable worst-paths test-worst-paths
+SIGNOFF_STEPS := signoff-run check-floorplan test-check-floorplan eco-check-floorplan scan-sim test-scan-sim xcheck \
+    test-xcheck test-assertions equiv test-equiv check-views test-check-views report-clocks test-report-clocks \
+    report-scan-enable test-report-scan-enable worst-paths test-worst-paths
 
 .PHONY: signoff signoff-run
 # The whole run holds the release bars, so that nothing may stay open. Eight cores keep its memory within the
 # machine's beside a flow run.
 SIGNOFF_CORES := 8
 
-signoff-run: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png views
-	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_CORES)
+signoff-run: $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).png views
+	signoff run $(RELEASE_TOML) --release -j $(SIGNOFF_CORES)
 
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
@@ -580,8 +712,8 @@ signoff:
 # PICTURES FOR THE RECORDS
 # runs/images holds small pictures of the placed and routed layout, made here from the stage databases.
 .PHONY: runs-images
-runs-images: $(BUILD)/place/$(TOP).def $(BUILD)/final/$(TOP).odb
+runs-images: $(BUILD)/place/$(TOP).def $(ECO)/final/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(BUILD)/place/$(TOP).def IMAGE_FILE=runs/images/place.png \
 	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/place/image_small.log 2>&1
-	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_FILE=runs/images/route.png \
-	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/final/image_small.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(ECO)/final/$(TOP).def IMAGE_FILE=runs/images/route.png \
+	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(ECO)/final/image_small.log 2>&1

@@ -419,7 +419,9 @@ either outcome is correct and a test must accept both.
    * - fabric during an egress stall
      - Accesses complete, because the memories serve the fabric while the pipeline is held.
    * - fabric during a reset
-     - Every access gets ERROR while the core is in reset. During a fabric reset the slave samples no transfer.
+     - Every access gets ERROR while the fabric domain sees the core in reset. Calibration writes answered OKAY
+       before that keep their place and are written after the reset. During a fabric reset the slave samples no
+       transfer.
 
 Resets
 ------
@@ -430,6 +432,12 @@ during scan. ``fab_rst_n`` has no synchronizer and must rise 0 to 9 ns after a r
 budget as the AHB inputs. The block times that release as recovery and removal. No port accepts a transfer while
 the logic behind it is in reset.
 
+The two resets are either used together or kept apart. Whenever both are low at the same time, they stay low
+together for at least eight ``fab_clk`` cycles. A reset that falls while the other one is high falls at least
+eight ``fab_clk`` cycles after the other one rose. Each domain decides through its own synchronizer whether both
+resets are low, and only then empties the write FIFO, so a shorter overlap or gap can leave the two FIFO pointers
+out of step. The block cannot detect that, and calibration writes are then lost or written twice.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -437,13 +445,17 @@ the logic behind it is in reset.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - The whole core domain is reset, including the registers and counters. Shots in flight are lost, and
-       writes still in the FIFO and any access in flight are dropped. ``in_ready``, ``spec_valid`` and
-       ``rec_valid`` are low. The fabric domain sees the reset through a two-flop synchronizer, answers every
-       access with ERROR and clears the FIFO write pointer. A calibration write answered OKAY in the first
-       ``fab_clk`` cycles of the reset, before the fabric domain sees it, is dropped as well. ERROR ends once
-       the fabric domain sees the release through its synchronizer. The memories keep their contents, and the
-       first shot after the reset writes the running average instead of updating it (``AVERAGE_RESTARTED``).
+     - The whole core domain is reset, including the registers and counters. Shots in flight are lost, and a
+       register or read access in flight ends in ERROR. ``in_ready``, ``spec_valid`` and ``rec_valid`` are low.
+       The fabric domain sees the reset through a two-flop synchronizer and then answers every access with
+       ERROR, until it sees the release. Calibration writes keep their place in the FIFO. Every write answered
+       OKAY, also one answered in the first ``fab_clk`` cycles of the reset before the fabric domain sees it, is
+       written to the calibration memory after the core leaves reset, in bus order and before any later access
+       takes effect. A write whose memory access the reset cut is written again. A reset that falls within about
+       a nanosecond of the ``clk`` edge that starts a fabric access to the calibration memory can cut that access
+       with a mixed address and leave one other calibration word wrong, so software that resets the core while it
+       writes calibration writes the calibration again. The memories keep their contents, and the first shot after the reset writes the running average instead of updating it
+       (``AVERAGE_RESTARTED``).
    * - ``fab_rst_n`` alone
      - The AHB-Lite slave and the request side of the handshake are reset, and the slave samples no transfer.
        It takes a transfer whose address phase is on the first ``fab_clk`` edge after ``fab_rst_n`` rises.
@@ -451,7 +463,13 @@ the logic behind it is in reset.
        either completed or never started by the core (order free). The core keeps running shots with the
        settings it has.
    * - both
-     - Both of the above. The core leaves reset with its registers at their reset values and an empty FIFO.
+     - Both of the above, and the FIFO is emptied. Calibration writes answered OKAY before ``fab_rst_n`` fell and
+       not yet written are dropped. This is the only case in which a write answered OKAY has no effect. The core
+       leaves reset with its registers at their reset values and an empty FIFO, as at power-up.
+
+Release 1.0 emptied the FIFO on ``rst_n`` alone. It dropped the queued writes, and also a write answered OKAY in
+the first ``fab_clk`` cycles of the reset. Release 1.1 keeps them, and empties the FIFO only when both resets are
+low.
 
 Integration notes
 -----------------
@@ -485,6 +503,12 @@ TopMetal1, so the chip may route over it on TopMetal2 only.
    * - timing, fast
      - ``views/saluda_sme_fast.lib``
      - 1.32 V, -40 C, minimum RC, mode ``func``
+   * - timing, shift, slow
+     - ``views/saluda_sme_shift_slow.lib``
+     - 1.08 V, 125 C, maximum RC, mode ``shift``
+   * - timing, shift, fast
+     - ``views/saluda_sme_shift_fast.lib``
+     - 1.32 V, -40 C, minimum RC, mode ``shift``
    * - netlist
      - ``build/views/saluda_sme.v``, ``build/views/saluda_sme_power.v``
      - without and with supply pins
@@ -496,13 +520,18 @@ TopMetal1, so the chip may route over it on TopMetal2 only.
      - the block's constraints for each mode, self-contained
 
 ``make views`` builds them all from the final database, and ``make check-views`` holds the abstract to the DEF and
-each timing model to the timer on the same database and corner, within 10 ps. The timing models cover ``func``
-only. They hold the setup and hold of every input, the clock-to-output of every output, the recovery and removal of
-``fab_rst_n``, the clock pins' insertion delay, pin capacitances and the supply pins. They leave out ``shift`` (use
-the ``shift`` constraints with the netlist and parasitics), paths inside the block, which show only as each clock's
-minimum period, the bound on ``rst_n``, which is in the constraints, clock uncertainty and power. Setup, hold,
-recovery and removal include the block's 5% derates, while clock-to-output and insertion delays do not, so the chip
-applies its own.
+each timing model to the timer on the same database, mode and corner, within 10 ps. Every mode and corner has a
+model and a library name of its own (``saluda_sme_slow``, ``saluda_sme_shift_slow`` and so on), so that the chip can
+load the ``func`` and ``shift`` models together. They hold the setup and hold of every input, the clock-to-output of
+every output, the recovery and removal of ``fab_rst_n``, the clock pins' insertion delay, pin capacitances and the
+supply pins. They leave out paths inside the block, which show only as each clock's minimum period, the bound on
+``rst_n``, which is in the constraints, clock uncertainty and power. Setup, hold, recovery and removal include the
+block's 5% derates, while clock-to-output and insertion delays do not, so the chip applies its own.
+
+The ``shift`` models are written with ``test_mode`` at 1 and both clocks at 40 ns. Besides the arcs of ``func``, they
+hold the setup and hold of ``scan_en`` against ``clk`` and ``fab_clk``, which ``func`` holds at 0. Their other
+figures are those of ``func`` within 1 ps. ``test_mode`` is constant in both modes, so no model has arcs on it, and
+the chip must set it by case analysis.
 
 Supply
 ~~~~~~
@@ -610,11 +639,14 @@ count.
 Resets
 ~~~~~~
 
-- ``rst_n`` may be asserted and released at any time. The core leaves reset on the second ``clk`` edge after it
-  rises. ``fab_rst_n`` is asserted at any time and released by the chip's reset controller 0 to 9 ns after a
+- ``rst_n`` is asserted and released asynchronously. The core leaves reset on the second ``clk`` edge after it
+  rises. ``fab_rst_n`` is asserted asynchronously and released by the chip's reset controller 0 to 9 ns after a
   ``fab_clk`` edge, like the bus master's own reset. The slave takes a transfer from the first ``fab_clk`` edge
   after ``fab_rst_n`` rises.
 - Each reset is held low for at least eight ``fab_clk`` cycles (160 ns) with both clocks running.
+- The two resets overlap by at least eight ``fab_clk`` cycles or not at all, and neither falls within eight
+  ``fab_clk`` cycles after the other rose. A power-on or chip reset that holds both low together meets this, and
+  so does a core reset alone from a register of the chip. Release 1.0 allowed each reset at any time.
 - After a core reset, accesses can get ERROR for five ``fab_clk`` cycles after ``rst_n`` rises, and an access that
   gets ERROR changes nothing.
 - The framer should be reset with the core. A core reset in mid-shot ends the spectrum without ``spec_last``,

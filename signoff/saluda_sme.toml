@@ -131,11 +131,4 @@ names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ and NONSEQ transfers alike, so only ahb_htrans[1] (a transfer or not) is read"
 
 # HAND-OFF VIEWS
-# make views writes them from the final database, and a layout change shows as a difference.
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/views/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
+# The committed views are those of release 1.1, which its own configuration holds to the views that make builds.

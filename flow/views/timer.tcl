@@ -1,21 +1,23 @@
 source flow/views/views.tcl
 
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set rc [dict get $corner_rc $corner]
+set stem [model_stem $mode $corner]
 
 # The layout is extracted afresh rather than read from the views' SPEF. Ports are driven with sharp edges and no
 # load, and clocks lose their uncertainty, which belongs to the chip.
 read_corner $corner
 set ::clock_tree_built 1
-read_sdc $view_dir/work/func_model.sdc
+read_sdc $view_dir/work/${mode}_model.sdc
 set_input_transition 0 [all_inputs]
 set_load 0 [all_outputs]
 set_clock_uncertainty 0 [all_clocks]
 extract_parasitics -ext_model_file $view_dir/rc/$rc.rules
-write_spef $view_dir/work/timer_$corner.spef
-read_spef $view_dir/work/timer_$corner.spef
+write_spef $view_dir/work/timer_$stem.spef
+read_spef $view_dir/work/timer_$stem.spef
 
-set figures [list "corner $corner" "database $db_dir/$top.odb"]
+set figures [list "mode $mode" "corner $corner" "database $db_dir/$top.odb"]
 
 # PORTS
 set clock_ports {}
@@ -129,4 +131,4 @@ foreach clock [all_clocks] {
 }
 
 lappend figures end
-write_file $view_dir/timer_$corner.txt "[join $figures \n]\n"
+write_file $view_dir/timer_$stem.txt "[join $figures \n]\n"

@@ -11,6 +11,13 @@ set unclocked_inputs {rst_n}
 set reset_inputs {fab_rst_n}
 
 # PROCEDURES
+# A model takes the block's name and then the mode and corner, with func left out so that the functional models keep
+# the names that the chip already reads. The same stem names the library, because a chip loads both modes.
+proc model_stem {mode corner} {
+    if {$mode eq "func"} { return $corner }
+    return ${mode}_$corner
+}
+
 # One corner's libraries only, so that no delay of another corner leaks into a view.
 proc read_corner {corner} {
     global tech_lef cell_lef macro_lefs corner_libs db_dir top

@@ -1,4 +1,4 @@
-# expect: liberty fast: pin in_valid hold against clk:
+# expect: liberty func fast: pin in_valid hold against clk:
 # expect: views: FAIL
 # edits: saluda_sme_fast.lib
 # Makes the hold requirement of in_valid 50 ps longer in the fast model.

@@ -1,4 +1,4 @@
-# expect: liberty fast: pin spec_valid max clock-to-output from clk:
+# expect: liberty func fast: pin spec_valid max clock-to-output from clk:
 # expect: views: FAIL
 # edits: saluda_sme_fast.lib
 # Gives the fast model the slow corner's clock-to-output, about 2.2 times the fast one, as a model written with
