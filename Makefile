@@ -596,7 +596,7 @@ ECO_ENV = BUILD_DIR=$(ECO) NETLIST=$(ECO)/synth/$(TOP).v ECO_START=$(BUILD)/fina
 ECO_STEPS := edit place wire hold route
 
 ECO_INPUTS_src := $(ECO_SOURCES) $(ECO_PATCH) scripts/eco_design.py
-ECO_INPUTS_synth := $(ECO)/src/design.json $(CONSTRAINTS) $(TOOL_INPUTS)
+ECO_INPUTS_synth := $(ECO_RTL_FILES) $(CONSTRAINTS) $(TOOL_INPUTS)
 ECO_INPUTS_edit := $(BUILD)/final/$(TOP).odb $(BUILD)/synth/registers.txt $(ECO)/synth/$(TOP).v flow/eco/edit.tcl \
     $(SETTINGS) tools/tools.mk
 ECO_INPUTS_place := $(ECO)/edit/$(TOP).odb flow/eco/place.tcl $(SETTINGS) tools/tools.mk
@@ -626,7 +626,7 @@ eco: $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).png
 
 # The copy is made afresh, and the list of files names the copy, so that sign-off reads the patched sources.
 $(ECO)/src/design.json: $(ECO)/src/inputs.sha
-	rm -rf $(ECO)/src/rtl $(ECO)/src/tb $(ECO)/src/model $(ECO)/src/design.json.orig
+	rm -rf $(ECO)/src/rtl $(ECO)/src/tb $(ECO)/src/model $(ECO)/src/design.json $(ECO)/src/design.json.orig
 	cp --parents $(ECO_SOURCES) $(ECO)/src/
 	patch --batch --forward --silent -p1 -d $(ECO)/src < $(ECO_PATCH)
 	$(PYTHON) scripts/eco_design.py $(ECO)/src/design.json $(ECO)/src $(ECO)/design.json

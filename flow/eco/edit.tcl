@@ -188,6 +188,27 @@ proc buffer_tree {port} {
     return $tree
 }
 
+# A net with a full fanout hands its scan data load to a new buffer, which then also takes the new load.
+set fanout_index 0
+
+proc net_with_room {net} {
+    global cluster_size fanout_index
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads < $cluster_size} { return $net }
+    set moved ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { set moved $iterm }
+    }
+    if {$moved eq ""} { error "eco: [$net getName] is full and has no scan load to hand over" }
+    incr fanout_index
+    set buffer [add_cell sg13g2_buf_1 eco_fanout_$fanout_index]
+    set output [add_net eco_fanout_${fanout_index}_out]
+    connect $buffer A $net
+    connect $buffer X $output
+    attach $moved $output
+    return $output
+}
+
 proc location {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -271,16 +292,15 @@ connect $fabric_running Q $fabric_running_net
 tie_high $fabric_running D
 
 set sync_reference [location [lindex $read_pointer_gray 0]]
-set sync_leaf [clock_leaf clk {*}$sync_reference]
 set stage1 [add_cell sg13g2_dfrbpq_1 [new_register_name u_fabric_cdc.u_fabric_reset_sync.stage1_q]]
 set stage1_net [add_net u_fabric_cdc.u_fabric_reset_sync.stage1_q]
 set stage2 [add_cell sg13g2_dfrbpq_1 [new_register_name u_fabric_cdc.u_fabric_reset_sync.stage2_q]]
 set stage2_net [add_net u_fabric_cdc.u_fabric_reset_sync.stage2_q]
-connect $stage1 CLK $sync_leaf
+connect $stage1 CLK [clock_leaf clk {*}$sync_reference]
 connect $stage1 D $fabric_running_net
 connect $stage1 Q $stage1_net
 tie_high $stage1 RESET_B
-connect $stage2 CLK $sync_leaf
+connect $stage2 CLK [clock_leaf clk {*}$sync_reference]
 connect $stage2 D $stage1_net
 connect $stage2 Q $stage2_net
 tie_high $stage2 RESET_B
@@ -319,7 +339,7 @@ foreach inst $write_pointer_gray bit {0 1 2 3} {
     set select [add_cell sg13g2_mux2_1 eco_write_pointer_hold_$bit]
     set selected [add_net eco_write_pointer_next_$bit]
     detach [$inst findITerm D]
-    connect $select A0 [pin_net $inst Q]
+    connect $select A0 [net_with_room [pin_net $inst Q]]
     connect $select A1 $next
     connect $select S $core_running_net
     connect $select X $selected

@@ -22,8 +22,9 @@ read_spef $report_dir/$top.spef
 
 # HOLD ENDPOINTS
 # The chip's own clock tree can read hold inside the block a few ps worse than the block alone, so every endpoint
-# is brought to the ECO's hold margin in both modes, 20 ps for the chip, 20 ps for the extraction and 10 ps spare. The delay goes on the endpoint's own pin and
-# next to it, where the macro halos keep room for it, so that no shared path slows down.
+# is brought to the ECO's hold margin in both modes: 20 ps for the chip, 20 ps for the extraction and 10 ps spare.
+# The delay goes on the endpoint's own pin and next to it, where the macro halos keep room for it, so that no
+# shared path slows down.
 set eco_hold_margin 0.05
 set delay_cell sg13g2_dlygate4sd1_1
 
