@@ -149,10 +149,12 @@ built = "build/views/*.lib"
 [frozen]
 start = "$release/saluda_sme.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The binary read pointer is removed, the pointer registers and the write pointer synchronizer take the names of the
-# patched netlist (their reset changed), and the fabric reset level and its synchronizer are new registers.
+# The binary read pointer is removed with the six gates that fed it alone, the pointer registers and the write
+# pointer synchronizer take the names of the patched netlist (their reset changed), and the fabric reset level and
+# its synchronizer are new registers.
 except = ["u_fabric_cdc.read_pointer*", "u_fabric_cdc.write_pointer_gray*", "u_fabric_cdc.u_write_pointer_sync.*",
-    "u_fabric_cdc.fabric_running*", "u_fabric_cdc.u_fabric_reset_sync.*"]
+    "u_fabric_cdc.fabric_running*", "u_fabric_cdc.u_fabric_reset_sync.*",
+    "_133450_", "_133451_", "_133452_", "_133453_", "_133454_", "_150749_"]
 reason = "release 1.1 changes the FIFO reset of the fabric crossing and adds hold delay on the routed release 1.0; the excepted registers are those that the patch removes, adds or gives another reset"
 
 # ECO TARGETS

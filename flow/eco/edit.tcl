@@ -250,15 +250,58 @@ foreach inst $read_pointer {
 }
 
 set decoded {}
+set next_state {}
 foreach inst $read_pointer {
     lappend decoded [pin_net $inst Q]
+    lappend next_state [pin_net $inst D]
 }
+set removed {}
 foreach inst $read_pointer {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { detach $iterm }
     }
-    puts "eco: removed [$inst getName]"
+    lappend removed [$inst getName]
     odb::dbInst_destroy $inst
+}
+
+# DEAD LOGIC
+# The gates that only fed the binary register go too, back to the first gate that still has another load.
+proc loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+set nets $next_state
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[loads $net] > 0} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ne ""} {
+        set master [$driver getMaster]
+        if {[$master isBlock] || [string match sg13g2_*df* [$master getName]]} {
+            error "eco: [$net getName] is dead but driven by [$driver getName]"
+        }
+        foreach iterm [$driver getITerms] {
+            set input [$iterm getNet]
+            if {$input eq "NULL" || [$input getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+            detach $iterm
+            lappend nets $input
+        }
+        lappend removed [$driver getName]
+        odb::dbInst_destroy $driver
+    }
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+}
+foreach name $removed {
+    puts "eco: removed $name"
 }
 
 set gray_nets [lmap inst $read_pointer_gray { pin_net $inst Q }]
@@ -367,7 +410,7 @@ foreach inst $added {
 }
 global_connect
 
-puts "eco: added [llength $added] cells, removed [llength $read_pointer]"
+puts "eco: added [llength $added] cells, removed [llength $removed]"
 foreach inst $added {
     puts "eco: added [$inst getName] ([[$inst getMaster] getName])"
 }
