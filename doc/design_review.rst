@@ -6,7 +6,10 @@ in ordinary operation, in limits, errors and mode changes, and in the budgets, a
 concrete failing case (an input pattern, a cycle or a figure that breaks the plan), so that the fix is checked
 against the same case. The review eased no requirement. A second reading of the plan later gave four more cases,
 SR1 to SR4, which were found by reading alone. A closure review read the routed design, its documents,
-constraints, flow and run records (nothing was run for it) and gave CR1 to CR5.
+constraints, flow and run records (nothing was run for it) and gave CR1 to CR5. A review of release 1.0 read the
+same and ran ``make signoff`` once. It gave RR1 to RR5, which release 1.1 answers by an ECO. The design of the RR1
+fix was then read against the requirements and the interface before it was built, by a reader who had not written
+it, and that reading gave RE1 to RE4.
 
 The table gives each finding with its severity, the fix as the saluda-sme specification now states it, and the
 testbench run or layout run that covers it. Testbench runs are named by test and seed. Layout runs are recorded
@@ -259,3 +262,85 @@ Findings
        ``restart_stable_until_write``, ``fit_job_never_waits``, ``fit_never_saturates``), checked in every bench
        run. The survivors stay listed, and the design is unchanged.
      - every bench run. ``make test-assertions`` makes each condition arise by a patch and sees its run fail.
+   * - RR1
+     - ``rst_n`` falls. The fabric side sees the core reset only through a two-flop synchronizer on ``fab_clk``,
+       so for about two ``fab_clk`` cycles a calibration write is still queued with OKAY. Then the FIFO pointers
+       are cleared and the word never reaches the memory, though the interface promised ERROR for every access
+       while the core is in reset.
+     - high
+     - A reset of one domain alone no longer empties the FIFO. Queued writes, including those answered in the
+       window, are written after the core leaves reset. The pointers are reset only while both resets are seen,
+       each through its own synchronizer (``fabric_running`` and ``u_fabric_reset_sync`` are new), and the read
+       pointer is kept in Gray code only, because the core reset can cut a pop. A response on a ``fab_clk`` edge
+       cannot reflect a reset that fell less than a synchronizer latency before it without an asynchronous
+       signal reaching ``ahb_hreadyout``, so the other direction (learning of the reset at once) was not taken.
+       Made as ECO 1 on the routed release 1.0.
+     - ``test=reset_entry,seed=5``: a write and a read or register access with the address phase on each
+       ``fab_clk`` edge from three before to three after ``rst_n`` falls, at random phases of both clocks, and
+       queued writes. It fails on the release 1.0 RTL (173 failing lines, writes answered OKAY and lost) and
+       passes on the patched RTL. That failing run is the reason for the change after the freeze.
+   * - RR2
+     - Hold slack is +3 ps at the fast corner on calibration macro 3 ``A_DIN[17]``, and the chip's flat timing
+       can read hold inside the block a few ps worse.
+     - medium
+     - The ECO's hold step puts a delay cell on each endpoint pin under 50 ps by the flow's extraction (20 ps for
+       the chip, 20 ps by which that extraction read the worst path better than sign-off, 10 ps spare), next to
+       the pin, in the macro halo. One endpoint needed it.
+     - the ECO's whole sign-off run (goals ``eco_hold_func_fast_ns``, ``eco_hold_shift_fast_ns`` and
+       ``eco_setup_func_slow_ns``)
+   * - RR3
+     - Power and drop were judged at the typical corner (0.096% and 0.135%), while the targets stand at the slow
+       one, and the integration notes derived the chip's share from the typical figure.
+     - medium
+     - The ECO's configuration takes power and drop at the slow corner on the workload. The integration notes
+       derive the chip's share from that figure and say what the flow's vectorless figure is.
+     - the ECO's whole sign-off run, and the integration notes
+   * - RR4
+     - The timing models cover ``func`` only, so the chip's scan-shift timing has no model of the scan ports.
+     - medium
+     - ``make views`` also writes Liberty for ``shift`` at the slow and fast corners, each in its own session, with
+       library names of their own. ``test_mode`` is constant in both modes and has no arcs.
+     - ``[[rebuilt]]`` and ``make check-views``, which fails on a missing shift model, a functional model in its
+       place and a shift model with the functional name
+   * - RR5
+     - No ECO script exists, though the deliverable lists one.
+     - medium
+     - ``flow/eco/`` holds the ECO as make-driven steps on the routed release 1.0 (edit, place, wire, hold, route),
+       each saving a database, with the RTL and testbench change in ``eco/eco1.patch`` applied to a copy and a
+       sign-off configuration of its own with ``[frozen]``.
+     - ``make eco``, and the ECO's whole sign-off run
+   * - RE1
+     - The fix empties the FIFO only when each domain sees both resets low. A fabric reset that rises 23 ns before
+       ``rst_n`` falls, or falls 30 ns after ``rst_n`` rises, is seen by one side only, and the pointers are left
+       out of step: writes answered OKAY are lost or old words are written again. Release 1.0 allowed both
+       resets at any time.
+     - high
+     - Kept, with a rule in the interface: the two resets overlap by at least eight ``fab_clk`` cycles or not at
+       all, and neither falls within eight ``fab_clk`` cycles after the other rose. The lines that allowed each
+       reset at any time are withdrawn. A design that needs no rule would have to hand the emptying from one
+       domain to the other with a handshake, which is more than an ECO.
+     - the interface's reset rules; ``test=reset_length`` and ``test=resets_alone`` keep to them
+   * - RE2
+     - The first statement of that rule allowed an overlap shorter than eight cycles, which fails as RE1.
+     - medium
+     - The rule is stated once, as above.
+     - the interface
+   * - RE3
+     - The first design cleared the pointers through their data inputs from ``fabric_running``, which
+       ``fab_rst_n`` clears asynchronously, and from the asynchronously asserted core reset. A reset edge inside
+       the setup window could leave a wrong pointer for one edge.
+     - medium
+     - The pointers take the reset on their reset pins instead: ``fab_rst_n | core_running`` for the write
+       pointer and ``core_rst_n | fabric_running_seen`` for the read pointer, each input either the reset itself or
+       a synchronizer output. No asynchronously changing signal reaches a data input of a fabric register.
+     - crossings in the ECO's whole sign-off run; equivalence of the ECO netlist with the patched RTL
+   * - RE4
+     - A core reset that falls in the setup window of the ``clk`` edge that starts a fabric write to the
+       calibration memory can cut the request's clock gate and leave a mixed address with the write enable set,
+       so that one other calibration word is written wrong. Release 1.0 has the same fault.
+     - medium
+     - Not fixed in release 1.1, since every flop behind the memories' controls would have to see the reset
+       synchronously. The interface says so in the reset table, and that software that resets the core while it
+       writes calibration writes it again.
+     - none; listed in the README
+

@@ -454,8 +454,8 @@ out of step. The block cannot detect that, and calibration writes are then lost 
        takes effect. A write whose memory access the reset cut is written again. A reset that falls within about
        a nanosecond of the ``clk`` edge that starts a fabric access to the calibration memory can cut that access
        with a mixed address and leave one other calibration word wrong, so software that resets the core while it
-       writes calibration writes the calibration again. The memories keep their contents, and the first shot after the reset writes the running average instead of updating it
-       (``AVERAGE_RESTARTED``).
+       writes calibration writes the calibration again. The memories keep their contents, and the first shot
+       after the reset writes the running average instead of updating it (``AVERAGE_RESTARTED``).
    * - ``fab_rst_n`` alone
      - The AHB-Lite slave and the request side of the handshake are reset, and the slave samples no transfer.
        It takes a transfer whose address phase is on the first ``fab_clk`` edge after ``fab_rst_n`` rises.
@@ -474,8 +474,8 @@ low.
 Integration notes
 -----------------
 
-These notes give what the chip needs to place, connect and time the block. Figures are from the release layout
-(runs/, release-1.0) unless another run is named.
+These notes give what the chip needs to place, connect and time the block. Figures are from the layout of release
+1.1 (runs/, release-1.1) unless another run is named.
 
 Placement and views
 ~~~~~~~~~~~~~~~~~~~
@@ -578,6 +578,12 @@ The SRAM clock pins are at the early end of the ``clk`` range (runs/, clock-1). 
 pin driven by an ``sg13g2_buf_4``, which gives about 66 ps of transition at the slow corner. The chip's tree should
 deliver at most 150 ps at each clock pin, and the insertion delay grows with that transition as the timing models
 give it. The two clocks are asynchronous inside the block, so the chip need not balance one against the other.
+
+The worst hold slack inside the block is +35 ps at the fast corner in both modes (calibration macro 3, ``A_DIN[5]``),
+and the worst setup slack +0.314 ns at the slow corner. The chip's flat timing, with its own tree in front of the
+clock pins, can read hold inside the block a few ps worse than the block alone, and every path keeps at least
+20 ps for that. Release 1.0 had +3 ps on ``A_DIN[17]`` of the same macro, which a delay cell beside the pin now
+covers.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -426,11 +426,19 @@ clock is sampling.
   and the handshake's data registers are not reset by it, so writes already answered OKAY still reach the
   calibration memory, and a request that falls in reset is either completed or never started by the core. The core
   keeps running its shots with the settings it has.
-- A core reset alone resets the whole core domain, drops every queued write and any access in flight, and is seen
-  by the fabric domain through a two-flop synchronizer. While the fabric domain sees the core in reset, the AHB
-  slave answers every access with ERROR, never waits for the core, and clears its FIFO write pointer.
+- A core reset alone resets the whole core domain and any access in flight, and is seen by the fabric domain
+  through a two-flop synchronizer. While the fabric domain sees the core in reset, the AHB slave answers every
+  access with ERROR and never waits for the core. The FIFO's storage and pointers are not reset by it, so every
+  write already answered OKAY, also one answered before the fabric domain saw the reset, reaches the calibration
+  memory once the core leaves reset. The read pointer is kept in Gray code only, because the reset can cut a pop,
+  and an entry leaves the FIFO only after its memory write is acknowledged.
+- Only a reset of both domains empties the FIFO. The write pointer is reset while ``fab_rst_n`` is low and the
+  core reset is seen on ``fab_clk``, the read pointer while the core reset is low and the fabric reset is seen on
+  ``clk`` (``fabric_running`` through ``u_fabric_reset_sync``). The two resets therefore overlap by at least eight
+  ``fab_clk`` cycles or not at all, and neither falls within eight ``fab_clk`` cycles after the other rose, so
+  that both domains see the same overlap.
 - Each reset must be held low for at least eight ``fab_clk`` cycles (160 ns) with both clocks running. This
-  covers both synchronizers and the clearing of the FIFO write pointer before the core leaves reset.
+  covers both synchronizers and the emptying of the FIFO in a reset of both domains.
 - No port accepts a transfer while the logic behind it is in reset. ``in_ready``, ``spec_valid`` and ``rec_valid``
   are low during a core reset, and the AHB slave answers ERROR as above.
 - Release is synchronous in each domain. The core leaves reset on the second rising ``clk`` edge after ``rst_n``
@@ -511,7 +519,10 @@ change. The outline is frozen with it and the flow no longer sizes the die from 
    * - starting utilization
      - 61.88% (2.153 mm2 of scan-netlist cells and 1.522 mm2 of macros)
 
-A later RTL change needs a reason from a report, a review or a failing test.
+A later RTL change needs a reason from a report, a review or a failing test. The one since is the core-reset
+window of the fabric FIFO (review table, RR1), whose run ``test=reset_entry`` fails on the frozen RTL. It is made
+as ECO 1 on the routed release 1.0: the frozen RTL stays as it is, and ``eco/eco1.patch`` changes a copy of it.
+Release 1.1 is that ECO.
 
 Clocking
 ~~~~~~~~
@@ -639,7 +650,8 @@ synchronized core reset ``rst_n`` and, where they hold pipeline registers, the `
      - AHB-Lite slave on ``fab_clk``
    * - ``sme_fabric_cdc``
      - south
-     - write FIFO, request and acknowledge handshake, core-reset synchronizer into ``fab_clk``
+     - write FIFO, request and acknowledge handshake, core-reset synchronizer into ``fab_clk``, fabric-reset
+       level and its synchronizer into ``clk``
    * - ``sme_regs``
      - south
      - control and status registers, routes fabric accesses to the memories

@@ -129,3 +129,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 2.32
      - `DRC with the kit's extra rules <drc-extra-1.rst>`_
+   * - eco-1
+     - 4381fb0
+     - ECO 1 on the routed release 1.0, checks by group
+     - +0.332 (route stage)
+     - 0.000
+     - +0.060 (route stage)
+     - n/a
+     - 0
+     - 2.32
+     - `ECO 1 on the routed release 1.0 <eco-1.rst>`_
