@@ -542,10 +542,18 @@ x = 57.96 um and the first VDD stripe at x = 95.76 um. The chip's TopMetal2 grid
 TopMetal2 is free over the whole block. Where the chip's TopMetal2 lines are wider than 5 um and run side by side for
 over 50 um, they must stay 5 um apart (the kit's rule TM2.bR), in straps and rings as well.
 
-The static drop inside the block, fed at all its TopMetal1 pins with the workload's power (47.7 mW at the typical
-corner), is 0.096% on VDD (1.15 mV) and 0.135% on VSS (1.62 mV). Of the 3% allowed on each rail, the chip's grid
-may therefore take about 2.85% up to the block's pins. The figure takes every TopMetal1 stripe as an ideal supply
-along its whole length, so the drop along a stripe between the chip's TopMetal2 straps falls in the chip's share.
+The static drop inside the block is taken at the slow corner (1.08 V, 125 C), where the targets stand, fed at all
+its TopMetal1 pins with the workload's power there (38.6 mW). It is 0.10% on VDD (1.07 mV) and 0.13% on VSS
+(1.45 mV). Of the 3% allowed on each rail, the chip's grid may therefore take 2.87% up to the block's pins. The
+figure takes every TopMetal1 stripe as an ideal supply along its whole length, so the drop along a stripe between
+the chip's TopMetal2 straps falls in the chip's share. Release 1.0 gave the figure at the typical corner (0.096%
+and 0.135% at 47.7 mW).
+
+The flow's own check at the end of routing reads 0.79% on VDD and 1.15% on VSS at the slow corner (1.22% on VSS at
+the fast one). It is vectorless: every input toggles at a rate of 0.2 and the rate propagates through the logic,
+which gives 160 mW, about four times the workload's, and spreads the current evenly over all the logic, where the
+workload leaves most of the divider and the fit idle between jobs. It bounds the drop for activity far above the
+workload's and is not the block's figure.
 
 Fill
 ~~~~
