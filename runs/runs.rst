@@ -139,3 +139,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 2.32
      - `ECO 1 on the routed release 1.0 <eco-1.rst>`_
+   * - signoff-5
+     - 4381fb0
+     - sign-off of ECO 1, SIGNOFF PASS, recorded
+     - +0.314
+     - 0.000
+     - +0.035
+     - n/a
+     - 0
+     - 2.32
+     - `Whole sign-off run of ECO 1 <signoff-5.rst>`_
