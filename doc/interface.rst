@@ -551,9 +551,9 @@ and 0.135% at 47.7 mW).
 
 The flow's own check at the end of routing reads 0.79% on VDD and 1.15% on VSS at the slow corner (1.22% on VSS at
 the fast one). It is vectorless: every input toggles at a rate of 0.2 and the rate propagates through the logic,
-which gives 160 mW, about four times the workload's, and spreads the current evenly over all the logic, where the
-workload leaves most of the divider and the fit idle between jobs. It bounds the drop for activity far above the
-workload's and is not the block's figure.
+which gives 160 mW, about four times the workload's, and spreads the current evenly over all the logic, while the
+workload's activity follows the shots. It bounds the drop for activity far above the workload's and is not the
+block's figure.
 
 Fill
 ~~~~

@@ -1,8 +1,8 @@
 Runs
 ====
 
-Every run that decided something, newest last. ``signoff.csv`` holds the main figures of the last whole sign-off
-run, written by the sign-off command with ``--record``; the command's record check compares later runs with it. Slack is at the slow corner in ``func`` with 5% derates and 280 ps of
+Every run that decided something, newest last. ``signoff.csv`` holds the main figures of the last recorded whole
+sign-off run of each configuration (release 1.0 and ECO 1), written by the sign-off command with ``--record``; the command's record check compares later runs with it. Slack is at the slow corner in ``func`` with 5% derates and 280 ps of
 setup uncertainty, hold at the fast corner. Before the clock tree, hold is timed with ideal clocks and is only a
 guide. Overflow is the global router's. Area is the standard-cell area of the placed design (design area less the 1.522 mm2 of macros).
 
@@ -149,3 +149,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 2.32
      - `Whole sign-off run of ECO 1 <signoff-5.rst>`_
+   * - release-1.1
+     - db56212
+     - make signoff from a clean checkout, ECO 1, release bars, SIGNOFF PASS, 19 own steps passed
+     - +0.314
+     - 0.000
+     - +0.035
+     - n/a
+     - 0
+     - 2.32
+     - `Release 1.1 from a clean checkout <release-1.1.rst>`_
