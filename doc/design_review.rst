@@ -319,7 +319,8 @@ Findings
        all, and neither falls within eight ``fab_clk`` cycles after the other rose. The lines that allowed each
        reset at any time are withdrawn. A design that needs no rule would have to hand the emptying from one
        domain to the other with a handshake, which is more than an ECO.
-     - the interface's reset rules; ``test=reset_length`` and ``test=resets_alone`` keep to them
+     - the interface's reset rules; every bench run fails when its resets break them, and ``test=reset_length``
+       and ``test=resets_alone`` test both resets together and apart within them
    * - RE2
      - The first statement of that rule allowed an overlap shorter than eight cycles, which fails as RE1.
      - medium
