@@ -206,6 +206,6 @@ at this scale:
 .. image:: images/route.png
    :width: 600
 
-Not checked by this run: the kit's extra DRC rules, which the release bars leave out at this size and which ran on
-release 1.0's layout only (drc-extra-1), metal density, since the block holds no fill, and a scan shift of the
+Not checked by this run: the kit's extra DRC rules, which the release bars leave out at this size and which ran
+apart on the same layout without a marker (drc-extra-2), metal density, since the block holds no fill, and a scan shift of the
 ECO's three new flops, which are on no chain.

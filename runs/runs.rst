@@ -159,3 +159,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 2.32
      - `Release 1.1 from a clean checkout <release-1.1.rst>`_
+   * - drc-extra-2
+     - db56212 layout (ECO 1)
+     - DRC with the kit's extra rules, no marker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2.32
+     - `DRC with the kit's extra rules on the ECO layout <drc-extra-2.rst>`_
