@@ -1,4 +1,4 @@
-// Shared pipelined divider, a signed dividend by an unsigned divisor, one quotient bit per stage.
+// Shared divider of a signed dividend by an unsigned divisor, twelve interleaved units of two quotient bits a cycle.
 module sme_divider (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,16 +17,17 @@ module sme_divider (
   output logic         resp_divide_by_zero
 );
 
-  localparam int QUOTIENT_BITS = 47;
-  localparam int STAGES = QUOTIENT_BITS + 3;
+  // Requests are at least two cycles apart and a unit holds a job for 24 edges, so twelve units taken in turn
+  // are always free when their turn comes. The testbench asserts it on every load.
+  localparam int UNITS = 12;
+  localparam int STEPS = 24;                  // two quotient bits each
 
   localparam logic [47:0] QUOTIENT_MAX = 48'h7FFF_FFFF_FFFF;
 
-  // VALID CHAIN
-  // Stage 0 holds the magnitudes, stage 1 the overflow check, stages 2 to 48 one quotient bit each and stage 49
-  // the signed result.
-  logic [STAGES-1:0] valid;
-  logic              control_clk;
+  // CLOCK GATES
+  logic load;
+  logic control_clk;
+  logic magnitude_clk;
 
   sme_clock_gate u_gate_control (
     .clk         (clk),
@@ -35,21 +36,6 @@ module sme_divider (
     .gated_clk   (control_clk)
   );
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid <= '0;
-    end else begin
-      valid <= {valid[STAGES-2:0], req_valid};
-    end
-  end
-
-  // MAGNITUDE STAGE
-  logic         magnitude_clk;
-  logic [101:0] magnitude;
-  logic [67:0]  magnitude_divisor;
-  logic         magnitude_negative;
-  logic [7:0]   magnitude_tag;
-
   sme_clock_gate u_gate_magnitude (
     .clk         (clk),
     .enable      (~hold & req_valid),
@@ -57,135 +43,183 @@ module sme_divider (
     .gated_clk   (magnitude_clk)
   );
 
+  // MAGNITUDE STAGE
+  logic [101:0] magnitude;
+  logic [67:0]  magnitude_divisor;
+  logic         magnitude_negative;
+  logic         magnitude_by_zero;
+  logic [7:0]   magnitude_tag;
+
   always_ff @(posedge magnitude_clk) begin
     magnitude          <= req_dividend[101] ? -req_dividend : req_dividend;
     magnitude_divisor  <= req_divisor;
     magnitude_negative <= req_dividend[101];
+    magnitude_by_zero  <= req_divisor == '0;
     magnitude_tag      <= req_tag;
   end
 
-  // OVERFLOW STAGE
-  // The quotient reaches 2^47 exactly when the dividend's bits above 46 are not below the divisor. Those bits
-  // are then also the first partial remainder.
-  logic                     overflow_clk;
-  logic [54:0]              leading;
-  logic [QUOTIENT_BITS-1:0] overflow_shifter;
-  logic [67:0]              overflow_divisor;
-  logic                     overflow_negative;
-  logic                     overflow_saturated;
-  logic                     overflow_by_zero;
-  logic [7:0]               overflow_tag;
+  // UNIT SELECT
+  logic [3:0]       next_unit;
+  logic [UNITS-1:0] unit_busy;
+  logic [UNITS-1:0] unit_finished;
 
-  sme_clock_gate u_gate_overflow (
-    .clk         (clk),
-    .enable      (~hold & valid[0]),
-    .test_enable (scan_en),
-    .gated_clk   (overflow_clk)
-  );
-
-  always_ff @(posedge overflow_clk) begin
-    leading            <= magnitude[101:QUOTIENT_BITS];
-    overflow_shifter   <= magnitude[QUOTIENT_BITS-1:0];
-    overflow_divisor   <= magnitude_divisor;
-    overflow_negative  <= magnitude_negative;
-    overflow_saturated <= {13'd0, magnitude[101:QUOTIENT_BITS]} >= magnitude_divisor;
-    overflow_by_zero   <= magnitude_divisor == '0;
-    overflow_tag       <= magnitude_tag;
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load      <= 1'b0;
+      next_unit <= '0;
+    end else begin
+      load <= req_valid;
+      if (load) begin
+        next_unit <= next_unit == 4'(UNITS - 1) ? '0 : next_unit + 4'd1;
+      end
+    end
   end
 
-  // STAGE VIEWS
-  // Entry i is the input of quotient stage i, entry 47 feeds the result stage.
-  logic [67:0]              remainder [QUOTIENT_BITS+1];
-  logic [QUOTIENT_BITS-1:0] shifter [QUOTIENT_BITS+1];
-  logic [67:0]              divisor [QUOTIENT_BITS+1];
-  logic                     negative [QUOTIENT_BITS+1];
-  logic                     saturated [QUOTIENT_BITS+1];
-  logic                     by_zero [QUOTIENT_BITS+1];
-  logic [7:0]               tag [QUOTIENT_BITS+1];
+  // UNITS
+  // Each unit runs 48 restoring steps from the top 54 bits of the magnitude. The first quotient bit is set
+  // exactly when the quotient reaches 2^47, so it is the saturation flag, and the remainder may then overflow
+  // in later steps whose bits are discarded.
+  logic [UNITS-1:0][47:0] unit_quotient;
+  logic [UNITS-1:0]       unit_negative;
+  logic [UNITS-1:0]       unit_by_zero;
+  logic [UNITS-1:0][7:0]  unit_tag;
 
-  assign remainder[0] = {13'd0, leading};
-  assign shifter[0]   = overflow_shifter;
-  assign divisor[0]   = overflow_divisor;
-  assign negative[0]  = overflow_negative;
-  assign saturated[0] = overflow_saturated;
-  assign by_zero[0]   = overflow_by_zero;
-  assign tag[0]       = overflow_tag;
+  for (genvar u = 0; u < UNITS; u++) begin : gen_unit
+    logic        unit_load;
+    logic        step_clk;
+    logic        job_clk;
+    logic [4:0]  step;
+    logic [67:0] remainder;
+    logic [47:0] shifter;
+    logic [67:0] divisor;
+    logic [67:0] start_remainder;
+    logic [47:0] start_shifter;
+    logic [67:0] start_divisor;
+    logic [68:0] first_partial;
+    logic [68:0] first_difference;
+    logic [67:0] first_remainder;
+    logic [68:0] second_partial;
+    logic [68:0] second_difference;
 
-  // QUOTIENT STAGES
-  // The shifter carries the unused dividend bits at its top and collects quotient bits at its bottom.
-  for (genvar i = 0; i < QUOTIENT_BITS; i++) begin : gen_stage
-    logic                     stage_clk;
-    logic [68:0]              partial;
-    logic [68:0]              difference;
-    logic [67:0]              stage_remainder;
-    logic [QUOTIENT_BITS-1:0] stage_shifter;
-    logic [67:0]              stage_divisor;
-    logic                     stage_negative;
-    logic                     stage_saturated;
-    logic                     stage_by_zero;
-    logic [7:0]               stage_tag;
+    assign unit_load = load & (next_unit == 4'(u));
 
-    sme_clock_gate u_gate_stage (
+    sme_clock_gate u_gate_step (
       .clk         (clk),
-      .enable      (~hold & valid[i+1]),
+      .enable      (~hold & (unit_load | unit_busy[u])),
       .test_enable (scan_en),
-      .gated_clk   (stage_clk)
+      .gated_clk   (step_clk)
     );
 
+    sme_clock_gate u_gate_job (
+      .clk         (clk),
+      .enable      (~hold & unit_load),
+      .test_enable (scan_en),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        unit_busy[u]     <= 1'b0;
+        unit_finished[u] <= 1'b0;
+        step             <= '0;
+      end else begin
+        unit_finished[u] <= unit_busy[u] & step == 5'(STEPS - 1);
+        if (unit_load) begin
+          unit_busy[u] <= 1'b1;
+          step         <= 5'd1;
+        end else if (unit_busy[u]) begin
+          unit_busy[u] <= step != 5'(STEPS - 1);
+          step         <= step + 5'd1;
+        end
+      end
+    end
+
+    // The load edge already does the first two steps from the magnitude stage.
     always_comb begin
-      partial    = {remainder[i], shifter[i][QUOTIENT_BITS-1]};
-      difference = partial - {1'b0, divisor[i]};
+      if (unit_load) begin
+        start_remainder = {14'd0, magnitude[101:48]};
+        start_shifter   = magnitude[47:0];
+        start_divisor   = magnitude_divisor;
+      end else begin
+        start_remainder = remainder;
+        start_shifter   = shifter;
+        start_divisor   = divisor;
+      end
+      first_partial     = {start_remainder, start_shifter[47]};
+      first_difference  = first_partial - {1'b0, start_divisor};
+      first_remainder   = first_difference[68] ? first_partial[67:0] : first_difference[67:0];
+      second_partial    = {first_remainder, start_shifter[46]};
+      second_difference = second_partial - {1'b0, start_divisor};
     end
 
-    always_ff @(posedge stage_clk) begin
-      stage_remainder <= difference[68] ? partial[67:0] : difference[67:0];
-      stage_shifter   <= {shifter[i][QUOTIENT_BITS-2:0], ~difference[68]};
-      stage_divisor   <= divisor[i];
-      stage_negative  <= negative[i];
-      stage_saturated <= saturated[i];
-      stage_by_zero   <= by_zero[i];
-      stage_tag       <= tag[i];
+    always_ff @(posedge step_clk) begin
+      remainder <= second_difference[68] ? second_partial[67:0] : second_difference[67:0];
+      shifter   <= {start_shifter[45:0], ~first_difference[68], ~second_difference[68]};
     end
 
-    assign remainder[i+1] = stage_remainder;
-    assign shifter[i+1]   = stage_shifter;
-    assign divisor[i+1]   = stage_divisor;
-    assign negative[i+1]  = stage_negative;
-    assign saturated[i+1] = stage_saturated;
-    assign by_zero[i+1]   = stage_by_zero;
-    assign tag[i+1]       = stage_tag;
+    always_ff @(posedge job_clk) begin
+      divisor          <= magnitude_divisor;
+      unit_negative[u] <= magnitude_negative;
+      unit_by_zero[u]  <= magnitude_by_zero;
+      unit_tag[u]      <= magnitude_tag;
+    end
+
+    assign unit_quotient[u] = shifter;
   end
 
   // RESULT STAGE
+  // Units finish on distinct edges, so at most one flag is set.
   logic        result_clk;
+  logic        any_finished;
+  logic [47:0] finished_quotient;
+  logic        finished_negative;
+  logic        finished_by_zero;
+  logic [7:0]  finished_tag;
   logic [47:0] magnitude_quotient;
   logic [47:0] quotient;
 
-  sme_clock_gate u_gate_result (
-    .clk         (clk),
-    .enable      (~hold & valid[STAGES-2]),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
-
   always_comb begin
-    magnitude_quotient = saturated[QUOTIENT_BITS] ? QUOTIENT_MAX : {1'b0, shifter[QUOTIENT_BITS]};
-    if (by_zero[QUOTIENT_BITS]) begin
+    any_finished      = |unit_finished;
+    finished_quotient = '0;
+    finished_negative = 1'b0;
+    finished_by_zero  = 1'b0;
+    finished_tag      = '0;
+    for (int u = 0; u < UNITS; u++) begin
+      finished_quotient = finished_quotient | (unit_quotient[u] & {48{unit_finished[u]}});
+      finished_negative = finished_negative | (unit_negative[u] & unit_finished[u]);
+      finished_by_zero  = finished_by_zero | (unit_by_zero[u] & unit_finished[u]);
+      finished_tag      = finished_tag | (unit_tag[u] & {8{unit_finished[u]}});
+    end
+    magnitude_quotient = finished_quotient[47] ? QUOTIENT_MAX : {1'b0, finished_quotient[46:0]};
+    if (finished_by_zero) begin
       quotient = '0;
-    end else if (negative[QUOTIENT_BITS]) begin
+    end else if (finished_negative) begin
       quotient = -magnitude_quotient;
     end else begin
       quotient = magnitude_quotient;
     end
   end
 
+  sme_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (~hold & any_finished),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   always_ff @(posedge result_clk) begin
     resp_quotient       <= quotient;
-    resp_saturated      <= saturated[QUOTIENT_BITS] & ~by_zero[QUOTIENT_BITS];
-    resp_divide_by_zero <= by_zero[QUOTIENT_BITS];
-    resp_tag            <= tag[QUOTIENT_BITS];
+    resp_saturated      <= finished_quotient[47] & ~finished_by_zero;
+    resp_divide_by_zero <= finished_by_zero;
+    resp_tag            <= finished_tag;
   end
 
-  assign resp_valid = valid[STAGES-1];
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_valid <= 1'b0;
+    end else begin
+      resp_valid <= any_finished;
+    end
+  end
 
 endmodule
