@@ -355,8 +355,9 @@ transfer that ends in ERROR changes nothing. ERROR is given for:
 - an unmapped address (0x9000 to 0xEFFF, offsets 0x28 to 0xFF of the register block, and 0xF100 to 0xFFFF)
 - a write to the running average (0x8000 to 0x8FFF)
 - a write to a read-only register (``ID``, ``SHOTS``, ``RECORDS``, ``FRAMING``)
-- every access while the fabric domain sees the core in reset. Such an access is answered without waiting for
-  the core, and an access that was waiting for the core when ``rst_n`` fell also ends in ERROR.
+- every access while the fabric domain sees the core in reset or empties the write FIFO (see Resets). Such an
+  access is answered without waiting for the core, and an access that was waiting for the core when ``rst_n``
+  fell also ends in ERROR.
 
 Address map and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,9 +420,9 @@ either outcome is correct and a test must accept both.
    * - fabric during an egress stall
      - Accesses complete, because the memories serve the fabric while the pipeline is held.
    * - fabric during a reset
-     - Every access gets ERROR while the fabric domain sees the core in reset. Calibration writes answered OKAY
-       before that keep their place and are written after the reset. During a fabric reset the slave samples no
-       transfer.
+     - Every access gets ERROR while the fabric domain sees the core in reset or empties the FIFO. Calibration
+       writes answered OKAY before that keep their place and are written after the reset, unless the FIFO is
+       emptied. During a fabric reset the slave samples no transfer.
 
 Resets
 ------
@@ -430,13 +431,8 @@ Each reset is asserted asynchronously and must be held low for at least eight ``
 both clocks run. ``rst_n`` is released through a two-flop synchronizer on ``clk``, which ``test_mode`` bypasses
 during scan. ``fab_rst_n`` has no synchronizer and must rise 0 to 9 ns after a rising ``fab_clk`` edge, the same
 budget as the AHB inputs. The block times that release as recovery and removal. No port accepts a transfer while
-the logic behind it is in reset.
-
-The two resets are either used together or kept apart. Whenever both are low at the same time, they stay low
-together for at least eight ``fab_clk`` cycles. A reset that falls while the other one is high falls at least
-eight ``fab_clk`` cycles after the other one rose. Each domain decides through its own synchronizer whether both
-resets are low, and only then empties the write FIFO, so a shorter overlap or gap can leave the two FIFO pointers
-out of step. The block cannot detect that, and calibration writes are then lost or written twice.
+the logic behind it is in reset. The two resets can fall and rise in any order and at any distance from each
+other.
 
 .. list-table::
    :header-rows: 1
@@ -451,11 +447,9 @@ out of step. The block cannot detect that, and calibration writes are then lost 
        ERROR, until it sees the release. Calibration writes keep their place in the FIFO. Every write answered
        OKAY, also one answered in the first ``fab_clk`` cycles of the reset before the fabric domain sees it, is
        written to the calibration memory after the core leaves reset, in bus order and before any later access
-       takes effect. A write whose memory access the reset cut is written again. A reset that falls within about
-       a nanosecond of the ``clk`` edge that starts a fabric access to the calibration memory can cut that access
-       with a mixed address and leave one other calibration word wrong, so software that resets the core while it
-       writes calibration writes the calibration again. The memories keep their contents, and the first shot
-       after the reset writes the running average instead of updating it (``AVERAGE_RESTARTED``).
+       takes effect. A write whose memory access the reset cut is written again with the same address and data.
+       The memories keep their contents, and the first shot after the reset writes the running average instead
+       of updating it (``AVERAGE_RESTARTED``).
    * - ``fab_rst_n`` alone
      - The AHB-Lite slave and the request side of the handshake are reset, and the slave samples no transfer.
        It takes a transfer whose address phase is on the first ``fab_clk`` edge after ``fab_rst_n`` rises.
@@ -463,13 +457,37 @@ out of step. The block cannot detect that, and calibration writes are then lost 
        either completed or never started by the core (order free). The core keeps running shots with the
        settings it has.
    * - both
-     - Both of the above, and the FIFO is emptied. Calibration writes answered OKAY before ``fab_rst_n`` fell and
-       not yet written are dropped. This is the only case in which a write answered OKAY has no effect. The core
-       leaves reset with its registers at their reset values and an empty FIFO, as at power-up.
+     - Both of the above, and the FIFO is emptied if the fabric side sees the two resets together (below).
+       Calibration writes answered OKAY and not yet written are then dropped. The core leaves reset with its
+       registers at their reset values and an empty FIFO, as at power-up.
 
-Release 1.0 emptied the FIFO on ``rst_n`` alone. It dropped the queued writes, and also a write answered OKAY in
-the first ``fab_clk`` cycles of the reset. Release 1.1 keeps them, and empties the FIFO only when both resets are
-low.
+Only the fabric side decides whether the FIFO is emptied. It does so on a ``fab_clk`` edge at which
+``fab_rst_n`` is low, or which is the first edge after ``fab_rst_n`` rises, and the core reset is seen through
+the two-flop synchronizer on ``fab_clk``. The core side then empties its end of the FIFO, once no calibration
+write of its own is in progress, and acknowledges. The decision therefore depends on the two resets as follows:
+
+- If both pins are low together for at least two ``fab_clk`` cycles (40 ns), the FIFO is always emptied.
+- If ``fab_rst_n`` rises before ``rst_n`` falls, or falls at least four ``fab_clk`` cycles (80 ns) after
+  ``rst_n`` rises, the FIFO is never emptied.
+- In between, the FIFO may or may not be emptied.
+
+In every case the writes that reach the calibration memory are the first k of those answered OKAY, in bus
+order, each once, followed by every write answered OKAY after the resets. A write cut by a core reset may be
+written a second time, with the same address and data, and k is then counted with it.
+
+While the FIFO is emptied, every access gets ERROR, as during a core reset. The window starts on the edge of the
+decision and ends at most eleven ``fab_clk`` cycles (220 ns) after that edge or after ``rst_n`` rises, whichever
+is later. A calibration write that the core had already started when the decision reached it is finished first,
+so the window can also include its wait for a free cycle of the calibration memory. An access that gets ERROR
+changes nothing.
+
+A core reset that falls within the setup time of the ``clk`` edge on which a calibration write reaches the
+memory can cut that write and leave that one word undefined. The write is repeated after the reset, unless the
+FIFO is emptied. Software that resets both domains while it writes calibration writes the calibration again.
+
+Release 1.1 emptied the FIFO only when each domain, through its own synchronizer, saw both resets low. The two
+resets had to overlap by at least eight ``fab_clk`` cycles or lie at least eight apart, and a core reset within
+about a nanosecond of the edge that starts a fabric access could write one other calibration word.
 
 Integration notes
 -----------------
@@ -657,12 +675,12 @@ Resets
   rises. ``fab_rst_n`` is asserted asynchronously and released by the chip's reset controller 0 to 9 ns after a
   ``fab_clk`` edge, like the bus master's own reset. The slave takes a transfer from the first ``fab_clk`` edge
   after ``fab_rst_n`` rises.
-- Each reset is held low for at least eight ``fab_clk`` cycles (160 ns) with both clocks running.
-- The two resets overlap by at least eight ``fab_clk`` cycles or not at all, and neither falls within eight
-  ``fab_clk`` cycles after the other rose. A power-on or chip reset that holds both low together meets this, and
-  so does a core reset alone from a register of the chip. Release 1.0 allowed each reset at any time.
-- After a core reset, accesses can get ERROR for five ``fab_clk`` cycles after ``rst_n`` rises, and an access that
-  gets ERROR changes nothing.
+- Each reset is held low for at least eight ``fab_clk`` cycles (160 ns) with both clocks running. The two resets
+  need no fixed overlap or gap. A power-on or chip reset that holds both low together for at least two
+  ``fab_clk`` cycles always empties the write FIFO.
+- After a core reset alone, accesses can get ERROR for five ``fab_clk`` cycles after ``rst_n`` rises. After a
+  reset that empties the FIFO, they can get ERROR for eleven ``fab_clk`` cycles after ``rst_n`` rises or after
+  the decision (see Resets). An access that gets ERROR changes nothing.
 - The framer should be reset with the core. A core reset in mid-shot ends the spectrum without ``spec_last``,
   and only a framer reset discards that partial frame.
 

@@ -314,7 +314,10 @@ cycle in which the pipeline does not access that memory.
 - The projection and average memories always write whole words. The calibration memory uses bit masks for 32-bit
   fabric writes.
 - ``A_DLY`` is tied high and the BIST ports are tied off inside the wrappers. The flops that drive ``A_MEN``,
-  ``A_WEN`` and ``A_REN`` take reset synchronously, so an asynchronous reset can never cut an access.
+  ``A_WEN`` and ``A_REN`` take reset synchronously, so an asynchronous reset never cuts a read. A calibration
+  write is also qualified with the core reset level (see Clocks, resets and modes), so a core reset that falls
+  within the macro's setup time of that write's edge can cut it and leave that one word undefined until it is
+  written again.
 
 Fabric interface and registers
 ------------------------------
@@ -430,21 +433,39 @@ clock is sampling.
   through a two-flop synchronizer. While the fabric domain sees the core in reset, the AHB slave answers every
   access with ERROR and never waits for the core. The FIFO's storage and pointers are not reset by it, so every
   write already answered OKAY, also one answered before the fabric domain saw the reset, reaches the calibration
-  memory once the core leaves reset. The read pointer is kept in Gray code only, because the reset can cut a pop,
-  and an entry leaves the FIFO only after its memory write is acknowledged.
-- Only a reset of both domains empties the FIFO. The write pointer is reset while ``fab_rst_n`` is low and the
-  core reset is seen on ``fab_clk``, the read pointer while the core reset is low and the fabric reset is seen on
-  ``clk`` (``fabric_running`` through ``u_fabric_reset_sync``). The two resets therefore overlap by at least eight
-  ``fab_clk`` cycles or not at all, and neither falls within eight ``fab_clk`` cycles after the other rose, so
-  that both domains see the same overlap.
+  memory once the core leaves reset. Both pointers are kept in Gray code only, because either reset can cut a
+  push or a pop, and an entry leaves the FIFO only after its memory write is acknowledged.
+- A reset of both domains empties the FIFO, and the fabric side alone decides it. ``clear_request`` is set on a
+  ``fab_clk`` edge at which ``fabric_running`` (cleared by ``fab_rst_n``, set again on the first edge after its
+  release) and ``core_running`` (the core reset through a two-flop synchronizer) are both low. The core side sees
+  the request through its own synchronizer, masks ``entry_valid``, waits until ``sme_regs`` has popped any entry
+  it took for a calibration write (``entry_taken``), clears the read pointer and raises ``clear_ack``. The fabric
+  side clears the write pointer on the edge on which it sees ``clear_ack`` and drops the request. The core then
+  drops ``clear_ack``, and compares the pointers again only after it has seen the cleared write pointer
+  (``awaiting_zero``). From the decision until ``clear_ack`` is seen low again, the AHB slave answers ERROR as
+  during a core reset, so no push can meet the clearing edge.
+- ``clear_ack`` is the only register of the handshake with a reset, the core reset. A core reset in the handshake
+  therefore makes the core clear its pointer again on every edge until it leaves reset, and then acknowledge
+  again. A reset that falls in the setup window of an edge can disturb the read pointer for that edge only.
+- Both pins low together for at least two ``fab_clk`` cycles always empty the FIFO. ``fab_rst_n`` rising before
+  ``rst_n`` falls, or falling four ``fab_clk`` cycles or more after ``rst_n`` rises, never does. In between the
+  FIFO may or may not be emptied, and both domains follow the one decision, so the calibration memory always
+  receives the first k writes answered OKAY, in bus order, each once. A write whose memory access a core reset
+  cut can be written a second time with the same address and data. The handshake ends at most eleven
+  ``fab_clk`` cycles after the decision or after ``rst_n`` rises, whichever is later, unless a calibration write
+  that the core had started waits for a free cycle of the memory.
 - Each reset must be held low for at least eight ``fab_clk`` cycles (160 ns) with both clocks running. This
-  covers both synchronizers and the emptying of the FIFO in a reset of both domains.
+  covers both synchronizers. No overlap or gap between the two resets is required.
+- A core reset in the setup window of the ``clk`` edge that starts a fabric access can cut the request clock gate
+  of ``sme_calib`` while ``fabric_write`` is captured, which leaves a mixed address with the write set. ``A_WEN``
+  and the write's share of ``A_MEN`` are therefore qualified with the core reset level, which is low on the next
+  edge. The cut write is not popped and is written again after the reset, unless the FIFO is emptied.
 - No port accepts a transfer while the logic behind it is in reset. ``in_ready``, ``spec_valid`` and ``rec_valid``
   are low during a core reset, and the AHB slave answers ERROR as above.
 - Release is synchronous in each domain. The core leaves reset on the second rising ``clk`` edge after ``rst_n``
   rises, and the fabric side sees that within three ``fab_clk`` edges more, so an access whose address phase falls
   in the first five ``fab_clk`` cycles after ``rst_n`` rises gets ERROR or completes normally, and changes
-  nothing when it gets ERROR. The AHB slave leaves reset on the first rising ``fab_clk`` edge after ``fab_rst_n``
+  nothing when it gets ERROR. After a reset that empties the FIFO the same holds for the end of the handshake. The AHB slave leaves reset on the first rising ``fab_clk`` edge after ``fab_rst_n``
   rises, and a transfer whose address phase is sampled on that edge completes like any other. ``ahb_hreadyout``
   is high during a fabric reset, as AHB-Lite requires, and the slave samples no transfer then.
 
@@ -650,8 +671,8 @@ synchronized core reset ``rst_n`` and, where they hold pipeline registers, the `
      - AHB-Lite slave on ``fab_clk``
    * - ``sme_fabric_cdc``
      - south
-     - write FIFO, request and acknowledge handshake, core-reset synchronizer into ``fab_clk``, fabric-reset
-       level and its synchronizer into ``clk``
+     - write FIFO and its clear handshake, request and acknowledge handshake, core-reset synchronizer into
+       ``fab_clk``
    * - ``sme_regs``
      - south
      - control and status registers, routes fabric accesses to the memories

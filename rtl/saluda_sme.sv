@@ -665,6 +665,7 @@ module saluda_sme #(
   logic [31:0] entry_data;
   logic [3:0]  entry_byte_enable;
   logic        entry_pop;
+  logic        entry_taken;
   logic        command_valid;
   logic        command_write;
   logic [15:2] command_address;
@@ -725,6 +726,7 @@ module saluda_sme #(
     .entry_data        (entry_data),
     .entry_byte_enable (entry_byte_enable),
     .entry_pop         (entry_pop),
+    .entry_taken       (entry_taken),
     .command_valid     (command_valid),
     .command_write     (command_write),
     .command_address   (command_address),
@@ -765,6 +767,7 @@ module saluda_sme #(
     .entry_data          (entry_data),
     .entry_byte_enable   (entry_byte_enable),
     .entry_pop           (entry_pop),
+    .entry_taken         (entry_taken),
     .command_valid       (command_valid),
     .command_write       (command_write),
     .command_address     (command_address),

@@ -29,7 +29,7 @@ module sme_calib (
 
   logic             fabric_go;
   logic             fabric_busy;
-  logic             fabric_write;      // drives A_WEN
+  logic             fabric_write;      // drives A_WEN while rst_n is high
   logic             fabric_read;       // drives A_REN with cal_read
   logic             fabric_done;
   logic             fabric_capture;
@@ -93,8 +93,12 @@ module sme_calib (
   end
 
   // MACROS
-  assign macro_enable  = cal_read | fabric_write | fabric_read;
-  assign macro_write   = fabric_write;
+  // A core reset in the setup window of the edge that starts a fabric access can cut the request clock gate and
+  // still leave fabric_write set, with a mixed address. The write is therefore qualified with the reset level,
+  // which is low on the next edge because every reset lasts its minimum length. Reads are left unqualified, so a
+  // reset never cuts a pipeline read.
+  assign macro_write   = fabric_write & rst_n;
+  assign macro_enable  = cal_read | fabric_read | macro_write;
   assign macro_read    = cal_read | fabric_read;
   assign macro_address = cal_read ? cal_read_column : fabric_column;
 

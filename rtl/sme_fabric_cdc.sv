@@ -24,6 +24,7 @@ module sme_fabric_cdc (
   output logic [31:0] entry_data,
   output logic [3:0]  entry_byte_enable,
   input  logic        entry_pop,
+  input  logic        entry_taken,
   output logic        command_valid,
   output logic        command_write,
   output logic [15:2] command_address,
@@ -45,12 +46,8 @@ module sme_fabric_cdc (
     .q     (core_running)
   );
 
-  assign core_reset_seen = ~core_running;
-
   // FABRIC RESET LEVEL
-  // Only a reset of both domains empties the FIFO, so the core side needs the fabric reset as a level as well
   logic fabric_running;
-  logic fabric_running_seen;
 
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
@@ -60,27 +57,40 @@ module sme_fabric_cdc (
     end
   end
 
-  sme_sync #(.WIDTH(1)) u_fabric_reset_sync (
-    .clk   (clk),
+  // FIFO CLEAR HANDSHAKE
+  // Only a reset of both domains empties the FIFO, and the fabric side alone decides it, on an edge at which it
+  // sees both resets. The core clears its pointer once no write is in flight and acknowledges; the fabric then
+  // clears its own. Every access gets ERROR until the acknowledge has fallen again.
+  logic clear_request;
+  logic clear_ack;
+  logic clear_ack_seen;
+  logic clear_request_seen;
+
+  sme_sync #(.WIDTH(1)) u_clear_ack_sync (
+    .clk   (fab_clk),
     .rst_n (1'b1),
-    .d     (fabric_running),
-    .q     (fabric_running_seen)
+    .d     (clear_ack),
+    .q     (clear_ack_seen)
   );
+
+  always_ff @(posedge fab_clk) begin
+    clear_request <= ~clear_ack_seen & ((~fabric_running & ~core_running) | clear_request);
+  end
+
+  assign core_reset_seen = ~core_running | clear_request | clear_ack_seen;
 
   // FIFO WRITE SIDE
   // A reset of one domain alone leaves the pointers and the storage alone, so every write answered OKAY reaches
-  // the memory, including one taken before the fabric side has seen the core reset. Each pointer is reset only
-  // while both resets are seen, which the reset rules make a long overlap of the two. The pointer is kept
-  // in Gray code only, so a push cut by the asynchronous fabric reset can leave it only at its old or its new
-  // value. The free slot at the pointer is written on every edge for the same reason, and the core reads a slot
-  // only after the pointer has passed it.
+  // the memory, including one taken before the fabric side has seen the core reset. The pointer is kept in Gray
+  // code only, so a push cut by the asynchronous fabric reset can leave it only at its old or its new value. The
+  // free slot at the pointer is written on every edge for the same reason, and the core reads a slot only after
+  // the pointer has passed it.
   logic [ENTRY_WIDTH-1:0] storage [8];
   logic [3:0]             write_pointer_gray;
   logic [3:0]             write_pointer;
   logic [3:0]             write_pointer_next;
   logic [3:0]             read_pointer_seen;
   logic [3:0]             read_pointer_gray;
-  logic                   write_pointer_reset_n;
 
   assign write_pointer[3] = write_pointer_gray[3];
   assign write_pointer[2] = write_pointer[3] ^ write_pointer_gray[2];
@@ -88,10 +98,9 @@ module sme_fabric_cdc (
   assign write_pointer[0] = write_pointer[1] ^ write_pointer_gray[0];
   assign write_pointer_next = write_pointer + 4'd1;
 
-  assign write_pointer_reset_n = fab_rst_n | core_running;
-
-  always_ff @(posedge fab_clk or negedge write_pointer_reset_n) begin
-    if (!write_pointer_reset_n) begin
+  // No push can fall on the clearing edge, because the slave answers ERROR throughout the handshake
+  always_ff @(posedge fab_clk) begin
+    if (clear_request && clear_ack_seen) begin
       write_pointer_gray <= '0;
     end else if (write_push) begin
       write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
@@ -119,7 +128,8 @@ module sme_fabric_cdc (
   logic [3:0] read_pointer;
   logic [3:0] write_pointer_seen;
   logic [3:0] read_pointer_next;
-  logic       read_pointer_reset_n;
+  logic       clear_take;
+  logic       awaiting_zero;
 
   sme_sync #(.WIDTH(4)) u_write_pointer_sync (
     .clk   (clk),
@@ -128,23 +138,51 @@ module sme_fabric_cdc (
     .q     (write_pointer_seen)
   );
 
+  sme_sync #(.WIDTH(1)) u_clear_request_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (clear_request),
+    .q     (clear_request_seen)
+  );
+
+  // An entry taken for a calibration write is popped before the pointer is cleared
+  assign clear_take = clear_request_seen & ~clear_ack & ~entry_taken;
+
+  // The core reset clears the acknowledge, so clear_take then holds and clears the pointer on every edge until
+  // the core leaves reset. A reset in the setup window of an edge can disturb the pointer for that edge only.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_ack <= 1'b0;
+    end else begin
+      clear_ack <= clear_request_seen & (clear_ack | ~entry_taken);
+    end
+  end
+
   assign read_pointer[3] = read_pointer_gray[3];
   assign read_pointer[2] = read_pointer[3] ^ read_pointer_gray[2];
   assign read_pointer[1] = read_pointer[2] ^ read_pointer_gray[1];
   assign read_pointer[0] = read_pointer[1] ^ read_pointer_gray[0];
   assign read_pointer_next = read_pointer + 4'd1;
 
-  assign read_pointer_reset_n = rst_n | fabric_running_seen;
-
-  always_ff @(posedge clk or negedge read_pointer_reset_n) begin
-    if (!read_pointer_reset_n) begin
+  always_ff @(posedge clk) begin
+    if (clear_take) begin
       read_pointer_gray <= '0;
     end else if (entry_pop) begin
       read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
     end
   end
 
-  assign entry_valid = read_pointer_gray != write_pointer_seen;
+  // The core compares the pointers again only once it has seen the cleared write pointer, so it never takes a
+  // stale or half-changed one
+  always_ff @(posedge clk) begin
+    if (clear_take) begin
+      awaiting_zero <= 1'b1;
+    end else if (!clear_request_seen && write_pointer_seen == 4'd0) begin
+      awaiting_zero <= 1'b0;
+    end
+  end
+
+  assign entry_valid = read_pointer_gray != write_pointer_seen && !clear_request_seen && !awaiting_zero;
   assign {entry_address, entry_data, entry_byte_enable} = storage[read_pointer[2:0]];
 
   // REQUEST SIDE

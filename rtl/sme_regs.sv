@@ -31,6 +31,7 @@ module sme_regs (
   input  logic [31:0] entry_data,
   input  logic [3:0]  entry_byte_enable,
   output logic        entry_pop,
+  output logic        entry_taken,
   input  logic        command_valid,
   input  logic        command_write,
   input  logic [15:2] command_address,
@@ -116,7 +117,8 @@ module sme_regs (
     end
   end
 
-  assign entry_pop = state == STATE_CAL_WRITE && fab_ack;
+  assign entry_pop   = state == STATE_CAL_WRITE && fab_ack;
+  assign entry_taken = state == STATE_CAL_WRITE;
 
   // SETTINGS
   always_ff @(posedge clk or negedge rst_n) begin
