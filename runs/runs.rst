@@ -169,3 +169,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 2.32
      - `DRC with the kit's extra rules on the ECO layout <drc-extra-2.rst>`_
+   * - synth-depth-2
+     - e65c452
+     - synthesis, release 2.0's divider, depths 12 to 64
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.63 at depth 27
+     - `Spike table depth with the new divider <synth-depth-2.rst>`_
