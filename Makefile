@@ -4,10 +4,14 @@ TOP := saluda_sme
 BUILD := build
 
 # RELEASE
-# Release 1.1 is an ECO on the routed database of release 1.0 (section ECO 1). The stages of the flow still build
-# release 1.0, and the checks, reports and views take the ECO's layout and its sign-off configuration.
-ECO := $(BUILD)/eco
-RELEASE_TOML := signoff/$(TOP)_eco1.toml
+# The stages below build release 2.0. Its pins are release 1.1's, read from that release's own flow, which make
+# rebuilds from its commit (section RELEASE 1.1).
+RELEASE_TOML := signoff/$(TOP).toml
+RELEASE_BEFORE := db56212
+BEFORE := $(BUILD)/release-1.1
+RELEASE_PIN_DEF := $(BEFORE)/build/pdn/$(TOP).def
+export RELEASE_PIN_DEF
+
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth/$(TOP).v
@@ -18,7 +22,8 @@ RTL_FILES := $(shell if [ -f design.json ]; then $(PYTHON) -c 'import json; prin
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place cts route finish image check-floorplan test-check-floorplan early clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route hold reroute finish image check-floorplan test-check-floorplan \
+    early clean FORCE
 
 all: place
 
@@ -29,6 +34,8 @@ pdn: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
+hold: $(BUILD)/hold/$(TOP).odb
+reroute: $(BUILD)/reroute/$(TOP).odb
 finish: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 image: $(BUILD)/place/$(TOP).png
 
@@ -36,27 +43,32 @@ image: $(BUILD)/place/$(TOP).png
 # A stage reruns when the content of its inputs or its command changes. Its stamp holds their hashes and is
 # rewritten only when they differ, so dates alone never start a stage.
 INPUTS_synth := $(RTL_FILES) $(CONSTRAINTS) $(TOOL_INPUTS)
-INPUTS_floorplan := $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
+INPUTS_floorplan := $(BUILD)/synth/$(TOP).v $(RELEASE_PIN_DEF) flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS) \
+    tools/tools.mk
 INPUTS_scan := $(BUILD)/floorplan/$(TOP).odb flow/scan.tcl $(SETTINGS) tools/tools.mk
 INPUTS_pdn := $(BUILD)/scan/$(TOP).odb flow/pdn.tcl $(SETTINGS) tools/tools.mk
 INPUTS_place := $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/stitch.tcl flow/report_timing.tcl $(SETTINGS) \
     $(CONSTRAINTS) tools/tools.mk
 INPUTS_cts := $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/report_timing.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
 INPUTS_route := $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/report_timing.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
-INPUTS_final := $(BUILD)/route/$(TOP).odb flow/finish.tcl $(SETTINGS) tools/tools.mk
+INPUTS_hold := $(BUILD)/route/$(TOP).odb flow/eco/hold.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
+INPUTS_reroute := $(BUILD)/hold/$(TOP).odb flow/eco/route.tcl $(SETTINGS) tools/tools.mk
+INPUTS_final := $(BUILD)/reroute/$(TOP).odb flow/finish.tcl $(SETTINGS) tools/tools.mk
 
 $(BUILD)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(INPUTS_$*); echo '$(RTL_FILES)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v $(RELEASE_PIN_DEF)
 $(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/$(TOP).odb
 $(BUILD)/pdn/inputs.sha: $(BUILD)/scan/$(TOP).odb
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).odb
+$(BUILD)/hold/inputs.sha: $(BUILD)/route/$(TOP).odb
+$(BUILD)/reroute/inputs.sha: $(BUILD)/hold/$(TOP).odb
+$(BUILD)/final/inputs.sha: $(BUILD)/reroute/$(TOP).odb
 
 # STAGES
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
@@ -94,6 +106,22 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	done
 	@grep -hE "^(route|Design area|timing|clock)" $(BUILD)/route/log.txt $(BUILD)/route/timing_*.txt || true
 
+# ECO STAGE
+# The last hold misses are mended on the routed database: delay cells at the endpoints, legalized with every other
+# cell held, then only the touched nets are routed again.
+$(BUILD)/hold/$(TOP).odb: $(BUILD)/hold/inputs.sha
+	$(PNR_RUN) -log $(BUILD)/hold/log.txt flow/eco/hold.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/hold/log.txt; exit 1; }
+	@grep -E "^eco: [0-9]+ delay" $(BUILD)/hold/log.txt
+
+$(BUILD)/reroute/$(TOP).odb: $(BUILD)/reroute/inputs.sha
+	ECO_FROM=hold ECO_TO=reroute $(PNR_RUN) -log $(BUILD)/reroute/log.txt flow/eco/route.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(BUILD)/reroute/log.txt; exit 1; }
+	@for mode in $(TIMING_MODES); do \
+	    TIMING_STAGE=reroute TIMING_MODE=$$mode $(PNR_RUN) -log $(BUILD)/reroute/timing_$$mode.txt \
+	        flow/report_timing.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/reroute/timing_$$mode.txt; exit 1; }; \
+	done
+	@grep -hE "^eco:|DRT-0199|^timing" $(BUILD)/reroute/log.txt $(BUILD)/reroute/timing_*.txt
+
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 	$(PNR_RUN) -log $(BUILD)/final/log.txt flow/finish.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/final/log.txt; exit 1; }
 	@grep -E "^(Net|Corner|Percentage drop)" $(BUILD)/final/log.txt | paste - - - || true
@@ -116,12 +144,6 @@ $(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).def flow/image.tcl
 # CHECKS
 check-floorplan: $(BUILD)/place/$(TOP).def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --scan-def $(BUILD)/scan/$(TOP).def \
-	    --settings $(SETTINGS)
-
-# The same targets on the ECO's final layout, whose cells of the release have not moved.
-.PHONY: eco-check-floorplan
-eco-check-floorplan: $(ECO)/final/$(TOP).def
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO)/final/$(TOP).def --scan-def $(BUILD)/scan/$(TOP).def \
 	    --settings $(SETTINGS)
 
 # Each case must fail with the line that its '# expect:' comment gives.
@@ -163,7 +185,7 @@ KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, sg13g2_stdcell/veril
 
 # SCAN SHIFT SIMULATION
 # Any stage's netlist can be flushed, for example with SCAN_NETLIST=$(BUILD)/route/$(TOP).v.
-SCAN_NETLIST := $(ECO)/final/$(TOP).v
+SCAN_NETLIST := $(BUILD)/final/$(TOP).v
 SCAN_DIR = $(BUILD)/scan-sim/$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
 
 scan-sim: $(SCAN_NETLIST)
@@ -204,10 +226,10 @@ test-scan-sim: $(BUILD)/place/$(TOP).v
 
 # RESET X CHECK
 # XCHECK_SOURCE is the folder that holds the RTL, so that a case can run on a patched copy.
-XCHECK_SOURCE := $(ECO)/src
+XCHECK_SOURCE := .
 XCHECK_DIR := $(BUILD)/xcheck
 
-xcheck: $(ECO)/src/design.json
+xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' $(KIT_MODELS) $(addprefix $(XCHECK_SOURCE)/,$(RTL_FILES)) tests/xcheck/reset_xcheck_tb.sv \
 	    > $(XCHECK_DIR)/files.f
@@ -238,6 +260,43 @@ test-xcheck:
 	        grep -qF "$$expected" $$log || { echo "$$case: fails otherwise than expected"; grep FAIL $$log; exit 1; }; \
 	    done < $$log.expect; \
 	    echo "$$case: fails as expected"; grep FAIL $$log; \
+	done
+
+# CUT WRITE CHECK
+# The calibration block alone, with a core reset falling on the edge that starts a fabric write and the request
+# registers left with a mix of old and new bits. No word other than the written one may change.
+CUT_WRITE_SOURCE := rtl/sme_calib.sv
+CUT_WRITE_DIR := $(BUILD)/cut-write
+
+.PHONY: cut-write test-cut-write
+
+cut-write:
+	@mkdir -p $(CUT_WRITE_DIR)
+	@printf '%s\n' $(KIT_MODELS) $(CUT_WRITE_SOURCE) > $(CUT_WRITE_DIR)/files.f
+	@$(call sim_check,cut_write_tb,$(CUT_WRITE_DIR)/files.f tests/cut_write/files.f) > $(CUT_WRITE_DIR)/log.txt 2>&1; \
+	    status=$$?; \
+	    grep -E "^(fault|cut write): " $(CUT_WRITE_DIR)/log.txt \
+	        || { tail -20 $(CUT_WRITE_DIR)/log.txt; echo "cut write: FAIL, no result (exit $$status)"; }; \
+	    test $$status -eq 0 && grep -q "^cut write: PASS" $(CUT_WRITE_DIR)/log.txt
+
+# Each case names a commit whose calibration block must fail the check with every line that its '# expect:'
+# comments give.
+CUT_WRITE_CASES := $(wildcard tests/cases/cut_write_*.txt)
+
+test-cut-write:
+	@test -n "$(CUT_WRITE_CASES)" || { echo "no cut write cases in tests/cases"; exit 1; }
+	@for case in $(CUT_WRITE_CASES); do \
+	    commit=$$(sed -n 's/^# commit: //p' $$case); \
+	    test -n "$$commit" || { echo "$$case: no '# commit:' line"; exit 1; }; \
+	    folder=$(CUT_WRITE_DIR)/$$(basename $$case .txt); \
+	    mkdir -p $$folder; \
+	    git show $$commit:rtl/sme_calib.sv > $$folder/sme_calib.sv || { echo "$$case: no calibration block"; exit 1; }; \
+	    log=$$folder.log; \
+	    if $(MAKE) --no-print-directory cut-write CUT_WRITE_SOURCE=$$folder/sme_calib.sv CUT_WRITE_DIR=$$folder \
+	        > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    $(call expect_failure,$$case,$$log); \
 	done
 
 # ASSERTION CASES
@@ -278,10 +337,10 @@ test-assertions:
 # EQUIVALENCE
 # The check runs in the real folder behind the build link, which it needs, with its inputs one folder below. Any
 # other netlist can be given with EQUIV_NETLIST, and EQUIV_DIR keeps its run apart.
-# The reference is the patched RTL, whose synthesis guides the proof.
-EQUIV_NETLIST := $(ECO)/final/$(TOP).v
-EQUIV_SOURCE := $(ECO)/src
-EQUIV_SYNTH := $(ECO)/synth
+# The reference is the RTL, whose synthesis guides the proof.
+EQUIV_NETLIST := $(BUILD)/final/$(TOP).v
+EQUIV_SOURCE := .
+EQUIV_SYNTH := $(BUILD)/synth
 EQUIV_DIR := $(BUILD)/equiv
 
 .PHONY: equiv test-equiv
@@ -323,14 +382,14 @@ early: $(BUILD)/place/$(TOP).def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/final $(BUILD)/views $(ECO)
+	    $(BUILD)/hold $(BUILD)/reroute $(BUILD)/final $(BUILD)/views $(BEFORE)
 
 # BLOCK VIEWS
 # The chip's views of the block, from the final database: abstract, timing models, netlists, parasitics and
 # constraints. VIEWS_DB names another database folder, such as a copy of an earlier run. The database is read as it
 # stands: the rules follow the DEF that the final stage writes beside it, so that make never reruns the flow for
 # them.
-VIEWS_DB := $(ECO)/final
+VIEWS_DB := $(BUILD)/final
 VIEWS_DIR := $(BUILD)/views
 VIEWS_LAYOUT := $(VIEWS_DB)/$(TOP).def
 VIEW_CORNERS := slow fast
@@ -452,8 +511,8 @@ test-check-views: views $(VIEW_TIMERS) $(VIEWS_LAYOUT)
 # REPORTS
 # The clock and scan enable reports read a final database with its SPEF as it stands, and write their logs and
 # tables beside it. They take four threads so that they can run beside the flow.
-REPORT_DB := $(ECO)/final
-SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)_eco1
+REPORT_DB := $(BUILD)/final
+SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)
 UNIT_DEF := $(BUILD)/place/$(TOP).def
 UNIT_IMAGE := runs/images/place_units.png
 UNIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, sg13g2_tech.lef sg13g2_stdcell.lef \
@@ -550,19 +609,20 @@ test-worst-paths:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := function finish eco check-floorplan test-check-floorplan eco-check-floorplan early views layout-check \
+CI_STEPS := function finish check-floorplan test-check-floorplan early views layout-check cut-write test-cut-write \
     scan-sim test-scan-sim xcheck test-xcheck test-assertions equiv test-equiv check-views test-check-views \
     report-clocks test-report-clocks report-scan-enable test-report-scan-enable ci-worst-paths test-ci-worst-paths
 
 .PHONY: ci function layout-check
-function: $(ECO)/src/design.json
+function:
 	signoff run $(RELEASE_TOML) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 # Routed-layout checks of the sign-off command: legal macros, connected supplies, routed nets, router rules,
-# constraints that match, slack, and the committed views against the ones just built.
-layout-check: $(ECO)/final/$(TOP).gds views
+# constraints that match, slack, the committed views against the ones just built, and ports, pins and outline
+# against release 1.1's.
+layout-check: $(BUILD)/final/$(TOP).gds views $(RELEASE_PIN_DEF)
 	signoff run $(RELEASE_TOML) \
-	    --only placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions,rebuilt \
+	    --only placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions,rebuilt,frozen \
 	    --out $(BUILD)/signoff-layout
 
 # The digest of the worst paths is made from the routed-layout checks' timing reports.
@@ -583,108 +643,43 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# ECO 1
-# Release 1.1 is made from the routed database of release 1.0, which the stages above still build unchanged. The
-# patch in eco/ changes a copy of the RTL, the testbench and their list under $(ECO)/src, whose synthesis is the
-# reference of the ECO's equivalence. Each step of flow/eco/ reads the database of the step before it and writes its
-# own, and the final stage of the flow writes the views of the ECO database.
-ECO_PATCH := eco/eco1.patch
-ECO_SOURCES := $(RTL_FILES) $(BENCH_FILES) design.json
-ECO_RTL_FILES := $(addprefix $(ECO)/src/,$(RTL_FILES))
-ECO_ENV = BUILD_DIR=$(ECO) NETLIST=$(ECO)/synth/$(TOP).v ECO_START=$(BUILD)/final/$(TOP).odb \
-    ECO_OLD_REGISTERS=$(BUILD)/synth/registers.txt ECO_NEW_REGISTERS=$(ECO)/synth/registers.txt
-ECO_STEPS := edit place wire hold route
+# DEPTH SWEEP
+# The spike table depth is the design's sizing parameter. The full RTL is synthesized at each depth, with the
+# top's default changed in a copy, and counted as the flow's synthesis counts it.
+DEPTHS := 12 16 20 24 25 26 27 28 29 32 40 48 56 64
+DEPTH_DIR := $(BUILD)/depth
 
-ECO_INPUTS_src := $(ECO_SOURCES) $(ECO_PATCH) scripts/eco_design.py
-ECO_INPUTS_synth := $(ECO_RTL_FILES) $(CONSTRAINTS) $(TOOL_INPUTS)
-ECO_INPUTS_edit := $(BUILD)/final/$(TOP).odb $(BUILD)/synth/registers.txt $(ECO)/synth/$(TOP).v flow/eco/edit.tcl \
-    $(SETTINGS) tools/tools.mk
-ECO_INPUTS_place := $(ECO)/edit/$(TOP).odb flow/eco/place.tcl $(SETTINGS) tools/tools.mk
-ECO_INPUTS_wire := $(ECO)/place/$(TOP).odb flow/eco/route.tcl $(SETTINGS) tools/tools.mk
-ECO_INPUTS_hold := $(ECO)/wire/$(TOP).odb flow/eco/hold.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
-ECO_INPUTS_route := $(ECO)/hold/$(TOP).odb flow/eco/route.tcl $(SETTINGS) tools/tools.mk
-ECO_INPUTS_final := $(ECO)/route/$(TOP).odb flow/finish.tcl $(SETTINGS) tools/tools.mk
+.PHONY: depth-sweep
+depth-sweep:
+	@mkdir -p $(DEPTH_DIR)
+	@for depth in $(DEPTHS); do \
+	    folder=$(DEPTH_DIR)/$$depth; \
+	    mkdir -p $$folder; \
+	    sed "s/parameter int SPIKE_DEPTH = [0-9]*/parameter int SPIKE_DEPTH = $$depth/" rtl/$(TOP).sv > $$folder/$(TOP).sv; \
+	    grep -q "parameter int SPIKE_DEPTH = $$depth\$$" $$folder/$(TOP).sv || { echo "depth-sweep: no default to change"; exit 1; }; \
+	    $(SYNTH_RUN) $$folder/synth $(filter-out rtl/$(TOP).sv,$(RTL_FILES)) $$folder/$(TOP).sv > $$folder/log.txt 2>&1 || \
+	        { tail -20 $$folder/log.txt; exit 1; }; \
+	    echo "depth $$depth $$(tr '\n' ' ' < $$folder/synth/cell_counts.txt)"; \
+	done | tee $(DEPTH_DIR)/counts.txt
 
-$(ECO)/%/inputs.sha: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco $*: inputs changed"; fi
+# RELEASE 1.1
+# Release 1.1 is rebuilt from its commit in a folder of its own, with its own Makefile, up to its power grid. Its
+# ports, pins, pin order and outline are set there and never change later in its flow, so that database gives release
+# 2.0 its pins and the sign-off command the start of its [frozen] check.
+.PHONY: release-1.1
+release-1.1: $(RELEASE_PIN_DEF)
 
-$(ECO)/synth/inputs.sha: $(ECO)/src/design.json
-$(ECO)/edit/inputs.sha: $(BUILD)/final/$(TOP).odb $(ECO)/synth/$(TOP).v
-$(ECO)/place/inputs.sha: $(ECO)/edit/$(TOP).odb
-$(ECO)/wire/inputs.sha: $(ECO)/place/$(TOP).odb
-$(ECO)/hold/inputs.sha: $(ECO)/wire/$(TOP).odb
-$(ECO)/route/inputs.sha: $(ECO)/hold/$(TOP).odb
-$(ECO)/final/inputs.sha: $(ECO)/route/$(TOP).odb
-
-.PHONY: eco eco-src eco-synth
-
-eco-src: $(ECO)/src/design.json
-eco-synth: $(ECO)/synth/$(TOP).v
-eco: $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).png
-
-# The copy is made afresh, and the list of files names the copy, so that sign-off reads the patched sources.
-$(ECO)/src/design.json: $(ECO)/src/inputs.sha
-	rm -rf $(ECO)/src/rtl $(ECO)/src/tb $(ECO)/src/model $(ECO)/src/design.json $(ECO)/src/design.json.orig
-	cp --parents $(ECO_SOURCES) $(ECO)/src/
-	patch --batch --forward --silent -p1 -d $(ECO)/src < $(ECO_PATCH)
-	$(PYTHON) scripts/eco_design.py $(ECO)/src/design.json $(ECO)/src $(ECO)/design.json
-
-$(ECO)/synth/$(TOP).v: $(ECO)/synth/inputs.sha
-	$(SYNTH_RUN) $(ECO)/synth $(ECO_RTL_FILES) > $(ECO)/synth/log.txt 2>&1 || { tail -20 $(ECO)/synth/log.txt; exit 1; }
-	@grep -E "^(cells|registers|area|worst slack)" $(ECO)/synth/log.txt
-
-$(ECO)/edit/$(TOP).odb: $(ECO)/edit/inputs.sha
-	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/edit/log.txt flow/eco/edit.tcl > /dev/null 2>&1 || \
-	    { tail -20 $(ECO)/edit/log.txt; exit 1; }
-	@grep -E "^eco: (added|removed) [0-9]|nets touched" $(ECO)/edit/log.txt
-
-$(ECO)/place/$(TOP).odb: $(ECO)/place/inputs.sha
-	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/place/log.txt flow/eco/place.tcl > /dev/null 2>&1 || \
-	    { tail -20 $(ECO)/place/log.txt; exit 1; }
-
-$(ECO)/hold/$(TOP).odb: $(ECO)/hold/inputs.sha
-	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/hold/log.txt flow/eco/hold.tcl > /dev/null 2>&1 || \
-	    { tail -20 $(ECO)/hold/log.txt; exit 1; }
-	@grep -E "^eco:" $(ECO)/hold/log.txt
-
-# The first routing follows the edit, the second the hold repair.
-$(ECO)/wire/$(TOP).odb: $(ECO)/wire/inputs.sha
-	$(ECO_ENV) ECO_FROM=place ECO_TO=wire $(PNR_RUN) -log $(ECO)/wire/log.txt flow/eco/route.tcl > /dev/null 2>&1 || \
-	    { tail -20 $(ECO)/wire/log.txt; exit 1; }
-	@grep -E "^eco:|DRT-0199" $(ECO)/wire/log.txt | tail -2
-
-$(ECO)/route/$(TOP).odb: $(ECO)/route/inputs.sha
-	$(ECO_ENV) ECO_FROM=hold ECO_TO=route $(PNR_RUN) -log $(ECO)/route/log.txt flow/eco/route.tcl > /dev/null 2>&1 || \
-	    { tail -20 $(ECO)/route/log.txt; exit 1; }
-	@for mode in $(TIMING_MODES); do \
-	    $(ECO_ENV) TIMING_STAGE=route TIMING_MODE=$$mode $(PNR_RUN) -log $(ECO)/route/timing_$$mode.txt \
-	        flow/report_timing.tcl > /dev/null 2>&1 || { tail -20 $(ECO)/route/timing_$$mode.txt; exit 1; }; \
-	done
-	@grep -hE "^eco:|DRT-0199|^timing" $(ECO)/route/log.txt $(ECO)/route/timing_*.txt
-
-$(ECO)/final/$(TOP).odb: $(ECO)/final/inputs.sha
-	@mkdir -p $(ECO)/final
-	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/final/log.txt flow/finish.tcl > /dev/null 2>&1 || \
-	    { tail -20 $(ECO)/final/log.txt; exit 1; }
-	@grep -E "^(Net|Corner|Percentage drop)" $(ECO)/final/log.txt | paste - - - || true
-
-$(ECO)/final/$(TOP).v $(ECO)/final/$(TOP).def: $(ECO)/final/$(TOP).odb
-
-$(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).odb flow/gds.py
-	$(PYTHON) flow/gds.py $(ECO)/final/$(TOP).def $@ > $(ECO)/final/gds.log 2>&1 || \
-	    { tail -20 $(ECO)/final/gds.log; exit 1; }
-	@cat $(ECO)/final/gds.log
-
-$(ECO)/final/$(TOP).png: $(ECO)/final/$(TOP).odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO)/final/$(TOP).def IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -no_splash \
-	    flow/image.tcl > $(ECO)/final/image.log 2>&1 || { tail -20 $(ECO)/final/image.log; exit 1; }
+$(RELEASE_PIN_DEF):
+	rm -rf $(BEFORE)
+	mkdir -p $(BEFORE)/src
+	git archive $(RELEASE_BEFORE) | tar -x -C $(BEFORE)/src
+	$(MAKE) --no-print-directory -C $(BEFORE)/src pdn BUILD=$(abspath $(BEFORE))/build > $(BEFORE)/log.txt 2>&1 || \
+	    { tail -20 $(BEFORE)/log.txt; exit 1; }
 
 # SIGN-OFF
 # Rebuilds every stage from the committed files, runs the whole sign-off command and then the project's own
 # checks. Each step runs even when an earlier one failed, and the last line counts them.
-SIGNOFF_STEPS := signoff-run check-floorplan test-check-floorplan eco-check-floorplan scan-sim test-scan-sim xcheck \
+SIGNOFF_STEPS := signoff-run check-floorplan test-check-floorplan cut-write test-cut-write scan-sim test-scan-sim xcheck \
     test-xcheck test-assertions equiv test-equiv check-views test-check-views report-clocks test-report-clocks \
     report-scan-enable test-report-scan-enable worst-paths test-worst-paths
 
@@ -693,13 +688,12 @@ SIGNOFF_STEPS := signoff-run check-floorplan test-check-floorplan eco-check-floo
 # machine's beside a flow run.
 SIGNOFF_CORES := 8
 
-signoff-run: $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).png views
+signoff-run: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png views $(RELEASE_PIN_DEF)
 	signoff run $(RELEASE_TOML) --release -j $(SIGNOFF_CORES)
 
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory eco
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
@@ -712,8 +706,8 @@ signoff:
 # PICTURES FOR THE RECORDS
 # runs/images holds small pictures of the placed and routed layout, made here from the stage databases.
 .PHONY: runs-images
-runs-images: $(BUILD)/place/$(TOP).def $(ECO)/final/$(TOP).odb
+runs-images: $(BUILD)/place/$(TOP).def $(BUILD)/final/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(BUILD)/place/$(TOP).def IMAGE_FILE=runs/images/place.png \
 	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/place/image_small.log 2>&1
-	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(ECO)/final/$(TOP).def IMAGE_FILE=runs/images/route.png \
-	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(ECO)/final/image_small.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_FILE=runs/images/route.png \
+	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/final/image_small.log 2>&1

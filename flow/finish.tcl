@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_stage route
+read_stage reroute
 
 check_placement -verbose
 

@@ -118,7 +118,7 @@ proc read_stage {stage {mode func}} {
     set_thread_count $thread_count
     read_libraries
     read_db $build_dir/$stage/$top.odb
-    set ::clock_tree_built [expr {$stage in {cts route final}}]
+    set ::clock_tree_built [expr {$stage in {cts route hold reroute final}}]
     if {$mode eq "both"} {
         read_modes
     } else {

@@ -2,7 +2,9 @@ include = "signoff/saluda_sme.limits.toml"
 design = "design.json"
 patience = 4
 
+# Release 2.0. make builds what this file names, and release 1.1's start from that release's commit.
 [vars]
+release = "build/release-1.1/build/pdn"
 synth = "build/synth"
 final = "build/final"
 
@@ -25,8 +27,10 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Power and drop are judged at the slow corner, where the targets stand, on the workload's activity.
 [power]
 workload = "test=workload"
+corner = "slow_1p08V_125C"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -101,8 +105,8 @@ driver = "sg13g2_buf_4"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fabric_cdc.write_pointer_gray", "u_fabric_cdc.read_pointer_gray", "u_fabric_cdc.request", "u_fabric_cdc.busy", "u_fabric_cdc.ack", "u_core_reset.stage2_q"]
-reason = "Gray-coded FIFO pointers, the four-phase request with its busy and acknowledge levels, and the core reset level seen on fab_clk, each through a two-flop synchronizer"
+from = ["u_fabric_cdc.write_pointer_gray", "u_fabric_cdc.read_pointer_gray", "u_fabric_cdc.request", "u_fabric_cdc.busy", "u_fabric_cdc.ack", "u_core_reset.stage2_q", "u_fabric_cdc.clear_request", "u_fabric_cdc.clear_ack"]
+reason = "Gray-coded FIFO pointers, the four-phase request with its busy and acknowledge levels, the four-phase FIFO clear with its acknowledge, and the core reset level seen on fab_clk, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -131,4 +135,32 @@ names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ and NONSEQ transfers alike, so only ahb_htrans[1] (a transfer or not) is read"
 
 # HAND-OFF VIEWS
-# The committed views are those of release 1.1, which its own configuration holds to the views that make builds.
+# make views writes them from the final database, and a layout change shows as a difference.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+# DROP-IN REPLACEMENT
+# Release 2.0 is built afresh from its RTL, but the chip places it where release 1.1 stood. The start is release
+# 1.1's layout after its power grid, rebuilt by make from that release's commit; its ports, pins, pin order and
+# outline are set by then and stay so through its flow.
+[frozen]
+start = "$release/saluda_sme.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a drop-in replacement for release 1.1 at chip level"
+
+# TARGETS
+# The chip's own clock tree can read hold inside the block a few ps worse than the block alone.
+[[goal]]
+figure = "hold_func_fast_margin_ns"
+value = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_shift_fast_margin_ns"
+value = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.020

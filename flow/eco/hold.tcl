@@ -3,7 +3,7 @@ source flow/settings.tcl
 # The stage before it is routed, so the clocks are propagated through the tree.
 set_thread_count $thread_count
 read_libraries
-read_db $build_dir/wire/$top.odb
+read_db $build_dir/route/$top.odb
 set ::clock_tree_built 1
 read_modes
 source $platform/setRC.tcl
@@ -14,7 +14,7 @@ set report_dir $build_dir/hold/reports
 file mkdir $report_dir
 
 # PARASITICS
-# The flow's own extraction, as the route stage times it. At the fast corner it read the release's worst hold 20 ps
+# The flow's own extraction, as the route stage times it. At the fast corner it read release 1.0's worst hold 20 ps
 # better than sign-off did (route stage +0.023 ns, sign-off +0.003 ns), and the margin below allows for that.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $report_dir/$top.spef
