@@ -132,6 +132,13 @@ The variance is one quotient. The difference of two truncated quotients would be
 A spectrum with ``S0 = 0`` (a dark shot) has centroid and variance 0 and sets ``SPECTRUM_DARK``. A spike always
 has ``S0 > 0``.
 
+One shared divider gives every quotient: the fit's two, and two for the spectrum and for each kept spike. It
+divides a signed dividend of up to 102 bits by an unsigned divisor of up to 68 bits by restoring division, 48 steps
+from the dividend's top 54 bits, and truncates toward zero. The first step's quotient bit is set exactly when the
+quotient reaches 2^47, which saturates it to 2^47 - 1 with its sign (``FIT_SATURATED`` for the fit). A zero divisor
+gives 0 and the divide-by-zero flag. A shared magnitude stage feeds twelve units in turn, each doing two steps a
+cycle for 24 cycles, and a shared result stage applies the sign, so a quotient is ready 26 cycles after its request.
+
 Spike table
 ~~~~~~~~~~~
 
@@ -238,9 +245,39 @@ Shot s is written into projection page ``s mod 2`` while the post pass of shot s
 #. The ingress accepts the header of shot s+2 only when the post pass of shot s has read its page. At the full
    shot rate this never binds.
 
-With a divider latency of about 50 cycles, the post pass and its divisions end about 800 cycles after the shot's
-last column, inside the 1,040-cycle period. The records of shot s leave during the spectrum of shot s+1, so the
-framer must not wait for records before it takes bins.
+The worst case for the rate is a run of shots back to back, each with more spikes than ``SPIKE_DEPTH``, so that
+the table is full and every shot sends the most records. Counted from the edge P on which the post pass of shot s
+starts, with ``D = SPIKE_DEPTH``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles after P
+   * - fit of shot s, taken about 37 cycles before P (six products, two quotients)
+     - -37 to 0
+   * - post pass, two bins a cycle
+     - 0 to 512
+   * - last spikes into the segmenter and the table, insertion pipeline empty
+     - 512 to 524
+   * - moment jobs: the spectrum and each kept spike, one job every four cycles on the shared multiplier, two
+       requests a job two cycles apart, so ``2 * (D + 1)`` divisions
+     - 524 to 524 + 4 (D + 1)
+   * - last quotient, 26 cycles after its request, and the last record word formed
+     - up to 561 + 4 D
+   * - table cleared and released to the next post pass
+     - 561 + 4 D
+
+At ``D = 27`` the back end ends 669 cycles after P. The next post pass waits for the next shot's fit, which comes
+1,025 cycles after this one when shots arrive back to back (a header and 1,024 columns), so the back end leaves 356
+cycles spare. It fits the period up to ``D = 116``, and the depth sweep's largest depth, 64, takes 817 cycles. The
+records of shot s therefore leave during the spectrum of shot s+1, between its columns 560 and 670 at ``D = 27``,
+so the framer must not wait for records before it takes bins.
+
+The divider takes no ready. ``sme_moments`` never issues two requests less than two cycles apart (a moment job
+issues on its second and fourth products, a fit job on its fourth and sixth, and jobs follow each other without a
+gap), and each of the divider's twelve units holds a job for 24 edges, so the unit whose turn it is has always
+finished. The testbench asserts this on every request.
 
 Back-pressure
 -------------
@@ -540,10 +577,14 @@ change. The outline is frozen with it and the flow no longer sizes the die from 
    * - starting utilization
      - 61.88% (2.153 mm2 of scan-netlist cells and 1.522 mm2 of macros)
 
-A later RTL change needs a reason from a report, a review or a failing test. The one since is the core-reset
-window of the fabric FIFO (review table, RR1), whose run ``test=reset_entry`` fails on the frozen RTL. It is made
-as ECO 1 on the routed release 1.0: the frozen RTL stays as it is, and ``eco/eco1.patch`` changes a copy of it.
-Release 1.1 is that ECO.
+A later RTL change needs a reason from a report, a review or a failing test. The first was the core-reset window
+of the fabric FIFO (review table, RR1), made as ECO 1 on the routed release 1.0. Release 1.1 is that ECO, and it
+rebuilds from its commit (db56212).
+
+Release 2.0 reopens the RTL for these reasons only, each in the review table: the divider's size and the depth it
+cost (N1, with the depth record runs/synth-depth-2.rst and the placed cells by unit), the workload that could not
+see a slow back end (N3), and the reset findings N4 and N5. ECO 1 is folded into the sources as its base. Release
+2.0 keeps release 1.1's outline, ports, pins and pin order, which the sign-off command holds to release 1.1's.
 
 Clocking
 ~~~~~~~~
@@ -569,9 +610,9 @@ and TopMetal2 is left to the chip. The static drop limit is 3% on each rail.
 Sizing
 ------
 
-The spike table depth ``SPIKE_DEPTH`` is a parameter of the top, with a range of 12 to 64. It is set from the first
-synthesis to bring the whole design nearest 105,000 cells, and the table holds the same rate at every depth. The
-first synthesis of the full RTL (slow corner, 9.259 ns, registers kept) gave these counts:
+The spike table depth ``SPIKE_DEPTH`` is a parameter of the top, with a range of 12 to 64. It is set to bring the
+whole design nearest 105,000 cells by the flow's own synthesis (slow corner, 9.259 ns, registers kept), and the
+schedule above holds at every depth of that range. ``make depth-sweep`` gave these counts for release 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -581,29 +622,48 @@ first synthesis of the full RTL (slow corner, 9.259 ns, registers kept) gave the
      - cells without buffers and ties
      - registers
    * - 12
-     - 108,662
-     - 104,954
-     - 20,084
+     - 93,395
+     - 89,406
+     - 14,116
    * - 16
-     - 111,574
-     - 107,239
-     - 20,696
+     - 96,285
+     - 92,581
+     - 14,728
    * - 24
-     - 117,858
-     - 113,027
-     - 21,920
+     - 102,615
+     - 98,022
+     - 15,952
+   * - 26
+     - 104,029
+     - 99,563
+     - 16,258
+   * - 27
+     - 105,121
+     - 100,624
+     - 16,411
+   * - 28
+     - 105,713
+     - 100,917
+     - 16,564
+   * - 32
+     - 108,384
+     - 103,544
+     - 17,176
    * - 48
-     - 136,338
-     - 129,311
-     - 25,592
+     - 121,015
+     - 115,460
+     - 19,624
    * - 64
-     - 148,237
-     - 140,497
-     - 28,040
+     - 133,376
+     - 126,345
+     - 22,072
 
-Each slot costs about 770 cells, so the table is a smaller share of the design than planned. The smallest accepted
-depth lands nearest 105,000 cells, so ``SPIKE_DEPTH`` is 12. The design is neither padded nor cut to reach the
-planned size.
+Depth 27 is nearest 105,000 cells, so ``SPIKE_DEPTH`` is 27. Each slot costs about 770 cells and 153 registers.
+The testbench and the model take the depth from the top's parameter.
+
+Releases 1.0 and 1.1 had a divider of 47 stages that took a request every cycle. With it the design was 108,662
+cells at depth 12 and 148,237 at depth 64, so the smallest accepted depth was nearest the planned size. The divider
+of release 2.0 is sized to the schedule instead and saves about 16,500 cells, which buys 15 slots.
 
 Microarchitecture
 -----------------
@@ -662,7 +722,7 @@ synchronized core reset ``rst_n`` and, where they hold pipeline registers, the `
      - shared pipelined multiplier, forms every dividend and divisor, sequences fit and moment jobs
    * - ``sme_divider``
      - centre
-     - shared pipelined divider, one request a cycle, tagged
+     - shared divider, twelve interleaved units of two quotient bits a cycle, a request every two cycles, tagged
    * - ``sme_record_out``
      - east
      - record formatter, output register and skid buffer, ``rec_*``, stall request
