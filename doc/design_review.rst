@@ -9,7 +9,10 @@ SR1 to SR4, which were found by reading alone. A closure review read the routed 
 constraints, flow and run records (nothing was run for it) and gave CR1 to CR5. A review of release 1.0 read the
 same and ran ``make signoff`` once. It gave RR1 to RR5, which release 1.1 answers by an ECO. The design of the RR1
 fix was then read against the requirements and the interface before it was built, by a reader who had not written
-it, and that reading gave RE1 to RE4.
+it, and that reading gave RE1 to RE4. A review of release 1.1, which also ran ``make signoff`` once, gave N1 to N5,
+the reasons for release 2.0, and a reading of the first plan for 2.0 gave P1 to P4. The 2.0 divider and its schedule
+were read before they were built by a reader who had not written them, with failing cases only, and that reading
+gave RD1 to RD3.
 
 The table gives each finding with its severity, the fix as the saluda-sme specification now states it, and the
 testbench run or layout run that covers it. Testbench runs are named by test and seed. Layout runs are recorded
@@ -318,7 +321,8 @@ Findings
      - Kept, with a rule in the interface: the two resets overlap by at least eight ``fab_clk`` cycles or not at
        all, and neither falls within eight ``fab_clk`` cycles after the other rose. The lines that allowed each
        reset at any time are withdrawn. A design that needs no rule would have to hand the emptying from one
-       domain to the other with a handshake, which is more than an ECO.
+       domain to the other with a handshake, which is more than an ECO. Release 2.0 does that (N4) and withdraws
+       the rule.
      - the interface's reset rules; every bench run fails when its resets break them, and ``test=reset_length``
        and ``test=resets_alone`` test both resets together and apart within them
    * - RE2
@@ -341,7 +345,104 @@ Findings
        so that one other calibration word is written wrong. Release 1.0 has the same fault.
      - medium
      - Not fixed in release 1.1, since every flop behind the memories' controls would have to see the reset
-       synchronously. The interface says so in the reset table, and that software that resets the core while it
-       writes calibration writes it again.
-     - none; listed in the README
-
+       synchronously. Fixed in release 2.0 (N5).
+     - in 1.1 none; in 2.0 as N5
+   * - N1
+     - The divider takes a request every cycle through 47 stages, each with its own 68-bit divisor and remainder,
+       for about 30 divisions a shot. With the fit it holds 45,704 of release 1.1's 130,593 placed cells, so the
+       sizing rule chose ``SPIKE_DEPTH`` 12, where 48 was planned.
+     - high
+     - Twelve interleaved units of two quotient bits a cycle behind one magnitude stage, a request every two
+       cycles, latency 26. The budget of the back end is in the specification's shot schedule (561 + 4 D cycles
+       from the start of a post pass, 817 at depth 64, against 1,025). The depth sweep then set ``SPIKE_DEPTH`` to
+       27 (105,121 cells).
+     - runs/synth-depth-2.rst; ``test=workload``, whose rate figure sees the back end (N3); every bench run
+       checks each quotient against the model
+   * - N2
+     - The placement put the divider and fit in the east third and the table and segmenter in the middle of the
+       band, so the output logic sat about 1.5 mm west of the east pins and the egress outputs kept only 1.8 ns of
+       their 4.6 ns budget.
+     - low
+     - Unit regions planned from the data flow for 2.0's sizes, in ``flow/place.tcl``, shown by the unit picture
+       in the specification's floorplan section.
+     - the place stage's region densities, the unit picture, and runs/release-2.0.rst
+   * - N3
+     - The workload sends six shots of 4 to 30 spikes, so at a depth above 30 no shot fills the table, and its rate
+       figure is the header interval, which a back end of up to about 1,175 cycles a shot does not move in six
+       shots. Also: the three flops that ECO 1 added are on no scan chain, back-pressure seed 1 left the sign-off
+       bench list, and the ``test_mode`` branch of the core reset synchronizer is not covered.
+     - medium
+     - ``test=workload`` sends shots back to back with more spikes than ``SPIKE_DEPTH`` in each, and its rate
+       figure is the worse of the header and ``rec_last`` intervals. The RTL is synthesized whole, so the scan
+       swap and stitch take every flop. Both back-pressure seeds run, within twelve runs by merging
+       (``reset_entry`` and the reset-offset sweep into ``reset_length``, the ``test_mode`` release into
+       ``resets_alone``).
+     - ``test=workload``; ``make scan-sim``; design.json's bench list; coverage of the whole list
+   * - N4
+     - ECO 1 added a rule that the chip must keep: the two resets overlap by at least eight ``fab_clk`` cycles or
+       lie at least eight apart (RE1), or the FIFO pointers fall out of step without a sign.
+     - medium
+     - The fabric side alone decides that the FIFO is emptied (a ``fab_clk`` edge with ``fab_rst_n`` low while
+       the core reset is seen through its synchronizer), and the core empties its side in a four-phase handshake
+       while no write is in flight, then waits to see the cleared write pointer. The AHB slave answers ERROR
+       meanwhile. The rule is withdrawn; each reset keeps its minimum length.
+     - the reset-offset sweep in ``test=reset_length`` (offsets of -20 to +20 ``fab_clk`` cycles, random phases),
+       which fails on release 1.1's RTL
+   * - N5
+     - A core reset that cuts a fabric access can write another calibration word (RE4, in 1.0 and 1.1).
+     - medium
+     - The calibration macros' write is qualified with the core reset level, which is low on the edge after the
+       cut, so no word is written there. The cut write is not popped and is written again after the reset. A
+       reset that falls within the macro's own setup time of the edge on which a correct write reaches it can
+       leave that one word undefined; the write is repeated after the reset unless a reset of both empties the
+       FIFO, and the interface says so.
+     - ``make cut-write``, and ``make test-cut-write``, in which release 1.1's calibration block writes another
+       word in 622 of 1,024 trials
+   * - P1
+     - The divider was to be sized before the depth, and a deeper table may not fit the schedule: at depth 64 a
+       shot makes 130 requests, and at an issue interval of 4 with a latency of 51 the back end takes about 1,100
+       cycles. ``sme_moments`` has no ready, so an interval of 3 or more drops requests.
+     - high
+     - The divider takes a request every two cycles, the multiplier's own rate, so it needs no ready, and the
+       schedule holds up to depth 116. The budget is in the specification, and the sweep runs to 64.
+     - runs/synth-depth-2.rst; the divider assertion in every bench run
+   * - P2
+     - A separate full-table run would never be judged, since the sign-off command takes the rate from the
+       workload.
+     - high
+     - The workload itself is the back-to-back full-table run, and its figure is the larger of the header and
+       ``rec_last`` intervals.
+     - ``test=workload``
+   * - P3
+     - "Either reset, at any time, of any length" cannot be met: a 5 ns core reset pulse clears the read pointer
+       while the fabric synchronizer misses it at about half the phases, and the 1.1 bench fails any rule-breaking
+       run by its rule check, not by the pointer fault.
+     - high
+     - The minimum reset length and the emptying by a reset of both stay, and only the overlap and gap rule is
+       withdrawn. The offset sweep runs with the rule check off.
+     - ``test=reset_length``
+   * - P4
+     - The bench list would need 16 runs against the sign-off command's twelve.
+     - high
+     - Runs are merged, none moved out of the list.
+     - design.json's bench list
+   * - RD1
+     - The divider's first design reset only its load flag and unit pointer. A core reset during the back end would
+       let a loaded unit finish after the release and send a stray quotient, which the multiplier pairs with a
+       stale first quotient.
+     - medium
+     - Each unit's busy and finished flags and the response valid take the core reset.
+     - the reset runs, which reset the core in mid-shot
+   * - RD2
+     - Busy for 24 edges counted to the load edge would leave unit 0 busy on its 13th load, which comes exactly 24
+       edges later when the requests are two cycles apart.
+     - low
+     - Busy falls on the edge of the last two steps, and the result stage takes the unit on the edge on which it
+       may be loaded again. The argument has no margin, and the bench asserts it.
+     - the divider assertion in every bench run, and its planted case ``tests/cases/assert_divider_unit_free.patch``
+   * - RD3
+     - The design note said the next fit overlaps the previous back end, but ``sme_fit`` asserts that a fit job
+       never waits. Counted from the RTL, the back end ends 203 cycles before the next fit at depth 64.
+     - low
+     - The specification's schedule gives the margin instead.
+     - the fit assertion in every bench run
