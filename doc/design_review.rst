@@ -432,7 +432,7 @@ Findings
        stale first quotient.
      - medium
      - Each unit's busy and finished flags and the response valid take the core reset.
-     - the reset runs, which reset the core in mid-shot
+     - the four-state reset check; no bench run resets the core while divisions are in flight
    * - RD2
      - Busy for 24 edges counted to the load edge would leave unit 0 busy on its 13th load, which comes exactly 24
        edges later when the requests are two cycles apart.
