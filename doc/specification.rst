@@ -277,7 +277,7 @@ so the framer must not wait for records before it takes bins.
 The divider takes no ready. ``sme_moments`` never issues two requests less than two cycles apart (a moment job
 issues on its second and fourth products, a fit job on its fourth and sixth, and jobs follow each other without a
 gap), and each of the divider's twelve units holds a job for 24 edges, so the unit whose turn it is has always
-finished. The testbench asserts this on every request.
+finished. An assertion checks this on every load, in every bench run.
 
 Back-pressure
 -------------

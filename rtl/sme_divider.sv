@@ -18,7 +18,7 @@ module sme_divider (
 );
 
   // Requests are at least two cycles apart and a unit holds a job for 24 edges, so twelve units taken in turn
-  // are always free when their turn comes. The testbench asserts it on every load.
+  // are always free when their turn comes, which an assertion checks on every load.
   localparam int UNITS = 12;
   localparam int STEPS = 24;                  // two quotient bits each
 
@@ -221,5 +221,10 @@ module sme_divider (
       resp_valid <= any_finished;
     end
   end
+
+  // ASSERTIONS
+  // The divider has no ready, so the unit whose turn it is must have finished its last job.
+  unit_free_on_load: assert property (@(posedge clk) disable iff (!rst_n) load |-> !unit_busy[next_unit])
+    else $error("divider unit loaded while busy, unit %0d", next_unit);
 
 endmodule
