@@ -63,11 +63,11 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
+   "+test=backpressure +seed=1",
    "+test=backpressure +seed=2",
    "+test=gaps",
    "+test=resets_alone",
    "+test=reset_length +seed=3",
-   "+test=reset_entry +seed=5",
    "+test=collisions",
    "+test=settings",
    "+test=spikes",

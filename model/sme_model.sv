@@ -259,6 +259,11 @@ package sme_model_pkg;
   endfunction
 
   // SPIKE TABLE
+  // The depth is a parameter of the design, set at synthesis. The engine keeps every spike of a shot, and a table
+  // of any depth holds the first entries of that list, since it is sorted by S0 and keeps bin order on ties.
+  localparam int DEPTH_MIN  = 12;
+  localparam int DEPTH_MAX  = 64;
+  localparam int SPIKES_MAX = BINS / 2;
 
   function automatic void table_insert(ref spike_t entries[$], input spike_t spike, input int depth);
     int position;
@@ -282,9 +287,26 @@ package sme_model_pkg;
     return '{s0: spike.s0, s1: spike.s1, s2: spike.s2};
   endfunction
 
+  function automatic int found_of(logic [63:0] first_word);
+    return int'(first_word[41:32]);
+  endfunction
+
+  function automatic int kept_of(logic [63:0] first_word);
+    return int'(first_word[54:48]);
+  endfunction
+
+  // Cuts the records of the whole table to a table of the given depth: KEPT, TABLE_FULL and the spike words
+  function automatic void cut_to_depth(ref logic [63:0] words[$], input int depth);
+    int found = found_of(words[0]);
+    int kept  = (found < depth) ? found : depth;
+    words[0][54:48]           = 7'(kept);
+    words[0][FLAG_TABLE_FULL] = found > depth;
+    while (words.size() > 5 + 2 * kept)
+      void'(words.pop_back());
+  endfunction
+
   class sme_engine;
 
-    int          spike_depth;
     average_t    average[BINS];
     bit          average_known;
 
@@ -297,8 +319,7 @@ package sme_model_pkg;
     bin_t         last_corrected[BINS];
     logic [22:0]  last_thresholded[BINS];
 
-    function new(int spike_depth);
-      this.spike_depth = spike_depth;
+    function new();
       this.average_known = 1'b0;
       foreach (average[x])
         average[x] = '0;
@@ -308,11 +329,11 @@ package sme_model_pkg;
       average_known = 1'b0;
     endfunction
 
-    // One shot from its 1,024 bins to its record words, moving the running average on
+    // One shot from its 1,024 bins to the record words of a table that keeps every spike, moving the running
+    // average on
     function void run_shot(shot_settings_t settings, bin_t bin_values[BINS], output logic [63:0] words[$]);
       logic [7:0]  flags;
       logic [9:0]  found;
-      logic [6:0]  kept;
 
       last_sums = fit_sums(bin_values, settings);
       last_fit  = fit_solve(last_sums);
@@ -327,20 +348,18 @@ package sme_model_pkg;
       segment(last_thresholded, last_spikes, last_spectrum);
       last_table = {};
       foreach (last_spikes[k])
-        table_insert(last_table, last_spikes[k], spike_depth);
+        table_insert(last_table, last_spikes[k], SPIKES_MAX);
 
       found = 10'(last_spikes.size());
-      kept  = 7'(last_table.size());
       flags = '0;
       flags[FLAG_FIT_DEGENERATE - 56]    = last_fit.degenerate;
       flags[FLAG_FIT_SATURATED - 56]     = last_fit.saturated;
       flags[FLAG_SPECTRUM_DARK - 56]     = (last_spectrum.s0 == 0);
       flags[FLAG_TRUNCATED - 56]         = settings.truncated;
-      flags[FLAG_TABLE_FULL - 56]        = (last_spikes.size() > spike_depth);
       flags[FLAG_AVERAGE_RESTARTED - 56] = settings.restart;
 
       words = {};
-      words.push_back({flags, 1'b0, kept, 6'b0, found, settings.shot_id});
+      words.push_back({flags, 1'b0, 7'b0, 6'b0, found, settings.shot_id});
       words.push_back(64'(last_fit.slope));
       words.push_back(64'(last_fit.intercept));
       words.push_back(moment_word(last_spectrum));

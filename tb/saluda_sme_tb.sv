@@ -5,7 +5,6 @@ module saluda_sme_tb;
   import sme_model_pkg::*;
 
   // DESIGN CONSTANTS
-  localparam int SPIKE_DEPTH = 12;               // default of saluda_sme
   localparam int CAL_WORDS   = 8192;
   localparam longint NEVER   = 64'sh3FFF_FFFF_FFFF_FFFF;
   localparam real FAB_PERIOD_NS = 20.0;
@@ -227,6 +226,7 @@ module saluda_sme_tb;
   // reset pins' last rise, for the spacing rule
   real          core_rise_ns = -1.0e9;
   real          fabric_rise_ns = -1.0e9;
+  longint       clear_until_fab = -1;     // last fab_clk edge that can still fall in the FIFO clear's ERROR window
 
   // ======================================================================
   // REFERENCE STATE
@@ -295,15 +295,26 @@ module saluda_sme_tb;
   } record_item_t;
 
   spec_item_t   spec_expected[$];
-  record_item_t record_expected[$];
+  record_item_t record_expected[$];           // a shot's words for a table that keeps every spike, until word 0
+
+  // The depth is set at synthesis and no port shows it, so the first shot that fills the table gives it, and
+  // every later shot is held to it
+  int depth_low  = DEPTH_MIN;
+  int depth_high = DEPTH_MAX;
+  int depth_shot = -1;
 
   // figures
+  localparam int WORKLOAD_SHOTS = 8;
   longint header_cycles[$];
+  longint rec_last_cycles[$];
+  int     spikes_fewest = SPIKES_MAX;
   longint latency_worst = 0;
   longint latency_best = NEVER;
   int     held_edges = 0;
   int     backpressure_edges = 0;
   int     idle_first_edges = 0;        // in_first high with in_valid low
+  bit     stream_watched = 1'b0;
+  int     stream_idle_edges = 0;       // in_valid low while shots stream back to back
   longint last_progress = 0;
   longint core_reset_fall_fab = -1000;
   bit     outputs_defined = 1'b0;
@@ -423,17 +434,19 @@ module saluda_sme_tb;
     logic [63:0] words[$];
     engine.run_shot(shot_settings, shot_bins, words);
     foreach (words[i])
-      record_expected.push_back('{data: words[i], last: (i == words.size() - 1), shot: shot_index, word: i});
+      record_expected.push_back('{data: words[i], last: 1'b0, shot: shot_index, word: i});
     for (int x = 0; x < BINS; x++)
       avg_snapshot[shot_index % 8][x] = engine.average[x];
     shot_end_cycle[shot_index] = core_cycle;
+    if (engine.last_spikes.size() < spikes_fewest)
+      spikes_fewest = engine.last_spikes.size();
     if (verbose > 1)
       for (int x = 0; x < BINS; x += 32)
         $display("  bins %4d: %0d %0d %0d %0d", x, shot_bins[x], shot_bins[x+1], shot_bins[x+2], shot_bins[x+3]);
     if (verbose)
       $display("[%0d] shot %0d id %h complete: slope %0d intercept %0d found %0d kept %0d flags %b",
                core_cycle, shot_index, shot_settings.shot_id, engine.last_fit.slope, engine.last_fit.intercept,
-               engine.last_spikes.size(), engine.last_table.size(), words[0][63:56]);
+               engine.last_spikes.size(), (depth_low == depth_high) ? depth_low : -1, words[0][63:56]);
     shot_index++;
     frame_in_shot = 1'b0;
   endfunction
@@ -599,6 +612,32 @@ module saluda_sme_tb;
     end
   endfunction
 
+  function automatic int table_depth(int found, int kept, int shot);
+    if (depth_low == depth_high || found <= depth_low)
+      return depth_low;
+    if (kept < found && kept >= depth_low && kept <= depth_high) begin
+      depth_low  = kept;
+      depth_high = kept;
+      depth_shot = shot;
+    end else if (kept == found && found <= depth_high) begin
+      depth_low = found;
+    end
+    return depth_low;
+  endfunction
+
+  // Word 0 is the first of its shot to leave, and the rest of the shot's words are cut to the table's depth
+  function automatic void cut_records(ref record_item_t first);
+    logic [63:0] words[$];
+    int depth = table_depth(found_of(first.data), kept_of(s_rec_data), first.shot);
+    words.push_back(first.data);
+    while (record_expected.size() != 0 && record_expected[0].shot == first.shot)
+      words.push_back(record_expected.pop_front().data);
+    cut_to_depth(words, depth);
+    first.data = words[0];
+    for (int i = words.size() - 1; i >= 1; i--)
+      record_expected.push_front('{data: words[i], last: (i == words.size() - 1), shot: first.shot, word: i});
+  endfunction
+
   function automatic void record_transfer();
     record_item_t item;
     last_progress = core_cycle;
@@ -607,13 +646,17 @@ module saluda_sme_tb;
       return;
     end
     item = record_expected.pop_front();
+    if (item.word == 0)
+      cut_records(item);
     if (s_rec_data !== item.data || s_rec_last !== item.last)
       fail($sformatf("record shot %0d word %0d: got %h last %b, expected %h last %b",
                      item.shot, item.word, s_rec_data, s_rec_last, item.data, item.last));
     if (item.word == 0)
       shot_records_cycle[item.shot] = core_cycle;
-    if (item.last)
+    if (item.last) begin
       records_events.push_back(core_cycle);
+      rec_last_cycles.push_back(core_cycle);
+    end
   endfunction
 
   function automatic void core_edge();
@@ -634,6 +677,8 @@ module saluda_sme_tb;
     end
     if (s_rst_n && !s_in_valid && s_in_first)
       idle_first_edges++;
+    if (stream_watched && header_cycles.size() != 0 && ingress_queue.size() != 0 && !s_in_valid)
+      stream_idle_edges++;
     if (s_rst_n && rst_n && s_spec_valid === 1'b1 && s_spec_ready)
       spectrum_transfer();
     if (s_rst_n && rst_n && s_rec_valid === 1'b1 && s_rec_ready)
@@ -832,11 +877,14 @@ module saluda_sme_tb;
   endfunction
 
   // The fabric sees the core reset through a synchronizer, so an address phase in the first five fab_clk cycles
-  // after rst_n rises may still get ERROR, and one soon after rst_n falls may not get it yet
+  // after rst_n rises may still get ERROR, and one soon after rst_n falls may not get it yet. A reset of both
+  // domains that empties the FIFO can answer ERROR longer, see mark_clear_window.
   function automatic int core_reset_view(ahb_command_t command);
     if (command.core_edges == 0)
       return (command.fall_edges >= 4 && !rst_n) ? RESPONSE_ERROR : RESPONSE_EITHER;
     if (core_reset_fall_fab >= command.start_fab || !rst_n)
+      return RESPONSE_EITHER;
+    if (command.start_fab <= clear_until_fab)
       return RESPONSE_EITHER;
     if (command.core_edges <= 5)
       return RESPONSE_EITHER;
@@ -880,10 +928,9 @@ module saluda_sme_tb;
                command.address, command.kind == AHB_WRITE ? command.data : rdata, response ? "ERROR" : "OKAY");
     ahb_done[command.id]     = 1'b1;
     ahb_rdata_of[command.id] = rdata;
-    if (trial_of.exists(command.id)) begin
-      response_of[command.id]     = response;
+    response_of[command.id]  = response;
+    if (trial_of.exists(command.id))
       address_edge_of[command.id] = command.start_fab;
-    end
     if (first_access_sampled.exists(command.id)) begin
       if (response === 1'b0) first_access_okay++;
       else first_access_error++;
@@ -1462,6 +1509,13 @@ module saluda_sme_tb;
     first_after_core   = after_core;
   endfunction
 
+  // The FIFO is emptied on a fab_clk edge no later than the first after fab_rst_n rises, and its ERROR window ends
+  // eleven edges after that or after rst_n rises. Called as the later of the two resets rises, whose edge may not
+  // be counted yet.
+  function automatic void mark_clear_window();
+    clear_until_fab = fab_cycle + 13;
+  endfunction
+
   // fab_rst_n rises 0.1 to 9 ns after a fab_clk edge, as the chip releases it, and at least length_ns after it fell.
   // The bench's bus master leaves reset with it and puts its first address phase on the bus at once.
   task automatic release_fabric(real fall_time, real length_ns, bit with_core, int lead);
@@ -1476,6 +1530,8 @@ module saluda_sme_tb;
     fab_rst_n = 1'b1;
     fabric_rise_ns = $realtime;
     master_in_reset = 1'b0;
+    if (with_core)
+      mark_clear_window();
     if (lead >= 0)
       queue_first_accesses(lead, 1'b1, with_core);
     issue_next();
@@ -1502,8 +1558,8 @@ module saluda_sme_tb;
     core_rise_ns = $realtime;
   endtask
 
-  // The two resets either overlap by eight fab_clk cycles or lie eight apart, so that both domains agree whether
-  // the write FIFO is emptied
+  // Outside the offset sweep the runs use the two resets together or eight fab_clk cycles apart, so that the bench
+  // knows whether the write FIFO is emptied
   function automatic void check_reset_spacing(bit core, bit fabric);
     if ((core && !fabric && !fab_rst_n) || (fabric && !core && !rst_n))
       fail("bench: one reset falls while the other is low");
@@ -1593,6 +1649,10 @@ module saluda_sme_tb;
       fail("bench: in_first never high while in_valid was low");
     if (first_access_id != 0)
       fail("bench: the first access after the last release was never sampled");
+    if (depth_low == depth_high)
+      $display("spike table depth %0d, first filled by shot %0d", depth_low, depth_shot);
+    else
+      $display("spike table depth %0d to %0d, no shot filled the table", depth_low, depth_high);
     if (first_access_count != 0)
       $display("first accesses after a release: %0d, each sampled on the first fab_clk edge, %0d OKAY, %0d ERROR",
                first_access_count, first_access_okay, first_access_error);
@@ -1606,17 +1666,27 @@ module saluda_sme_tb;
     $finish;
   endtask
 
+  function automatic longint worst_interval(longint cycles[$]);
+    longint worst = 0;
+    for (int i = 1; i < cycles.size(); i++)
+      if (cycles[i] - cycles[i-1] > worst)
+        worst = cycles[i] - cycles[i-1];
+    return worst;
+  endfunction
+
+  // The shot period is the longer of the two intervals, so that records that fall behind count as well
   task automatic print_figures();
-    longint worst_interval = 0;
-    for (int i = 2; i < header_cycles.size(); i++)
-      if (header_cycles[i] - header_cycles[i-1] > worst_interval)
-        worst_interval = header_cycles[i] - header_cycles[i-1];
-    if (header_cycles.size() < 4)
+    longint header_worst = worst_interval(header_cycles);
+    longint record_worst = worst_interval(rec_last_cycles);
+    longint period = (header_worst > record_worst) ? header_worst : record_worst;
+    if (header_cycles.size() < WORKLOAD_SHOTS || rec_last_cycles.size() < WORKLOAD_SHOTS)
       fail("bench: too few shots for the shot rate");
-    $display("FIGURE cycles_per_shot %0d", worst_interval);
+    $display("shot rate: %0d shots, worst interval %0d cycles between headers and %0d between last record words",
+             rec_last_cycles.size(), header_worst, record_worst);
+    $display("FIGURE cycles_per_shot %0d", period);
     $display("FIGURE latency_cycles %0d", latency_worst);
-    if (worst_interval > 1040)
-      fail($sformatf("shot period %0d cycles, the specification's limit is 1040", worst_interval));
+    if (period > 1040)
+      fail($sformatf("shot period %0d cycles, the specification's limit is 1040", period));
     if (latency_worst > 13)
       fail($sformatf("latency %0d cycles, the specification's limit is 13", latency_worst));
   endtask
@@ -1625,15 +1695,61 @@ module saluda_sme_tb;
   // RUNS
   // ======================================================================
 
+  // RUN: WORKLOAD
+  // Shots back to back at the full rate, each with more spikes than the deepest table, so that every shot sends
+  // the most records
+  localparam int TRAIN_FIRST = 80;           // peaks stay clear of the fit windows
+  localparam int TRAIN_LAST  = 940;
+
+  // Background line and a train of peaks at least two bins apart, so that each peak is one spike
+  function automatic void spike_train_target(int peaks, int height_low, int height_high);
+    int offset = random_between(rng_stimulus, -40, 200);
+    int slope_per_mille = random_between(rng_stimulus, -150, 150);
+    int spacing = (TRAIN_LAST - TRAIN_FIRST) / peaks;
+    for (int x = 0; x < BINS; x++)
+      target_sum[x] = offset + (slope_per_mille * x) / 1000;
+    for (int p = 0; p < peaks; p++) begin
+      int centre = TRAIN_FIRST + p * spacing + 2 + random_between(rng_stimulus, 0, spacing - 7);
+      int width  = random_between(rng_stimulus, 0, 2);
+      int height = random_between(rng_stimulus, height_low, height_high);
+      for (int x = centre - width; x <= centre + width; x++)
+        target_sum[x] += height - (height * (x > centre ? x - centre : centre - x)) / (width + 1);
+    end
+  endfunction
+
+  task automatic write_shot_settings(int shot);
+    ahb_write(REG_SPIKE, 32'(random_between(rng_stimulus, 250, 450)));
+    ahb_write(REG_PIXEL, 32'(16'(random_between(rng_stimulus, -30, 5))));
+    ahb_write(REG_SHIFT, 32'(random_between(rng_stimulus, 0, 7)));
+    write_window(REG_WINDOW_A, 0, random_between(rng_stimulus, 40, 63));
+    write_window(REG_WINDOW_B, random_between(rng_stimulus, 960, 990), 1023);
+    if (shot == WORKLOAD_SHOTS / 2)
+      ahb_write(REG_CONTROL, 32'h1);
+  endtask
+
   task automatic run_workload();
     load_calibration(CAL_NORMAL);
-    ahb_write(REG_SPIKE, 23'd400);
-    for (int s = 0; s < 6; s++) begin
-      spectrum_target(random_between(rng_stimulus, 4, 30), 300, 6000);
-      noise_amplitude = 6;
+    noise_amplitude = 6;
+    write_shot_settings(0);
+    for (int s = 0; s < WORKLOAD_SHOTS; s++) begin
+      spike_train_target(random_between(rng_stimulus, 72, 100), 800, 6000);
       queue_shot(32'hA000_0000 + 32'(s * 977), 16'(random_between(rng_stimulus, 16'h6000, 16'hA000)));
     end
+    stream_watched = 1'b1;
+
+    // each shot's settings are written while the shot before it streams
+    for (int s = 1; s < WORKLOAD_SHOTS; s++) begin
+      wait_headers(s);
+      wait_column(100);
+      write_shot_settings(s);
+    end
     wait_quiet();
+    stream_watched = 1'b0;
+    if (stream_idle_edges != 0)
+      fail($sformatf("bench: in_valid low on %0d edges between the first header and the last column",
+                     stream_idle_edges));
+    if (spikes_fewest <= DEPTH_MAX)
+      fail($sformatf("bench: a workload shot has only %0d spikes", spikes_fewest));
     print_figures();
     read_average(24);
   endtask
@@ -2008,6 +2124,8 @@ module saluda_sme_tb;
 
   // RUN: RESETS ALONE
   task automatic run_resets_alone();
+    int synchronized_edges;
+    int bypassed_edges;
     load_calibration(CAL_NORMAL);
     noise_amplitude = 5;
     ahb_write(REG_SPIKE, 32'd250);
@@ -2085,6 +2203,43 @@ module saluda_sme_tb;
     queue_shot(32'h2E5E_0007, 16'h8000);
     wait_quiet();
     read_average(16);
+
+    test_mode_reset(1'b0, synchronized_edges);
+    test_mode_reset(1'b1, bypassed_edges);
+    $display("core reset release: in_ready high on clk edge %0d after rst_n rose, on edge %0d with test_mode high",
+             synchronized_edges, bypassed_edges);
+    if (bypassed_edges != synchronized_edges - 2)
+      fail("test_mode high does not bypass the two synchronizer flops of the core reset");
+    read_all_registers();
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h2E5E_0008, 16'h8000);
+    wait_quiet();
+    read_average(16);
+  endtask
+
+  // Scan capture state across a core reset: test_mode high with scan_en low bypasses the synchronizer, so the core
+  // leaves reset as rst_n rises. rst_n rises half a clk cycle from an edge, as a tester releases it, and test_mode
+  // falls once both synchronizer flops hold the release.
+  task automatic test_mode_reset(bit bypass, output int edges);
+    edges = 0;
+    wait_quiet();
+    test_mode = bypass;
+    wait_core(4);
+    check_reset_spacing(1'b1, 1'b0);
+    rst_n = 1'b0;
+    core_reset_fall_fab = fab_cycle;
+    core_reset_model();
+    #(RESET_MIN_NS);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_rise_ns = $realtime;
+    do begin
+      @(posedge clk);
+      edges++;
+      #(0.1);
+    end while (in_ready !== 1'b1 && edges < 10);
+    wait_core(4);
+    test_mode = 1'b0;
   endtask
 
   // RUN: RESET LENGTH
@@ -2128,10 +2283,12 @@ module saluda_sme_tb;
     ahb_idle();
   endtask
 
+  // Every violation is listed, so that the summaries of the entry trials and the offset sweep still print
   task automatic run_reset_length();
     int write_length;
     int read_length;
     int id;
+    error_limit = 400;
     load_calibration(CAL_NORMAL);
     noise_amplitude = 5;
     spectrum_target(15, 400, 4000);
@@ -2203,6 +2360,9 @@ module saluda_sme_tb;
     queue_shot(32'h7E57_0005, 16'h8000);
     wait_quiet();
     read_average(16);
+
+    reset_entry_trials();
+    reset_offset_sweep();
   endtask
 
   // RUN: RESET ENTRY
@@ -2519,11 +2679,7 @@ module saluda_sme_tb;
       fail("bench: too few writes queued behind a shot");
   endtask
 
-  // Every violation is listed, so that the summary still prints
-  task automatic run_reset_entry();
-    error_limit = 400;
-    load_calibration(CAL_NORMAL);
-    noise_amplitude = 5;
+  task automatic reset_entry_trials();
     ahb_write(REG_SPIKE, 32'd250);
     entry_word = random_between(rng_stimulus, 0, CAL_WORDS - 1);
 
@@ -2542,6 +2698,218 @@ module saluda_sme_tb;
     entry_summary();
   endtask
 
+  // RUN: RESET OFFSETS
+  // The falls of the two resets lie up to OFFSET_CYCLES fab_clk cycles apart either way, at random phases of both
+  // clocks and with random lengths, while calibration writes answered OKAY wait behind a running shot. The writes
+  // that reach the memory must be the first k of those queued, in order and each once. Both pins low together for
+  // EMPTY_OVERLAP_NS or more empties the FIFO. fab_rst_n rising before rst_n falls, or falling KEEP_GAP_NS or more
+  // after rst_n rises, never does, and anything in between may go either way. The sweep places the resets itself,
+  // outside the spacing rule of check_reset_spacing.
+  localparam int  OFFSET_CYCLES    = 20;
+  localparam int  OFFSET_PASSES    = 2;
+  localparam int  OFFSET_POOL      = 16;         // words the trials write, in columns that every shot has passed
+  localparam real EMPTY_OVERLAP_NS = 2.0 * FAB_PERIOD_NS;
+  localparam real KEEP_GAP_NS      = 4.0 * FAB_PERIOD_NS;
+
+  int offset_pool[$];
+  int offset_emptied = 0;
+  int offset_kept = 0;
+  int offset_between = 0;
+  int offset_between_partial = 0;
+
+  function automatic bit in_list(int list[$], int value);
+    foreach (list[i])
+      if (list[i] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Accesses in the first fab_clk cycles after a core reset may get ERROR, which changes nothing
+  task automatic read_until_okay(logic [15:0] address, output logic [31:0] rdata);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      int id = ahb_post(AHB_READ, address, '0, 3'd2);
+      checked_by_caller[id] = 1'b1;
+      ahb_wait(id);
+      if (response_of.exists(id) && response_of[id] === 1'b0) begin
+        rdata = ahb_rdata_of[id];
+        return;
+      end
+    end
+    fail($sformatf("AHB read %h still answered ERROR after 20 attempts after a reset", address));
+    rdata = 'x;
+  endtask
+
+  task automatic offset_core_reset(real fall_time, real length_ns);
+    #(fall_time - $realtime);
+    rst_n = 1'b0;
+    core_reset_fall_fab = fab_cycle;
+    core_reset_model();
+    ingress_queue = {};
+    presenting = 1'b0;
+    gap_left = -1;
+    release_core(fall_time, length_ns, -1);
+  endtask
+
+  task automatic offset_fabric_reset(real fall_time, real length_ns);
+    #(fall_time - $realtime);
+    fab_rst_n = 1'b0;
+    master_in_reset = 1'b1;
+    fabric_reset_model();
+    drive_bus();
+    release_fabric(fall_time, length_ns, 1'b0, -1);
+  endtask
+
+  task automatic offset_trial(int trial, int offset);
+    int          headers = header_cycles.size();
+    int          count = random_between(rng_stimulus, 2, 8);
+    int          words[$];
+    int          ids[$];
+    int          written = 0;
+    int          after_word;
+    logic [31:0] queued[$];
+    logic [31:0] earlier[$];
+    logic [31:0] seen[$];
+    real         core_length = RESET_MIN_NS + real'(random_between(rng_reset, 0, 1400)) / 10.0;
+    real         fabric_length = RESET_MIN_NS + real'(random_between(rng_reset, 0, 1400)) / 10.0;
+    real         offset_ns = real'(offset) * FAB_PERIOD_NS + real'(random_between(rng_reset, -99, 99)) / 10.0;
+    real         start;
+    real         core_fall;
+    real         fabric_fall;
+    real         overlap_ns;
+    real         clk_phase;
+    bit          kept_apart;
+    string       where;
+
+    // writes queued behind a shot, which holds the calibration port in every cycle
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h0FF5_0000 + 32'(trial), 16'h8000);
+    wait_headers(headers + 1);
+    wait_column(random_between(rng_stimulus, 100, 300));
+    fence_held = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      int          w;
+      logic [31:0] value;
+      do w = offset_pool[random_between(rng_stimulus, 0, OFFSET_POOL - 1)];
+      while (in_list(words, w));
+      do value = calibration_word(CAL_NORMAL, w);
+      while (value == cal_after[w]);
+      words.push_back(w);
+      earlier.push_back(cal_after[w]);
+      queued.push_back(value);
+      ids.push_back(ahb_post(AHB_WRITE, 16'(4 * w), value, 3'd2));
+    end
+    foreach (ids[i])
+      ahb_wait(ids[i]);
+    issue_held = 1'b1;
+    calibration_drop_pending();
+
+    // both resets, in either order
+    wait_fab(1);
+    start = $realtime + real'(random_between(rng_reset, 10, 390)) / 10.0;
+    core_fall   = (offset_ns >= 0.0) ? start : start - offset_ns;
+    fabric_fall = (offset_ns >= 0.0) ? start + offset_ns : start;
+    fork
+      offset_core_reset(core_fall, core_length);
+      offset_fabric_reset(fabric_fall, fabric_length);
+    join
+    kept_apart = fabric_rise_ns < core_fall || fabric_fall - core_rise_ns >= KEEP_GAP_NS;
+    if (!kept_apart)
+      mark_clear_window();
+    clk_phase = core_fall - clk_edge_ns;
+    while (clk_phase < 0.0)
+      clk_phase += period_ns;
+    overlap_ns = ((core_rise_ns < fabric_rise_ns) ? core_rise_ns : fabric_rise_ns)
+               - ((core_fall > fabric_fall) ? core_fall : fabric_fall);
+    where = $sformatf("trial %0d, fab_rst_n fell %0.1f ns after rst_n, rst_n low %0.1f ns from %0.2f ns after a clk edge, fab_rst_n low %0.1f ns, %s %0.1f ns",
+                      trial, fabric_fall - core_fall, core_rise_ns - core_fall, clk_phase,
+                      fabric_rise_ns - fabric_fall, (overlap_ns >= 0.0) ? "overlap" : "gap",
+                      (overlap_ns >= 0.0) ? overlap_ns : -overlap_ns);
+
+    // an access at once, then the queued words
+    issue_held = 1'b0;
+    do after_word = offset_pool[random_between(rng_stimulus, 0, OFFSET_POOL - 1)];
+    while (in_list(words, after_word));
+    void'(ahb_post(AHB_WRITE, 16'(4 * after_word), new_calibration(after_word), 3'd2));
+    foreach (words[i]) begin
+      logic [31:0] rdata;
+      read_until_okay(16'(4 * words[i]), rdata);
+      seen.push_back(rdata);
+    end
+
+    while (written < count && seen[written] === queued[written])
+      written++;
+    foreach (words[i]) begin
+      if (seen[i] !== queued[i] && seen[i] !== earlier[i])
+        fail($sformatf("reset offset: %s: queued write %0d of %0d, calibration %h reads %h, neither the queued %h nor the earlier %h",
+                       where, i + 1, count, 16'(4 * words[i]), seen[i], queued[i], earlier[i]));
+      else if (i > written && seen[i] === queued[i])
+        fail($sformatf("reset offset: %s: queued write %0d of %0d landed, but write %0d did not",
+                       where, i + 1, count, written + 1));
+    end
+    if (overlap_ns >= EMPTY_OVERLAP_NS) begin
+      offset_emptied++;
+      if (written != 0)
+        fail($sformatf("reset offset: %s: %0d of %0d queued writes landed, none may", where, written, count));
+    end else if (kept_apart) begin
+      offset_kept++;
+      if (written != count)
+        fail($sformatf("reset offset: %s: %0d of %0d queued writes landed, all must", where, written, count));
+    end else begin
+      offset_between++;
+      if (written != 0 && written != count)
+        offset_between_partial++;
+    end
+    if (verbose)
+      $display("[%0d] reset offset: %s, %0d of %0d queued writes landed", core_cycle, where, written, count);
+
+    // the shadow takes what the memory holds, and every word of the pool is read against it
+    foreach (words[i]) begin
+      int w = words[i];
+      cal_after[w]         = seen[i];
+      cal_before[w]        = seen[i];
+      cal_intended[w]      = seen[i];
+      cal_known_after[w]   = 4'hF;
+      cal_known_before[w]  = 4'hF;
+      cal_issue[w]         = core_cycle;
+      cal_commit[w]        = core_cycle;
+      cal_commit_before[w] = core_cycle;
+    end
+    fence_held = 1'b0;
+    foreach (offset_pool[i])
+      void'(ahb_post(AHB_READ, 16'(4 * offset_pool[i]), '0, 3'd2));
+    ahb_idle();
+  endtask
+
+  task automatic reset_offset_sweep();
+    int trial = 0;
+    int errors_before = error_count;
+    while (offset_pool.size() < OFFSET_POOL) begin
+      int w = random_between(rng_stimulus, 0, 32 * ROWS - 1);
+      if (!in_list(offset_pool, w))
+        offset_pool.push_back(w);
+    end
+    for (int pass = 0; pass < OFFSET_PASSES; pass++)
+      for (int offset = -OFFSET_CYCLES; offset <= OFFSET_CYCLES; offset++)
+        offset_trial(trial++, offset);
+    $display("reset offset: %0d trials, falls up to %0d fab_clk cycles apart either way, 2 to 8 writes queued",
+             trial, OFFSET_CYCLES);
+    $display("reset offset: %0d overlaps of %0.0f ns or more, every one emptied the FIFO", offset_emptied,
+             EMPTY_OVERLAP_NS);
+    $display("reset offset: %0d with fab_rst_n up before rst_n fell or down %0.0f ns or more after rst_n rose, every queued write landed",
+             offset_kept, KEEP_GAP_NS);
+    $display("reset offset: %0d in between, %0d with only some of the queued writes landed", offset_between,
+             offset_between_partial);
+    $display("reset offset: %s", (error_count == errors_before) ? "every outcome a prefix of the queue" : "FAILED");
+    if (offset_emptied == 0 || offset_kept == 0 || offset_between == 0)
+      fail("bench: the reset offset sweep missed a class of trials");
+
+    // every column through a shot, so that a write to a word outside the pool shows
+    spectrum_target(15, 400, 4000);
+    queue_shot(32'h0FF5_FFFF, 16'h8000);
+    wait_quiet();
+    read_average(16);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2556,7 +2924,7 @@ module saluda_sme_tb;
     rng_bus      ^= 64'(seed) * 64'hD6E8_FEB8_6659_FD93;
     rng_junk     ^= 64'(seed) * 64'h8E4B_2D6C_1F35_A9E7;
     rng_reset    ^= 64'(seed) * 64'hC2B2_AE3D_27D4_EB4F;
-    engine = new(SPIKE_DEPTH);
+    engine = new();
     calibration_init();
     set_register_defaults();
     core_reset_model();
@@ -2584,7 +2952,6 @@ module saluda_sme_tb;
       "gaps":         run_gaps();
       "resets_alone": run_resets_alone();
       "reset_length": run_reset_length();
-      "reset_entry":  run_reset_entry();
       "collisions":   run_collisions();
       "settings":     run_settings();
       "spikes":       run_spikes();
