@@ -247,11 +247,12 @@ saluda-sme specification, section "Column sum and normalization". A padded bin (
 Record words
 ~~~~~~~~~~~~
 
-Each shot gives ``5 + 2*KEPT`` record words, where ``KEPT`` is at most ``SPIKE_DEPTH``. ``rec_last`` is high on
-the final word of the shot and low on every other word. The word layout and the flags are given in the
-saluda-sme specification, section "Records". The records of a shot leave in word order after its post pass,
-which ends about 800 clk cycles after the shot's last column, so they leave while the spectrum of the next shot
-is being sent. ``rec_valid`` can be low between the words of one shot.
+Each shot gives ``5 + 2*KEPT`` record words, where ``KEPT`` is at most ``SPIKE_DEPTH`` (27), so at most 59 words.
+``rec_last`` is high on the final word of the shot and low on every other word. The word layout and the flags are
+given in the saluda-sme specification, section "Records". The records of a shot leave in word order after its post
+pass. With shots back to back and a full table they leave between about 560 and 670 clk cycles after the next
+shot's header, while the spectrum of the next shot is being sent, so the framer must not wait for records before
+it takes bins. ``rec_valid`` can be low between the words of one shot.
 
 Timing
 ------
@@ -488,6 +489,24 @@ FIFO is emptied. Software that resets both domains while it writes calibration w
 Release 1.1 emptied the FIFO only when each domain, through its own synchronizer, saw both resets low. The two
 resets had to overlap by at least eight ``fab_clk`` cycles or lie at least eight apart, and a core reset within
 about a nanosecond of the edge that starts a fabric access could write one other calibration word.
+
+Changes from release 1.1
+------------------------
+
+Release 2.0 takes release 1.1's place on the chip without change to the outline, the ports, the pins or their
+order, the clocks, the modes or the timing budgets. What the chip must know:
+
+- A shot can give up to 59 record words, where release 1.1 gave up to 29, because the spike table holds 27
+  spikes instead of 12 (``KEPT`` in word 0 goes up to 27). The records of a shot still leave during the next
+  shot's spectrum, later than before (above).
+- The two resets may now fall and rise at any distance from each other. Release 1.1 needed them to overlap by at
+  least eight ``fab_clk`` cycles or lie at least eight apart. A reset of both still empties the calibration write
+  FIFO when the two overlap (see Resets), and the AHB slave answers ERROR for up to eleven ``fab_clk`` cycles after
+  such a reset while the FIFO is emptied.
+- A core reset that cuts a calibration write can no longer write another calibration word.
+- Every flop of the block is on a scan chain, including the fabric reset level and its synchronizer. The chains
+  are longer or shorter than release 1.1's, since the netlist is new (see Scan).
+- The views, netlists and parasitics are new. The timing of the ports is given below from release 2.0's layout.
 
 Integration notes
 -----------------
