@@ -135,19 +135,101 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-set calibration_top_south [expr {$core_bottom + $calibration_height + $macro_halo}]
-set calibration_bottom_north [expr {$core_top - $calibration_height - $macro_halo}]
-set average_top [expr {$core_bottom + 2 * $memory_height + $stack_channel + $macro_halo}]
-set south_first [expr {$calibration_east + $macro_halo}]
-set south_last [expr {$average_x - $macro_halo}]
+# Every signal pin goes exactly where release 1.1 has it, so that the block keeps its place in the chip. The pins
+# are read from that release's DEF, which names each port once with one shape.
+if {![info exists ::env(RELEASE_PIN_DEF)] || ![file readable $::env(RELEASE_PIN_DEF)]} {
+    error "floorplan: RELEASE_PIN_DEF must name the DEF of release 1.1"
+}
+set pin_def $::env(RELEASE_PIN_DEF)
 
-set west_pins [get_ports {in_valid in_first in_data[*] in_ready}]
-set east_pins [get_ports {spec_* rec_*}]
-set south_pins [get_ports {ahb_* clk fab_clk rst_n fab_rst_n scan_en test_mode scan_in[*] scan_out[*]}]
+proc signal_pins {path} {
+    set handle [open $path]
+    set units ""
+    while {[gets $handle line] >= 0} {
+        regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+        if {[regexp {^PINS \d+ ;} $line]} break
+    }
+    set pins [dict create]
+    set statement ""
+    set ended 0
+    while {[gets $handle line] >= 0} {
+        if {[string match "END PINS*" $line]} {
+            set ended 1
+            break
+        }
+        append statement " " [string trim $line]
+        if {![string match "*;" $statement]} continue
+        set statement [string trim [string map {"\\" ""} $statement]]
+        if {![regexp {^- (\S+) } $statement -> name]} {
+            error "floorplan: $path has an unreadable pin: [string range $statement 0 80]"
+        }
+        if {[string first "+ SPECIAL" $statement] < 0} {
+            dict set pins $name $statement
+        }
+        set statement ""
+    }
+    close $handle
+    if {$units eq "" || !$ended} {
+        error "floorplan: $path has no units or no whole PINS section"
+    }
+    return [list $units $pins]
+}
 
-set_io_pin_constraint -pin_names $west_pins -region left:$calibration_top_south-$calibration_bottom_north
-set_io_pin_constraint -pin_names $east_pins -region right:$average_top-$core_top
-set_io_pin_constraint -pin_names $south_pins -region bottom:$south_first-$south_last
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+lassign [signal_pins $pin_def] pin_units release_pins
+if {$pin_units != $dbu} {
+    error "floorplan: $pin_def has $pin_units units a micron, the design $dbu"
+}
+
+set ports [lmap bterm [$block getBTerms] {$bterm getName}]
+set missing {}
+foreach port $ports {
+    if {![dict exists $release_pins $port]} { lappend missing $port }
+}
+set extra {}
+foreach port [dict keys $release_pins] {
+    if {$port ni $ports} { lappend extra $port }
+}
+if {[llength $missing] || [llength $extra]} {
+    error "floorplan: ports of the design not in $pin_def: [llength $missing] ([lrange $missing 0 7]),\
+        ports of $pin_def not in the design: [llength $extra] ([lrange $extra 0 7])"
+}
+
+set pin_pattern {^- \S+ \+ NET \S+ \+ DIRECTION (\S+) \+ USE SIGNAL \+ PORT \+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$}
+dict for {port statement} $release_pins {
+    if {![regexp $pin_pattern $statement -> direction layer x0 y0 x1 y1 status x y]} {
+        error "floorplan: pin $port of $pin_def is not one upright shape on one layer: $statement"
+    }
+    set bterm [$block findBTerm $port]
+    if {[$bterm getIoType] ne $direction} {
+        error "floorplan: port $port is [$bterm getIoType] in the design and $direction in $pin_def"
+    }
+    set centre [list [expr {($x + ($x0 + $x1) / 2.0) / $dbu}] [expr {($y + ($y0 + $y1) / 2.0) / $dbu}]]
+    set size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+    set status [expr {$status eq "PLACED" ? "-placed_status" : ""}]
+    place_pin -pin_name $port -layer $layer -location $centre -pin_size $size {*}$status
+}
 
 write_stage floorplan
+
+# CHECK OF THE PINS
+# The DEF just written must give every signal pin the same statement, in the same order, as release 1.1's.
+lassign [signal_pins $build_dir/floorplan/$top.def] - placed_pins
+# A floorplan that fails here is deleted, so that make never takes it up.
+proc reject_floorplan {message} {
+    global build_dir top
+    file delete $build_dir/floorplan/$top.odb $build_dir/floorplan/$top.def
+    error "floorplan: $message"
+}
+if {[dict keys $placed_pins] ne [dict keys $release_pins]} {
+    reject_floorplan "the DEF written lists other signal pins, or in another order, than $pin_def"
+}
+set moved {}
+dict for {port statement} $release_pins {
+    if {[dict get $placed_pins $port] ne $statement} { lappend moved $port }
+}
+if {[llength $moved]} {
+    set port [lindex $moved 0]
+    reject_floorplan "[llength $moved] pins differ from $pin_def, first $port:\
+        [dict get $placed_pins $port] against [dict get $release_pins $port]"
+}
+puts "floorplan: [dict size $placed_pins] signal pins as in $pin_def"

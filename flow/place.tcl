@@ -13,11 +13,202 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# UNIT REGIONS
+# Each unit of the plan gets a region for global placement, and every cell of the unit must stay inside it. The
+# placer closes a region to all other cells, so the units without one (ingress, calibration, average and the
+# resets) keep the rest of the core, and the boxes are sized for their unit at about 60% with a channel between
+# neighbours. Every box follows from the macros and the core edges.
+proc macro_box {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "place: no macro $name" }
+    return [$inst getBBox]
+}
+proc microns {value} {
+    expr {round($value * [[ord::get_db_block] getDefUnits])}
+}
+set core [$block getCoreArea]
+set core_left [$core xMin]
+set core_bottom [$core yMin]
+set core_right [$core xMax]
+set core_top [$core yMax]
+set halo [microns $macro_halo]
+set channel [microns $region_channel]
+foreach m {0 1 2 3} {
+    set calibration($m) [macro_box u_calib.gen_macro\[$m\].u_sram.u_macro]
+}
+set calibration_east [$calibration(1) xMax]
+set projection [macro_box u_projection.gen_macro\[2\].u_sram.u_macro]
+set projection_west [$projection xMin]
+set projection_east [$projection xMax]
+set projection_bottom [$projection yMin]
+set average [macro_box u_average.gen_macro\[1\].u_sram.u_macro]
+set average_west [$average xMin]
+set average_top [$average yMax]
+
+# Lanes 2m and 2m+1 read macro m, whose rows leave on the west and east half of its pin edge. The strip keeps
+# off the pins, so that the read-data registers of the calibration memory sit between.
+set lane_gap_dbu [microns $lane_gap]
+set lane_depth_dbu [microns $lane_depth]
+for {set lane 0} {$lane < 8} {incr lane} {
+    set macro $calibration([expr {$lane / 2}])
+    set middle [expr {([$macro xMin] + [$macro xMax]) / 2}]
+    if {$lane % 2 == 0} {
+        set x0 [$macro xMin]
+        set x1 [expr {$middle - $channel / 2}]
+    } else {
+        set x0 [expr {$middle + $channel / 2}]
+        set x1 [$macro xMax]
+    }
+    if {$lane < 4} {
+        set y1 [expr {[$macro yMin] - $halo - $lane_gap_dbu}]
+        set y0 [expr {$y1 - $lane_depth_dbu}]
+    } else {
+        set y0 [expr {[$macro yMax] + $halo + $lane_gap_dbu}]
+        set y1 [expr {$y0 + $lane_depth_dbu}]
+    }
+    set region_boxes(lane$lane) [list [list $x0 $y0 $x1 $y1]]
+    set region_units(lane$lane) [list gen_lane\[$lane\]]
+}
+
+# Band between the lane strips, from west to east: column sum in the middle, moments multiplier and fit, divider
+set band_bottom [expr {[$calibration(3) yMax] + $halo + $lane_gap_dbu + $lane_depth_dbu + $channel}]
+set band_top [expr {[$calibration(1) yMin] - $halo - $lane_gap_dbu - $lane_depth_dbu - $channel}]
+set band_width [expr {$calibration_east - $core_left}]
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+set band_height [expr {$band_top - $band_bottom}]
+set moments_west [expr {$core_left + 3 * $band_width / 8}]
+set divider_west [expr {$core_left + 11 * $band_width / 16}]
+set region_boxes(column_sum) [list [list [expr {$core_left + $band_width / 8}] \
+    [expr {$band_middle - $band_height / 6}] [expr {$moments_west - $channel}] [expr {$band_middle + $band_height / 6}]]]
+set region_units(column_sum) u_column_sum
+set region_boxes(moments) [list [list $moments_west $band_bottom [expr {$divider_west - $channel}] $band_top]]
+set region_units(moments) {u_moments u_fit}
+
+# Centre, between the calibration pairs and the average stack: pager under the projection stack and in its pin
+# channels, the divider's east part, the post pass and segmenter towards the table
+set centre_west [expr {$calibration_east + $halo}]
+set centre_east [expr {$average_west - $channel}]
+set centre_bottom [expr {$average_top + $halo}]
+set pager_top [expr {$projection_bottom - $halo}]
+set pager_bottom [expr {$pager_top - [microns $pager_depth]}]
+set centre_top [expr {$pager_bottom - $channel}]
+set post_west [expr {$centre_west + 2 * ($centre_east - $centre_west) / 5}]
+set region_boxes(pager) [list [list $projection_west $pager_bottom $projection_east $pager_top]]
+for {set m 0} {$m < 2} {incr m} {
+    set upper [macro_box u_projection.gen_macro\[$m\].u_sram.u_macro]
+    set lower [macro_box u_projection.gen_macro\[[expr {$m + 1}]\].u_sram.u_macro]
+    lappend region_boxes(pager) [list $projection_west [expr {[$lower yMax] + $halo}] $projection_east \
+        [expr {[$upper yMin] - $halo}]]
+}
+set region_units(pager) {u_pager u_projection}
+set region_boxes(divider) [list \
+    [list $divider_west $band_bottom $calibration_east $band_top] \
+    [list $centre_west $centre_bottom [expr {$post_west - $channel}] $centre_top]]
+set region_units(divider) u_divider
+set region_boxes(post) [list [list $post_west $centre_bottom $centre_east $centre_top]]
+set region_units(post) {u_post u_segmenter}
+
+# East, above the average stack: the spike table, and the output logic in a strip along the egress pins. The average logic
+# has no region. The rows over the west part of its stack and beside it are left free for it, so that the lower
+# macro is reached through the west end of its pin channel and not along the die edge. The corner under the
+# projection stack keeps a channel, because the routes into the stack's pin channels pass it.
+set average_room [microns $average_depth]
+set east_bottom [expr {$centre_bottom + $average_room}]
+set average_beside [expr {$average_west - $halo - $average_room}]
+set table_west [expr {$projection_east + $halo + $channel}]
+set output_west [expr {$core_right - [microns $output_depth]}]
+set region_boxes(table) [list \
+    [list $average_west $east_bottom $table_west $centre_top] \
+    [list $table_west $east_bottom [expr {$output_west - $channel}] $core_top] \
+    [list [expr {$average_west + 2 * $average_room}] $centre_bottom [expr {$output_west - $channel}] $east_bottom]]
+set region_units(table) u_spike_table
+set region_boxes(output) [list [list $output_west $centre_bottom $core_right $core_top]]
+set region_units(output) {u_record_out u_spectrum_out u_stall}
+
+# South, between the south calibration pair and the average stack, behind the fabric pins
+set region_boxes(fabric) [list [list $centre_west $core_bottom [expr {$average_beside - $channel}] $average_top]]
+set region_units(fabric) {u_ahb u_fabric_cdc u_regs}
+
+# UNITS OF THE CELLS
+# A named cell belongs to the unit of its name. Every other cell takes, pass by pass, the unit that most of the
+# cells it drives have, and then the one that most of its drivers have, as in the unit picture.
+set names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    lappend names $name
+    set loads($name) {}
+    set drivers($name) {}
+    if {[regexp {^(gen_lane\\?\[\d+\\?\]|[A-Za-z_]\w*)(?:\\?\[\d+\\?\])?\.} $name -> unit]} {
+        set unit_of($name) [string map {"\\" ""} $unit]
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set sources {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![info exists loads($name)]} continue
+        if {[$iterm isOutputSignal]} { lappend sources $name } elseif {[$iterm isInputSignal]} { lappend sinks $name }
+    }
+    foreach source $sources { lappend loads($source) {*}$sinks }
+    foreach sink $sinks { lappend drivers($sink) {*}$sources }
+}
+proc spread {neighbours_name} {
+    upvar unit_of unit_of names names $neighbours_name neighbours
+    while 1 {
+        set found {}
+        foreach name $names {
+            if {[info exists unit_of($name)]} continue
+            set votes [dict create]
+            foreach other $neighbours($name) {
+                if {[info exists unit_of($other)]} { dict incr votes $unit_of($other) }
+            }
+            if {[dict size $votes]} {
+                lappend found $name [lindex [lsort -stride 2 -index 1 -integer -decreasing \
+                    [lsort -stride 2 -index 0 [dict get $votes]]] 0]
+            }
+        }
+        if {![llength $found]} return
+        array set unit_of $found
+    }
+}
+spread loads
+spread drivers
+
+set region_names [lsort [array names region_boxes]]
+foreach name $region_names {
+    set region($name) [odb::dbRegion_create $block $name]
+    foreach box $region_boxes($name) {
+        odb::dbBox_create $region($name) {*}$box
+    }
+    foreach unit $region_units($name) {
+        set region_of($unit) $name
+    }
+}
+set members [dict create]
+foreach name $names {
+    if {![info exists unit_of($name)] || ![info exists region_of($unit_of($name))]} continue
+    set name_of_region $region_of($unit_of($name))
+    $region($name_of_region) addInst [$block findInst $name]
+    dict incr members $name_of_region
+}
+foreach name $region_names {
+    if {![dict exists $members $name]} { error "place: region $name has no cells" }
+    puts [format "region: %-10s %6d cells" $name [dict get $members $name]]
+}
+
 # GLOBAL PLACEMENT
 set placement_options [list -density $place_density]
 if {$timing_driven} { lappend placement_options -timing_driven }
 if {$routability_driven} { lappend placement_options -routability_driven }
 global_placement {*}$placement_options
+
+# The regions end with global placement, so that repair buffers, legalization and the clock tree may use any row.
+foreach name $region_names {
+    odb::dbRegion_destroy $region($name)
+}
 
 # SCAN CHAINS
 source flow/stitch.tcl
@@ -36,46 +227,31 @@ write_stage place
 report_design_area
 
 # REGION DENSITY
-proc macro_box {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { error "place: no macro $name" }
-    return [$inst getBBox]
-}
-set core [$block getCoreArea]
-set calibration_east [[macro_box u_calib.gen_macro\[1\].u_sram.u_macro] xMax]
-set calibration_south_top [[macro_box u_calib.gen_macro\[3\].u_sram.u_macro] yMax]
-set calibration_north_bottom [[macro_box u_calib.gen_macro\[1\].u_sram.u_macro] yMin]
-set average_west [[macro_box u_average.gen_macro\[1\].u_sram.u_macro] xMin]
-set average_top [[macro_box u_average.gen_macro\[1\].u_sram.u_macro] yMax]
-set east_third [expr {[$core xMin] + 2 * ([$core xMax] - [$core xMin]) / 3}]
-set regions [list \
-    west [list [$core xMin] $calibration_south_top $calibration_east $calibration_north_bottom] \
-    centre [list $calibration_east $average_top $east_third [$core yMax]] \
-    east [list $east_third $average_top [$core xMax] [$core yMax]] \
-    south [list $calibration_east [$core yMin] $average_west $average_top]]
-
+# Density counts every standard cell over the rows of a region's boxes, members or not.
 proc overlap {a0 a1 b0 b1} {
     expr {max(0, min($a1, $b1) - max($a0, $b0))}
 }
 
 set density_report [open $report_dir/density.txt w]
-foreach {region box} $regions {
-    lassign $box x0 y0 x1 y1
+foreach name $region_names {
     set free 0.0
-    foreach row [$block getRows] {
-        set r [$row getBBox]
-        set free [expr {$free + double([overlap [$r xMin] [$r xMax] $x0 $x1]) * [overlap [$r yMin] [$r yMax] $y0 $y1]}]
-    }
     set used 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        set b [$inst getBBox]
-        set used [expr {$used + double([overlap [$b xMin] [$b xMax] $x0 $x1]) * [overlap [$b yMin] [$b yMax] $y0 $y1]}]
+    foreach box $region_boxes($name) {
+        lassign $box x0 y0 x1 y1
+        foreach row [$block getRows] {
+            set r [$row getBBox]
+            set free [expr {$free + double([overlap [$r xMin] [$r xMax] $x0 $x1]) * [overlap [$r yMin] [$r yMax] $y0 $y1]}]
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            set b [$inst getBBox]
+            set used [expr {$used + double([overlap [$b xMin] [$b xMax] $x0 $x1]) * [overlap [$b yMin] [$b yMax] $y0 $y1]}]
+        }
     }
-    set line [format "%-7s %8.1f %8.1f %8.1f %8.1f um  cells %10.0f um2  rows %10.0f um2  density %5.1f%%" $region \
-        [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
-        [expr {$used / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] [expr {$free > 0 ? 100 * $used / $free : 0}]]
+    set outline [lmap value [lindex $region_boxes($name) 0] {expr {double($value) / $dbu}}]
+    set line [format "%-10s %8.1f %8.1f %8.1f %8.1f um%s  cells %9.0f um2  rows %9.0f um2  density %5.1f%%" $name \
+        {*}$outline [expr {[llength $region_boxes($name)] > 1 ? " +" : "  "}] [expr {$used / $dbu / $dbu}] \
+        [expr {$free / $dbu / $dbu}] [expr {$free > 0 ? 100 * $used / $free : 0}]]
     puts "density: $line"
     puts $density_report $line
 }
@@ -83,6 +259,12 @@ close $density_report
 
 # TIMING
 source flow/report_timing.tcl
+
+# EGRESS
+report_checks -path_delay max -corner slow -to [get_ports {spec_* rec_*}] -group_path_count 5 -digits 3 \
+    > $report_dir/setup_egress_slow.txt
+puts [format "egress: worst output slack %.3f ns at the slow corner" \
+    [get_property [lindex [find_timing_paths -path_delay max -to [get_ports {spec_* rec_*}]] 0] slack]]
 
 # CONGESTION
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt

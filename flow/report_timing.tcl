@@ -11,7 +11,7 @@ if {![info exists report_dir]} {
 }
 
 # Routed stages are timed on extracted wires, earlier ones on estimates from the placement.
-if {$stage in {route final}} {
+if {$stage in {route reroute final}} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build_dir/$stage/$top.spef
     read_spef $build_dir/$stage/$top.spef

@@ -41,8 +41,6 @@ set macro_halo 20.0
 set macro_gap 20.0            ;# between the macros of a calibration pair
 set stack_channel 80.0        ;# pin channel between stacked macros
 set stack_spacing 120.0       ;# between the north calibration pair and the projection stack
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
 
 # SCAN
 set scan_flops {
@@ -70,6 +68,12 @@ set max_routing_layer Metal5
 set place_density 0.66
 set timing_driven 1
 set routability_driven 1
+set region_channel 30.0        ;# left free between neighbouring unit regions
+set lane_gap 40.0              ;# calibration read registers between a macro's halo and its lanes
+set lane_depth 120.0
+set pager_depth 250.0          ;# pager and projection logic under the projection stack
+set average_depth 200.0        ;# rows over and beside the average stack left to its logic
+set output_depth 120.0         ;# output logic strip along the east edge
 
 # CLOCK TREE
 set cluster_size 8              ;# the libraries' fanout limit

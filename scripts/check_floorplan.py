@@ -16,6 +16,8 @@ CALIBRATION = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 MEMORY = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 FORBIDDEN_LAYERS = ["TopMetal2", "TopVia2"]
+ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
 
 # Expected macros: name, master, orientation (DEF: N is R0, FS is MX)
 MACROS = (
@@ -176,7 +178,7 @@ def main():
     sizes = read_lef_sizes()
     settings = read_settings(args.settings)
     for key in ("target_utilization", "die_aspect", "macro_halo", "min_routing_layer", "max_routing_layer",
-                "supply_stripe_layer", "stripe_layer"):
+                "supply_stripe_layer", "stripe_layer", "frozen_rows", "frozen_sites"):
         if key not in settings:
             raise ValueError(f"{args.settings}: no setting {key}")
     halo = float(settings["macro_halo"])
@@ -201,7 +203,12 @@ def main():
     utilization = 100 * scan_area / core_area
     print(f"info: scan netlist {len(scan['components'])} instances, {scan_area:.0f} um2 over a core of "
           f"{core_area:.0f} um2")
-    check.expect(abs(utilization - 62.0) <= 1.0, f"starting utilization {utilization:.2f}% is 62% within 1 point")
+    # The outline was sized at 62% when it was frozen, so a later netlist may fill it less, never more.
+    check.expect(utilization <= 63.0, f"starting utilization {utilization:.2f}% is at most 62% plus 1 point")
+    rows, sites = int(settings["frozen_rows"]), int(settings["frozen_sites"])
+    frozen_area = rows * ROW_HEIGHT * sites * SITE_WIDTH
+    check.expect(abs(core_area - frozen_area) < 1.0, f"core of {core_area:.0f} um2 is the frozen outline of {rows} rows "
+                 f"of {sites} sites")
     plain = [n for n, c in scan["components"].items()
              if re.match(r"sg13g2_df", c["master"])]
     check.expect(not plain, f"every flop of the scan netlist is a scan flop ({len(plain)} left)")

@@ -240,6 +240,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--image", required=True, help="PNG to write")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--units", action="store_true", help="also list the cells and area of every unit")
     args = parser.parse_args()
 
     sizes, directions, blocks = read_lef(args.lef)
@@ -278,6 +279,18 @@ def main():
               f"{sum(xs) / len(xs):7.0f} {sum(ys) / len(ys):7.0f} "
               f"{percentile(xs, 0.05):8.0f} {percentile(xs, 0.95):8.0f}   {percentile(ys, 0.05):7.0f} "
               f"{percentile(ys, 0.95):7.0f}")
+
+    if args.units:
+        counts = Counter()
+        areas = Counter()
+        for name in cells:
+            master = components[name][0]
+            counts[unit[name]] += 1
+            areas[unit[name]] += sizes[master][0] * sizes[master][1]
+        print(f"{'unit':20s} {'cells':>7s} {'area (um2)':>11s}")
+        for name in sorted(counts, key=lambda value: (-areas[value], str(value))):
+            print(f"{str(name):20s} {counts[name]:7,d} {areas[name]:11,.0f}")
+        print(f"{'total':20s} {sum(counts.values()):7,d} {sum(areas.values()):11,.0f}")
     return 0
 
 
