@@ -179,3 +179,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - n/a
      - 1.63 at depth 27
      - `Spike table depth with the new divider <synth-depth-2.rst>`_
+   * - place-2
+     - 2309d8c
+     - routing, unit regions for global placement, release 1.1's pins
+     - +0.544
+     - 0.000
+     - +0.060
+     - 15 edges over the adjusted capacity at placement, all with free tracks
+     - 0
+     - 1.96 at placement
+     - `Unit placement of release 2.0 <place-2.rst>`_
