@@ -513,51 +513,56 @@ by location after the first placement.
 Floorplan
 ---------
 
-The die is a rectangle of 1.6:1 with the long side east-west. We size the core so that standard cells of the scan
+The die is a rectangle of 1.6:1 with the long side east-west. We sized the core so that standard cells of the scan
 netlist (before tree and repair buffers) and the macros fill 62% of it. The first placement (commit 7200bc9) had
 2.148 mm2 of cells and 1.522 mm2 of macros, which gave a core of 3098.88 x 1916.46 um inside a die of
-3139.20 x 1961.82 um (6.159 mm2, aspect 1.6001, under the 7 mm2 limit). The outline is fixed at RTL freeze.
+3139.20 x 1961.82 um (6.159 mm2, aspect 1.6001, under the 7 mm2 limit). The outline was fixed at RTL freeze, and
+release 2.0 keeps it with release 1.1's pins, so its smaller scan netlist (1.870 mm2) starts at 57.11%.
 
 - The four calibration macros line the west half: two along the north edge (R0, pins facing south) and two along
   the south edge (MX, pins facing north). Macro m holds rows 2m and 2m+1, with m = 0 and 1 in the north pair. The
   lanes sit along the pin edges in the band between the rows, and the ingress pins enter the band from the west.
-- The fit, the moments multiplier and the divider take the east half of the band, which would otherwise stay
-  nearly empty while the region east of the calibration macros overfilled. The placer puts them there without
-  fences. At the first placement the band, the centre and the east third were each near 55% dense.
+- The band between the two calibration rows carries the front half and then the arithmetic of the back end, from
+  west to east: the column sum in the middle of the west half, the moments multiplier with the fit, and the
+  divider, which continues into the centre under the projection stack. The divider sits between its only
+  requester and the table that its results go to.
 - The three projection macros form a stack at the north edge east of the calibration pair, facing south, with an
-  80 um pin channel under each of the upper two. The pager sits under the stack.
+  80 um pin channel under each of the upper two. The pager sits under the stack and in its channels.
 - The two average macros form a stack at the south-east corner, facing north, with an 80 um channel over the lower
-  one. The post pass sits between the two stacks.
-- The segmenter, spike table and record formatter fill the east third. The egress pins lie on the east edge
-  above the average stack.
+  one. The average logic keeps the rows over the west part of the stack and beside it.
+- The post pass and the segmenter take the centre between the divider and the table, south of the pager.
+- The spike table fills the east above the average stack and east of the projection stack, and the record and
+  spectrum output logic a 120 um strip along the east edge, next to the egress pins above the average stack.
 - The AHB, clock, reset and scan pins share the south edge between the calibration pair and the average stack,
   with the fabric logic behind them.
 - Every macro has a 20 um halo for the hold buffers that its inputs need (hold into a macro is about 0.85 ns on
   ``A_ADDR`` and 1.05 ns on ``A_DIN`` at the slow corner).
 
-The picture shows the placed standard cells coloured by unit (``make unit-image``, from the placement database).
-Most synthesized gates carry no unit in their name, so each takes the unit of the registers that it feeds or is fed
-by, found by a walk through the netlist. On the layout of commit 0a22a34 every one of the 123,707 placed cells got a
-unit.
+Each planned unit has a region for global placement, derived in ``flow/place.tcl`` from the macros and the core
+edges, with a 20 um channel between neighbours. Lanes 2m and 2m+1 take the west and east half of a 120 um strip
+along the pin edge of macro m, 40 um clear of its halo for the calibration read registers. The placer closes a
+region to every other cell, so the regions are removed after global placement and the repair buffers, the
+legalization and the clock tree use any row. The region densities at placement are 49% to 55% for the lanes, 56%
+for the moments multiplier, 63% for the divider, 64% for the post pass and 65% for the table (runs/, place-2).
+
+The picture shows the placed standard cells of release 2.0 coloured by unit (``make unit-image``, from the
+placement database). Most synthesized gates carry no unit in their name, so each takes the unit of the registers
+that it feeds or is fed by, found by a walk through the netlist. Every one of the 119,168 placed cells got a unit.
 
 .. image:: ../runs/images/place_units.png
    :width: 600
 
 Against the plan above:
 
-- The lanes, the ingress and the column sum sit at the west end of the band, next to the ingress pins, as planned.
-  Lanes 4 to 7 lie along the south pair's pin edge, but lanes 0 to 3 sit about 700 um south of the north pair's
-  pin edge, in the middle of the band.
-- The pager sits under the projection stack, and the average logic at and over its stack, as planned. The post
-  pass lies just west of the gap between the two stacks, not in it.
-- The divider and fit (45,704 cells with their repair buffers) fill the east third of the die, and the segmenter
-  and spike table fill the middle of the band. These two groups traded the places that the plan gave them. The
-  placer chose this without fences, and timing, density and routing were met, so we keep it. As a result the
-  record and spectrum output logic is centred about 1.5 mm west of the egress pins, and its outputs still keep
-  1.8 ns of their 4.6 ns budget at the slow corner (runs/, signoff-4).
-- The moments multiplier sits at the north-east end of the band and under the west end of the projection stack,
-  between the pager and the divider.
-- The fabric side lies behind the AHB pins on the south edge, mostly west of them above calibration macro 3.
+- The lanes lie in their strips along the calibration pin edges, and the column sum, the moments multiplier and
+  the divider in that order along the band, as planned.
+- The pager sits under the projection stack, the post pass and segmenter in the centre, and the average logic at
+  and over its stack, as planned.
+- The spike table fills the east above the average stack, and the record and spectrum output logic is centred
+  about 190 um from the east edge. Its outputs keep 3.1 ns of their 4.6 ns budget at placement, where release
+  1.1's kept 1.8 ns with the logic 1.5 mm further west.
+- The regions cost a third more wire than a placement without them (9.02 m against 6.84 m), for the same setup
+  slack after routing (runs/, place-2).
 
 RTL freeze
 ~~~~~~~~~~
