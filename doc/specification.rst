@@ -557,7 +557,9 @@ Against the plan above:
 - The lanes lie in their strips along the calibration pin edges, and the column sum, the moments multiplier and
   the divider in that order along the band, as planned.
 - The pager sits under the projection stack, the post pass and segmenter in the centre, and the average logic at
-  and over its stack, as planned.
+  and over its stack, as planned. The first plan had the segmenter in the east with the table, but there it
+  pushed the table's region to about 72%, so it went to the post pass, whose bins it takes, at the table's west
+  edge.
 - The spike table fills the east above the average stack, and the record and spectrum output logic is centred
   about 190 um from the east edge. Its outputs keep 3.1 ns of their 4.6 ns budget at placement, where release
   1.1's kept 1.8 ns with the logic 1.5 mm further west.
