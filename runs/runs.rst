@@ -190,3 +190,23 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 1.96 at placement
      - `Unit placement of release 2.0 <place-2.rst>`_
+   * - resets-2
+     - 36d9c06 against e65c452
+     - testbench and calibration block, reset-offset sweep and cut write
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Reset fixes of release 2.0 <resets-2.rst>`_
+   * - signoff-6
+     - e048849
+     - whole sign-off run of release 2.0, SIGNOFF PASS, recorded
+     - +0.463
+     - 0.000
+     - +0.042
+     - n/a
+     - 0
+     - 2.07
+     - `Whole sign-off run of release 2.0 <signoff-6.rst>`_
