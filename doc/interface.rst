@@ -512,7 +512,7 @@ Integration notes
 -----------------
 
 These notes give what the chip needs to place, connect and time the block. Figures are from the layout of release
-1.1 (runs/, release-1.1) unless another run is named.
+2.0 (runs/, signoff-6 and release-2.0) unless another run is named.
 
 Placement and views
 ~~~~~~~~~~~~~~~~~~~
@@ -580,17 +580,17 @@ TopMetal2 is free over the whole block. Where the chip's TopMetal2 lines are wid
 over 50 um, they must stay 5 um apart (the kit's rule TM2.bR), in straps and rings as well.
 
 The static drop inside the block is taken at the slow corner (1.08 V, 125 C), where the targets stand, fed at all
-its TopMetal1 pins with the workload's power there (38.6 mW). It is 0.10% on VDD (1.07 mV) and 0.13% on VSS
-(1.45 mV). Of the 3% allowed on each rail, the chip's grid may therefore take 2.87% up to the block's pins. The
-figure takes every TopMetal1 stripe as an ideal supply along its whole length, so the drop along a stripe between
-the chip's TopMetal2 straps falls in the chip's share. Release 1.0 gave the figure at the typical corner (0.096%
-and 0.135% at 47.7 mW).
+its TopMetal1 pins with the workload's power there (41.6 mW, shots back to back with a full spike table). It is
+0.085% on VDD (0.92 mV) and 0.096% on VSS (1.04 mV). Of the 3% allowed on each rail, the chip's grid may therefore
+take 2.90% up to the block's pins. The figure takes every TopMetal1 stripe as an ideal supply along its whole
+length, so the drop along a stripe between the chip's TopMetal2 straps falls in the chip's share. Release 1.1 gave
+0.10% and 0.13% on its lighter workload (38.6 mW).
 
-The flow's own check at the end of routing reads 0.79% on VDD and 1.15% on VSS at the slow corner (1.22% on VSS at
-the fast one). It is vectorless: every input toggles at a rate of 0.2 and the rate propagates through the logic,
-which gives 160 mW, about four times the workload's, and spreads the current evenly over all the logic, while the
-workload's activity follows the shots. It bounds the drop for activity far above the workload's and is not the
-block's figure.
+The flow's own check at the end of routing reads 1.08% on VDD and 1.35% on VSS at the slow corner (1.07% and 1.35%
+at the fast one). It is vectorless: every input toggles at a rate of 0.2 and the rate propagates through the logic,
+which gives 236 mW at the slow corner, more than five times the workload's, and spreads the current evenly over all
+the logic, while the workload's activity follows the shots. It bounds the drop for activity far above the
+workload's and is not the block's figure.
 
 Fill
 ~~~~
@@ -613,22 +613,22 @@ Insertion delay from the clock pin to the registers, from the timing models, at 
      - slow, min to max
      - fast, min to max
    * - ``clk``
-     - 1.234 to 1.621 ns
-     - 0.505 to 0.676 ns
+     - 1.539 to 2.060 ns
+     - 0.620 to 0.804 ns
    * - ``fab_clk``
-     - 0.445 to 0.462 ns
-     - 0.195 to 0.203 ns
+     - 0.382 to 0.397 ns
+     - 0.165 to 0.170 ns
 
-The SRAM clock pins are at the early end of the ``clk`` range (runs/, clock-1). The block was timed with each clock
+The SRAM clock pins are at the early end of the ``clk`` range (``make report-clocks``: 1.544 to 1.737 ns at the slow
+corner, against 1.820 to 2.042 ns for the flops behind clock gates). The block was timed with each clock
 pin driven by an ``sg13g2_buf_4``, which gives about 66 ps of transition at the slow corner. The chip's tree should
 deliver at most 150 ps at each clock pin, and the insertion delay grows with that transition as the timing models
 give it. The two clocks are asynchronous inside the block, so the chip need not balance one against the other.
 
-The worst hold slack inside the block is +35 ps at the fast corner in both modes (calibration macro 3, ``A_DIN[5]``),
-and the worst setup slack +0.314 ns at the slow corner. The chip's flat timing, with its own tree in front of the
+The worst hold slack inside the block is +42 ps at the fast corner in both modes (projection macro 2, ``A_DIN[0]``),
+and the worst setup slack +0.463 ns at the slow corner. The chip's flat timing, with its own tree in front of the
 clock pins, can read hold inside the block a few ps worse than the block alone, and every path keeps at least
-20 ps for that. Release 1.0 had +3 ps on ``A_DIN[17]`` of the same macro, which a delay cell beside the pin now
-covers.
+20 ps for that.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -666,8 +666,8 @@ count.
      - 9.0 ns of 20 ns
      - as in ``func``, at 40 ns
      - ``ahb_hrdata`` comes from a register, ``ahb_hresp`` from two registers through one gate, and
-       ``ahb_hreadyout`` from the slave's state registers, the FIFO pointers and the synchronized core reset
-       through a few gates. The inputs are decoded before the slave's registers.
+       ``ahb_hreadyout`` from the slave's state registers, the FIFO pointers, the FIFO clear handshake and the
+       synchronized core reset through a few gates. The inputs are decoded before the slave's registers.
    * - ``fab_rst_n``
      - south
      - ``fab_clk``
@@ -715,16 +715,19 @@ Scan
      - pins
    * - 0 to 6
      - ``clk``
-     - 2,550 each
+     - 1,988 each
      - ``scan_in[0..6]``, ``scan_out[0..6]``
    * - 7
      - ``clk``
-     - 2,548
+     - 1,983
      - ``scan_in[7]``, ``scan_out[7]``
    * - 8
      - ``fab_clk``
-     - 508
+     - 512
      - ``scan_in[8]``, ``scan_out[8]``
+
+Every one of the block's 16,411 flops is on a chain (``make scan-sim``), including the fabric reset level and its
+synchronizer.
 
 In ``func`` ``scan_en`` and ``test_mode`` are 0. In ``shift`` ``test_mode`` is 1 and bypasses the core reset
 synchronizer, both clocks run at 25 MHz (40 ns), and ``scan_en`` is 1 to shift and 0 for the capture edge. Its
