@@ -210,3 +210,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 2.07
      - `Whole sign-off run of release 2.0 <signoff-6.rst>`_
+   * - release-2.0
+     - a92b515
+     - make signoff from a clean checkout, release bars, SIGNOFF PASS, 20 own steps passed
+     - +0.463
+     - 0.000
+     - +0.042
+     - n/a
+     - 0
+     - 2.07
+     - `Release 2.0 from a clean checkout <release-2.0.rst>`_
