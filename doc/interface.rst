@@ -7,8 +7,8 @@ the south edge gives software access to the calibration memory, the running aver
 registers. The three streams run on ``clk`` and the AHB-Lite slave on ``fab_clk``. The two clocks are
 asynchronous to each other.
 
-The top has one parameter, ``SPIKE_DEPTH`` (12 to 64), the depth of the spike table. Its value is set at
-synthesis, and it bounds the length of a shot's records.
+The top has one parameter, ``SPIKE_DEPTH`` (12 to 64, 27 in release 2.0), the depth of the spike table. Its value
+is set at synthesis, and it bounds the length of a shot's records.
 
 Ports
 -----
