@@ -96,6 +96,10 @@ Results
      - 0
      - 0
      - 0
+   * - power on release 2.0's workload, slow corner
+     - not comparable (38.64 mW on its own workload)
+     - 40.11 mW
+     - 41.57 mW (signoff-6)
 
 The regions cost wire: 9.02 m against 6.84 m without them, a third more. Most of it comes from the units with the
 main data flow (moments, divider, post pass, table, output): with those five regions alone the placed HPWL was
@@ -104,7 +108,9 @@ themselves in timing. In exchange the output logic is centred about 190 um from 
 with the same margin. The 15 edges over the adjusted capacity lie at the south-east corner of the projection
 stack, at the west mouth of the average stack's channel and beside calibration macro 3. Each still has free
 tracks, because the adjustment keeps a share of every layer in reserve, and detailed routing ended with no
-violation. The wire's cost in power is in the whole sign-off run of release 2.0.
+violation. The wire costs 1.46 mW (3.6%) on the workload at the slow corner: the sign-off command's power check
+alone (``--only power``) on the layout without regions, built from the same netlist, read 40.11 mW, against
+41.57 mW in signoff-6.
 
 Placed cells by unit
 --------------------
