@@ -563,8 +563,8 @@ Against the plan above:
 - The spike table fills the east above the average stack, and the record and spectrum output logic is centred
   about 190 um from the east edge. Its outputs keep 3.1 ns of their 4.6 ns budget at placement, where release
   1.1's kept 1.8 ns with the logic 1.5 mm further west.
-- The regions cost a third more wire than a placement without them (9.02 m against 6.84 m), for the same setup
-  slack after routing (runs/, place-2).
+- The regions cost a third more wire than a placement without them (9.02 m against 6.84 m) and 1.46 mW (3.6%) on
+  the workload at the slow corner, for the same setup slack after routing (runs/, place-2).
 
 RTL freeze
 ~~~~~~~~~~
