@@ -196,4 +196,5 @@ Layout
 .. image:: images/route.png
    :width: 700
 
-Not run: the kit's extra DRC rules and density on release 2.0's layout, and a gate-level run with delays.
+Not run here: the kit's extra DRC rules, which ran apart on the same layout with no marker (drc-extra-3), density, and a
+gate-level run with delays.

@@ -220,3 +220,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 2.07
      - `Release 2.0 from a clean checkout <release-2.0.rst>`_
+   * - drc-extra-3
+     - a92b515 layout (release 2.0)
+     - DRC with the kit's extra rules, no marker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2.07
+     - `DRC with the kit's extra rules on release 2.0 <drc-extra-3.rst>`_

@@ -164,4 +164,5 @@ free flops)::
     clocks slow fab_clk: 512 sinks, latency 0.528 to 0.543 ns, skew 0.015 ns
 
 Not checked here: the kit's extra DRC rules and density (``[decks] extra_rules = false``), as in every earlier run.
+The extra rules ran apart on the same layout and found no marker (drc-extra-3).
 669 of 51,922 compare points of the sign-off command's equivalence rest on 20,000 random cycles (the lane products).
