@@ -395,7 +395,10 @@ Findings
        cut, so no word is written there. The cut write is not popped and is written again after the reset. A
        reset that falls within the macro's own setup time of the edge on which a correct write reaches it can
        leave that one word undefined; the write is repeated after the reset unless a reset of both empties the
-       FIFO, and the interface says so.
+       FIFO, and the interface says so. Removing that too would take a core reset that is asserted synchronously
+       for every flop behind the calibration macros' controls and in the cone of the fabric request (the fabric
+       slot of ``sme_calib``, the state machine of ``sme_regs`` and the pipeline's calibration read request), so
+       that no reset ever cuts an access, instead of a gate on the write.
      - ``make cut-write``, and ``make test-cut-write``, in which release 1.1's calibration block writes another
        word in 622 of 1,024 trials
    * - P1
