@@ -101,3 +101,14 @@ max = 1040
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# POWER
+# Judged on the workload run at the slow corner, where the targets stand. From release 2.1 the block keeps
+# 2.0's function at no more than 35 mW on that run (release 2.0: 41.57 mW).
+[power]
+workload = "test=workload"
+corner = "slow_1p08V_125C"
+
+[[goal]]
+figure = "power_mw"
+max = 35.0
