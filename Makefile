@@ -607,6 +607,34 @@ test-worst-paths:
 	    $(call expect_failure,$$case,$$log); \
 	done
 
+# POWER TABLE
+# Power by kind, unit, clock gate and register group, from the per-instance power and activity of the sign-off
+# command's last whole run. Each case breaks one input and must fail.
+POWER_RUN := $(BUILD)/signoff/$(TOP)
+POWER_DIR := $(BUILD)/power
+POWER_TABLE_CASES := $(wildcard tests/cases/power_table_*)
+
+.PHONY: power-table test-power-table
+power-table:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/power_table.py --run $(POWER_RUN) --output $(POWER_DIR)/power-tables.rst
+
+test-power-table:
+	@test -n "$(POWER_TABLE_CASES)" || { echo "no power table cases in tests/cases"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	@for case in $(POWER_TABLE_CASES); do \
+	    case $$case in \
+	        *.tsv) input=--instances ;; \
+	        *.tcl) input=--activity ;; \
+	        *) echo "$$case: neither an instances nor an activity file"; exit 1 ;; \
+	    esac; \
+	    log=$(POWER_DIR)/$$(basename $$case).log; \
+	    if $(PYTHON) scripts/power_table.py --run $(POWER_RUN) $$input $$case --output /dev/null > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    $(call expect_failure,$$case,$$log); \
+	done
+
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := function finish check-floorplan test-check-floorplan early views layout-check cut-write test-cut-write \
@@ -681,7 +709,7 @@ $(RELEASE_PIN_DEF):
 # checks. Each step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_STEPS := signoff-run check-floorplan test-check-floorplan cut-write test-cut-write scan-sim test-scan-sim xcheck \
     test-xcheck test-assertions equiv test-equiv check-views test-check-views report-clocks test-report-clocks \
-    report-scan-enable test-report-scan-enable worst-paths test-worst-paths
+    report-scan-enable test-report-scan-enable worst-paths test-worst-paths power-table test-power-table
 
 .PHONY: signoff signoff-run
 # The whole run holds the release bars, so that nothing may stay open. Eight cores keep its memory within the
