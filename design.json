@@ -25,6 +25,7 @@
   "rtl/sme_spectrum_out.sv",
   "rtl/sme_spike_table.sv",
   "rtl/sme_stall.sv",
+  "rtl/sme_spare_cells.sv",
   "rtl/saluda_sme.sv"
  ],
  "inc": [],

@@ -199,6 +199,17 @@ foreach name $region_names {
     puts [format "region: %-10s %6d cells" $name [dict get $members $name]]
 }
 
+# SPARE CELL GROUPS
+# Spare cells drive nothing, so they are held from the start, or timing-driven placement takes their buffers and
+# inverters out.
+set spare_groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^gen_spare\\?\[(\d+)\\?\]\.} [$inst getName] -> group]} {
+        dict lappend spare_groups $group $inst
+        $inst setDoNotTouch 1
+    }
+}
+
 # GLOBAL PLACEMENT
 set placement_options [list -density $place_density]
 if {$timing_driven} { lappend placement_options -timing_driven }
@@ -210,8 +221,51 @@ foreach name $region_names {
     odb::dbRegion_destroy $region($name)
 }
 
+# SPARE CELLS
+# The groups go on a grid over the core, each at the nearest point outside the macros and their halos.
+# Legalization then spreads each group around its point.
+set spare_count [dict size $spare_groups]
+set spare_rows [expr {int(round(sqrt($spare_count / $die_aspect)))}]
+set spare_columns [expr {($spare_count + $spare_rows - 1) / $spare_rows}]
+set blocked {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach group [lsort -integer [dict keys $spare_groups]] {
+    set column [expr {$group % $spare_columns}]
+    set row [expr {$group / $spare_columns}]
+    set x [expr {$core_left + ($column + 0.5) * ($core_right - $core_left) / $spare_columns}]
+    set y [expr {$core_bottom + ($row + 0.5) * ($core_top - $core_bottom) / $spare_rows}]
+    foreach box $blocked {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] \
+            [list 0 [expr {$y1 - $y}]]]
+        set move [lindex [lsort -real -index 0 [lmap m $moves {list [expr {abs([lindex $m 0]) + abs([lindex $m 1])}] $m}]] 0 1]
+        set x [expr {min(max($x + [lindex $move 0], $core_left), $core_right)}]
+        set y [expr {min(max($y + [lindex $move 1], $core_bottom), $core_top)}]
+    }
+    foreach inst [dict get $spare_groups $group] {
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "spare: group %2d at %8.1f %8.1f um, %d cells" $group [expr {$x / $dbu}] [expr {$y / $dbu}] \
+        [llength [dict get $spare_groups $group]]]
+}
+if {!$spare_count} { error "place: no spare cells" }
+
 # SCAN CHAINS
+# The stitch rewires the spare registers too, so their hold is lifted for it.
+dict for {group insts} $spare_groups {
+    foreach inst $insts { $inst setDoNotTouch 0 }
+}
 source flow/stitch.tcl
+dict for {group insts} $spare_groups {
+    foreach inst $insts { $inst setDoNotTouch 1 }
+}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

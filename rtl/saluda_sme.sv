@@ -776,4 +776,16 @@ module saluda_sme #(
     .command_rdata       (command_rdata)
   );
 
+  // SPARE CELLS
+  // The groups are spread over the core by the floorplan, so that a metal-only change finds gates and registers
+  // within reach of any unit.
+  localparam int SPARE_GROUPS = 24;
+
+  for (genvar group = 0; group < SPARE_GROUPS; group++) begin : gen_spare
+    sme_spare_cells u_spare (
+      .clk     (clk),
+      .scan_en (scan_en)
+    );
+  end
+
 endmodule
