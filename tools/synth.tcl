@@ -29,6 +29,9 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Clock gates whose enable is constant in some mode would otherwise be dissolved.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# Spare cells have tied inputs and open outputs, and would otherwise be removed.
+set_dont_touch [get_cells -hierarchical gen_spare*]
+
 synthesize -stages $out_dir/stages
 report_results
 write_netlist $out_dir/$top.v
