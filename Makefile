@@ -47,7 +47,8 @@ INPUTS_floorplan := $(BUILD)/synth/$(TOP).v $(RELEASE_PIN_DEF) flow/floorplan.tc
     tools/tools.mk
 INPUTS_scan := $(BUILD)/floorplan/$(TOP).odb flow/scan.tcl $(SETTINGS) tools/tools.mk
 INPUTS_pdn := $(BUILD)/scan/$(TOP).odb flow/pdn.tcl $(SETTINGS) tools/tools.mk
-INPUTS_place := $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/stitch.tcl flow/report_timing.tcl $(SETTINGS) \
+INPUTS_place := $(BUILD)/pdn/$(TOP).odb flow/place.tcl $(wildcard flow/regions/*.tcl) flow/stitch.tcl \
+    flow/report_timing.tcl $(SETTINGS) \
     $(CONSTRAINTS) tools/tools.mk
 INPUTS_cts := $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/report_timing.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
 INPUTS_route := $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/report_timing.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
@@ -557,7 +558,7 @@ WORST_PATHS_CASES := $(wildcard tests/cases/worst_paths_*.txt)
 
 # $(call expect_failure,CASE,LOG) holds a failed report's log to the case's expected lines.
 expect_failure = \
-    sed -n 's/^\# expect: //p' $(1) > $(2).expect; \
+    sed -n 's/^\(\#\|\/\/\) expect: //p' $(1) > $(2).expect; \
     test -s $(2).expect || { echo "$(1): no '\# expect:' line"; exit 1; }; \
     while IFS= read -r expected; do \
         grep -qF "$$expected" $(2) || { echo "$(1): fails otherwise than expected"; grep FAIL $(2); exit 1; }; \
@@ -635,11 +636,44 @@ test-power-table:
 	    $(call expect_failure,$$case,$$log); \
 	done
 
+# UNIT CONNECTIONS
+# Bits and workload toggles crossing between each pair of units in the synthesized netlist, for the placement
+# record. The small case must give its expected pairs, and the broken ones must fail.
+CONNECTION_DIR := $(BUILD)/connections
+CONNECTION_CASES := tests/cases/unit_connections_unknown_cell.v tests/cases/unit_connections_bad_activity.tcl
+
+.PHONY: connections test-connections
+connections: $(BUILD)/synth/$(TOP).v $(BUILD)/floorplan/$(TOP).odb
+	@mkdir -p $(CONNECTION_DIR)
+	$(PYTHON) scripts/unit_connections.py --netlist $(BUILD)/synth/$(TOP).v --pins $(BUILD)/floorplan/$(TOP).def \
+	    $(if $(wildcard $(POWER_RUN)/activity/activity.tcl),--activity $(POWER_RUN)/activity/activity.tcl) \
+	    --out $(CONNECTION_DIR)/connections.rst --csv $(CONNECTION_DIR)/connections.csv
+
+test-connections:
+	@mkdir -p $(CONNECTION_DIR)
+	@$(PYTHON) scripts/unit_connections.py --netlist tests/cases/unit_connections_small.v \
+	    --out $(CONNECTION_DIR)/small.rst --csv $(CONNECTION_DIR)/small.csv
+	@diff tests/cases/unit_connections_small.csv $(CONNECTION_DIR)/small.csv || \
+	    { echo "tests/cases/unit_connections_small.v: pairs differ from the expected ones"; exit 1; }
+	@echo "tests/cases/unit_connections_small.v: pairs as expected"
+	@for case in $(CONNECTION_CASES); do \
+	    case $$case in \
+	        *.v) inputs="--netlist $$case" ;; \
+	        *.tcl) inputs="--netlist tests/cases/unit_connections_small.v --activity $$case" ;; \
+	    esac; \
+	    log=$(CONNECTION_DIR)/$$(basename $$case).log; \
+	    if $(PYTHON) scripts/unit_connections.py $$inputs --out /dev/null > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    $(call expect_failure,$$case,$$log); \
+	done
+
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := function finish check-floorplan test-check-floorplan early views layout-check cut-write test-cut-write \
     scan-sim test-scan-sim xcheck test-xcheck test-assertions equiv test-equiv check-views test-check-views \
-    report-clocks test-report-clocks report-scan-enable test-report-scan-enable ci-worst-paths test-ci-worst-paths
+    report-clocks test-report-clocks report-scan-enable test-report-scan-enable ci-worst-paths test-ci-worst-paths \
+    test-connections
 
 .PHONY: ci function layout-check
 function:
@@ -709,7 +743,8 @@ $(RELEASE_PIN_DEF):
 # checks. Each step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_STEPS := signoff-run check-floorplan test-check-floorplan cut-write test-cut-write scan-sim test-scan-sim xcheck \
     test-xcheck test-assertions equiv test-equiv check-views test-check-views report-clocks test-report-clocks \
-    report-scan-enable test-report-scan-enable worst-paths test-worst-paths power-table test-power-table
+    report-scan-enable test-report-scan-enable worst-paths test-worst-paths power-table test-power-table \
+    connections test-connections
 
 .PHONY: signoff signoff-run
 # The whole run holds the release bars, so that nothing may stay open. Eight cores keep its memory within the
