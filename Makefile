@@ -47,7 +47,7 @@ INPUTS_floorplan := $(BUILD)/synth/$(TOP).v $(RELEASE_PIN_DEF) flow/floorplan.tc
     tools/tools.mk
 INPUTS_scan := $(BUILD)/floorplan/$(TOP).odb flow/scan.tcl $(SETTINGS) tools/tools.mk
 INPUTS_pdn := $(BUILD)/scan/$(TOP).odb flow/pdn.tcl $(SETTINGS) tools/tools.mk
-INPUTS_place := $(BUILD)/pdn/$(TOP).odb flow/place.tcl $(wildcard flow/regions/*.tcl) flow/stitch.tcl \
+INPUTS_place := $(BUILD)/pdn/$(TOP).odb flow/place.tcl $(wildcard flow/regions/*.tcl) flow/stitch.tcl flow/scan_enable.tcl \
     flow/report_timing.tcl $(SETTINGS) \
     $(CONSTRAINTS) tools/tools.mk
 INPUTS_cts := $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/report_timing.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
@@ -667,6 +667,32 @@ test-connections:
 	    fi; \
 	    $(call expect_failure,$$case,$$log); \
 	done
+
+# REGION PLANS
+# Each unit-region plan of flow/regions, and none, is placed and routed from this build's power grid in a folder of
+# its own and taken through the sign-off command's power check, for the placement record (make -j 4 region-plans).
+REGION_PLANS := none release_2_0 plan lane_strips
+REGION_DIR := $(BUILD)/regions
+
+.PHONY: region-plans
+region-plans: $(addprefix $(REGION_DIR)/,$(addsuffix /summary.txt,$(REGION_PLANS)))
+	@cat $^
+
+$(REGION_DIR)/%/summary.txt: $(BUILD)/pdn/$(TOP).odb
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -a $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(@D)/
+	@ln -sfn $(abspath $(BEFORE)) $(@D)/release-1.1
+	UNIT_REGIONS=$* $(MAKE) --no-print-directory BUILD=$(@D) PNR_THREADS=4 finish > $(@D)/flow.log 2>&1 || \
+	    { tail -20 $(@D)/flow.log; exit 1; }
+	signoff run $(RELEASE_TOML) --only power -D synth=$(@D)/synth -D final=$(@D)/final --out $(@D)/signoff-power -j 2 \
+	    > $(@D)/power.log 2>&1 || { tail -20 $(@D)/power.log; exit 1; }
+	@{ echo "plan $*"; \
+	    grep -h "Final HPWL  " $(@D)/place/log.txt; \
+	    grep -h "^egress:" $(@D)/place/log.txt; \
+	    echo "placement overflow edges $$(grep -c '^violation type' $(@D)/place/reports/congestion.rpt)"; \
+	    grep -h "^Total wire length =" $(@D)/route/log.txt; \
+	    grep -h "^timing func" $(@D)/flow.log | tail -2; \
+	    grep -h "^figures:" $(@D)/power.log; } > $@
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them.

@@ -10,7 +10,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # PORT BUFFERS
 # Every port that switches in func gets a buffer at its pin. Scan enable and test mode are constant in func, so
-# they get none here, and scan enable gets its buffer tree from repair_design, which times it in shift as well.
+# they get none here. Scan enable's pin buffer is the root of the tree planned at placement, which repair leaves
+# alone.
 buffer_ports -inputs -outputs
 
 # MACRO CLOCK PINS

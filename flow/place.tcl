@@ -14,10 +14,10 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # UNIT REGIONS
-# Each unit of the plan gets a region for global placement, and every cell of the unit must stay inside it. The
-# placer closes a region to all other cells, so the units without one (ingress, calibration, average and the
-# resets) keep the rest of the core, and the boxes are sized for their unit at about 60% with a channel between
-# neighbours. Every box follows from the macros and the core edges.
+# A plan gives units a region for global placement, and every cell of the unit must stay inside it. The placer
+# closes a region to all other cells, so the units without one keep the rest of the core, and the boxes are sized
+# for their unit at about 60% with a channel between neighbours. Every box follows from the macros and the core
+# edges. Release 2.1 is placed without regions, which gave less wire and power than every plan tried.
 proc macro_box {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} { error "place: no macro $name" }
@@ -45,89 +45,9 @@ set average [macro_box u_average.gen_macro\[1\].u_sram.u_macro]
 set average_west [$average xMin]
 set average_top [$average yMax]
 
-# Lanes 2m and 2m+1 read macro m, whose rows leave on the west and east half of its pin edge. The strip keeps
-# off the pins, so that the read-data registers of the calibration memory sit between.
-set lane_gap_dbu [microns $lane_gap]
-set lane_depth_dbu [microns $lane_depth]
-for {set lane 0} {$lane < 8} {incr lane} {
-    set macro $calibration([expr {$lane / 2}])
-    set middle [expr {([$macro xMin] + [$macro xMax]) / 2}]
-    if {$lane % 2 == 0} {
-        set x0 [$macro xMin]
-        set x1 [expr {$middle - $channel / 2}]
-    } else {
-        set x0 [expr {$middle + $channel / 2}]
-        set x1 [$macro xMax]
-    }
-    if {$lane < 4} {
-        set y1 [expr {[$macro yMin] - $halo - $lane_gap_dbu}]
-        set y0 [expr {$y1 - $lane_depth_dbu}]
-    } else {
-        set y0 [expr {[$macro yMax] + $halo + $lane_gap_dbu}]
-        set y1 [expr {$y0 + $lane_depth_dbu}]
-    }
-    set region_boxes(lane$lane) [list [list $x0 $y0 $x1 $y1]]
-    set region_units(lane$lane) [list gen_lane\[$lane\]]
+if {$unit_regions ne "none"} {
+    source flow/regions/$unit_regions.tcl
 }
-
-# Band between the lane strips, from west to east: column sum in the middle, moments multiplier and fit, divider
-set band_bottom [expr {[$calibration(3) yMax] + $halo + $lane_gap_dbu + $lane_depth_dbu + $channel}]
-set band_top [expr {[$calibration(1) yMin] - $halo - $lane_gap_dbu - $lane_depth_dbu - $channel}]
-set band_width [expr {$calibration_east - $core_left}]
-set band_middle [expr {($band_bottom + $band_top) / 2}]
-set band_height [expr {$band_top - $band_bottom}]
-set moments_west [expr {$core_left + 3 * $band_width / 8}]
-set divider_west [expr {$core_left + 11 * $band_width / 16}]
-set region_boxes(column_sum) [list [list [expr {$core_left + $band_width / 8}] \
-    [expr {$band_middle - $band_height / 6}] [expr {$moments_west - $channel}] [expr {$band_middle + $band_height / 6}]]]
-set region_units(column_sum) u_column_sum
-set region_boxes(moments) [list [list $moments_west $band_bottom [expr {$divider_west - $channel}] $band_top]]
-set region_units(moments) {u_moments u_fit}
-
-# Centre, between the calibration pairs and the average stack: pager under the projection stack and in its pin
-# channels, the divider's east part, the post pass and segmenter towards the table
-set centre_west [expr {$calibration_east + $halo}]
-set centre_east [expr {$average_west - $channel}]
-set centre_bottom [expr {$average_top + $halo}]
-set pager_top [expr {$projection_bottom - $halo}]
-set pager_bottom [expr {$pager_top - [microns $pager_depth]}]
-set centre_top [expr {$pager_bottom - $channel}]
-set post_west [expr {$centre_west + 2 * ($centre_east - $centre_west) / 5}]
-set region_boxes(pager) [list [list $projection_west $pager_bottom $projection_east $pager_top]]
-for {set m 0} {$m < 2} {incr m} {
-    set upper [macro_box u_projection.gen_macro\[$m\].u_sram.u_macro]
-    set lower [macro_box u_projection.gen_macro\[[expr {$m + 1}]\].u_sram.u_macro]
-    lappend region_boxes(pager) [list $projection_west [expr {[$lower yMax] + $halo}] $projection_east \
-        [expr {[$upper yMin] - $halo}]]
-}
-set region_units(pager) {u_pager u_projection}
-set region_boxes(divider) [list \
-    [list $divider_west $band_bottom $calibration_east $band_top] \
-    [list $centre_west $centre_bottom [expr {$post_west - $channel}] $centre_top]]
-set region_units(divider) u_divider
-set region_boxes(post) [list [list $post_west $centre_bottom $centre_east $centre_top]]
-set region_units(post) {u_post u_segmenter}
-
-# East, above the average stack: the spike table, and the output logic in a strip along the egress pins. The average logic
-# has no region. The rows over the west part of its stack and beside it are left free for it, so that the lower
-# macro is reached through the west end of its pin channel and not along the die edge. The corner under the
-# projection stack keeps a channel, because the routes into the stack's pin channels pass it.
-set average_room [microns $average_depth]
-set east_bottom [expr {$centre_bottom + $average_room}]
-set average_beside [expr {$average_west - $halo - $average_room}]
-set table_west [expr {$projection_east + $halo + $channel}]
-set output_west [expr {$core_right - [microns $output_depth]}]
-set region_boxes(table) [list \
-    [list $average_west $east_bottom $table_west $centre_top] \
-    [list $table_west $east_bottom [expr {$output_west - $channel}] $core_top] \
-    [list [expr {$average_west + 2 * $average_room}] $centre_bottom [expr {$output_west - $channel}] $east_bottom]]
-set region_units(table) u_spike_table
-set region_boxes(output) [list [list $output_west $centre_bottom $core_right $core_top]]
-set region_units(output) {u_record_out u_spectrum_out u_stall}
-
-# South, between the south calibration pair and the average stack, behind the fabric pins
-set region_boxes(fabric) [list [list $centre_west $core_bottom [expr {$average_beside - $channel}] $average_top]]
-set region_units(fabric) {u_ahb u_fabric_cdc u_regs}
 
 # UNITS OF THE CELLS
 # A named cell belongs to the unit of its name. Every other cell takes, pass by pass, the unit that most of the
@@ -221,6 +141,29 @@ foreach name $region_names {
     odb::dbRegion_destroy $region($name)
 }
 
+# CLOCK GATES
+# Each gate goes to the middle of the registers it clocks, so that its own tree stays inside the group and the
+# free-running clock ends at the gate. It moves before the scan enable tree is planned, which reaches it too.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set x 0.0
+    set y 0.0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        if {!$found} continue
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+        incr sinks
+    }
+    if {!$sinks} continue
+    $inst setLocation [expr {round($x / $sinks)}] [expr {round($y / $sinks)}]
+    incr moved_gates
+}
+puts "place: $moved_gates clock gates moved to the middle of their registers"
+
 # SPARE CELLS
 # The groups go on a grid over the core, each at the nearest point outside the macros and their halos.
 # Legalization then spreads each group around its point.
@@ -266,6 +209,9 @@ source flow/stitch.tcl
 dict for {group insts} $spare_groups {
     foreach inst $insts { $inst setDoNotTouch 1 }
 }
+
+# SCAN ENABLE
+source flow/scan_enable.tcl
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

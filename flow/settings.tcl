@@ -68,16 +68,20 @@ set max_routing_layer Metal5
 set place_density 0.66
 set timing_driven 1
 set routability_driven 1
+set unit_regions none           ;# a plan in flow/regions, or none
+if {[info exists ::env(UNIT_REGIONS)]} { set unit_regions $::env(UNIT_REGIONS) }
 set region_channel 30.0        ;# left free between neighbouring unit regions
 set lane_gap 40.0              ;# calibration read registers between a macro's halo and its lanes
 set lane_depth 120.0
 set pager_depth 250.0          ;# pager and projection logic under the projection stack
 set average_depth 200.0        ;# rows over and beside the average stack left to its logic
 set output_depth 120.0         ;# output logic strip along the east edge
+set column_sum_width 380.0     ;# column sum at the west end of the band
 
 # CLOCK TREE
 set cluster_size 8              ;# the libraries' fanout limit
 set max_skew 0.2
+set clock_gate_cell sg13g2_slgcp_1
 set macro_clock_pin A_CLK
 set macro_clock_buffer sg13g2_buf_2
 
