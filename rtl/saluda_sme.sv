@@ -301,6 +301,7 @@ module saluda_sme #(
     .clk                (clk),
     .rst_n              (core_rst_n),
     .hold               (hold_centre),
+    .scan_en            (scan_en),
     .page_write         (page_write),
     .page_write_address (page_write_address),
     .page_write_data    (page_write_data),
@@ -439,6 +440,7 @@ module saluda_sme #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .hold           (hold_centre),
+    .scan_en        (scan_en),
     .update_valid   (update_valid),
     .update_bin     (update_bin),
     .update_value0  (update_value0),
@@ -511,6 +513,7 @@ module saluda_sme #(
     .spike_s1             (spike_s1),
     .spike_s2             (spike_s2),
     .table_clear          (table_clear),
+    .table_free           (table_free),
     .table_idle           (table_idle),
     .table_count          (table_count),
     .table_read_index     (table_read_index),
@@ -676,6 +679,7 @@ module saluda_sme #(
   sme_ahb u_ahb (
     .fab_clk           (fab_clk),
     .fab_rst_n         (fab_rst_n),
+    .scan_en           (scan_en),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
@@ -705,6 +709,7 @@ module saluda_sme #(
   sme_fabric_cdc u_fabric_cdc (
     .fab_clk           (fab_clk),
     .fab_rst_n         (fab_rst_n),
+    .scan_en           (scan_en),
     .core_reset_seen   (core_reset_seen),
     .write_push        (write_push),
     .write_address     (write_address),
@@ -738,6 +743,7 @@ module saluda_sme #(
   sme_regs u_regs (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .pixel_threshold     (pixel_threshold),
     .spike_threshold     (spike_threshold),
     .avg_shift           (avg_shift),

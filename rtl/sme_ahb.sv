@@ -2,6 +2,7 @@
 module sme_ahb (
   input  logic        fab_clk,
   input  logic        fab_rst_n,
+  input  logic        scan_en,
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -62,13 +63,19 @@ module sme_ahb (
   logic        write_q;
   logic [15:2] address_q;
   logic [3:0]  byte_enable_q;
+  logic        address_clk;
 
-  always_ff @(posedge fab_clk) begin
-    if (access) begin
-      write_q       <= ahb_hwrite;
-      address_q     <= ahb_haddr[15:2];
-      byte_enable_q <= byte_enable;
-    end
+  sme_clock_gate u_gate_address (
+    .clk         (fab_clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    write_q       <= ahb_hwrite;
+    address_q     <= ahb_haddr[15:2];
+    byte_enable_q <= byte_enable;
   end
 
   // DATA PHASE

@@ -3,6 +3,7 @@ module sme_average (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hold,
+  input  logic        scan_en,
 
   input  logic        update_valid,
   input  logic [9:0]  update_bin,
@@ -24,6 +25,8 @@ module sme_average (
   // edge of the post pass uses the port.
   logic        first_pair;
   logic        second_pair;
+  logic        low_clk;
+  logic        word_clk;
   logic [47:0] low_values;
   logic [95:0] word_values;
   logic [7:0]  word_index;
@@ -39,16 +42,29 @@ module sme_average (
     second_pair = update_valid && update_bin[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold && first_pair) begin
-      low_values <= {update_value1, update_value0};
-    end
-    if (!hold && second_pair) begin
-      word_values  <= {update_value1, update_value0, low_values};
-      word_index   <= update_bin[9:2];
-      word_shift   <= update_shift;
-      word_restart <= update_restart;
-    end
+  sme_clock_gate u_gate_low (
+    .clk         (clk),
+    .enable      (!hold && first_pair),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  sme_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (!hold && second_pair),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_values <= {update_value1, update_value0};
+  end
+
+  always_ff @(posedge word_clk) begin
+    word_values  <= {update_value1, update_value0, low_values};
+    word_index   <= update_bin[9:2];
+    word_shift   <= update_shift;
+    word_restart <= update_restart;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,6 +125,8 @@ module sme_average (
   logic [7:0]   macro_address;
   logic [127:0] macro_write_data;
   logic [127:0] macro_read_data;
+  logic         address_clk;
+  logic         write_data_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,17 +140,32 @@ module sme_average (
     end
   end
 
-  always_ff @(posedge clk) begin
+  sme_clock_gate u_gate_address (
+    .clk         (clk),
+    .enable      (issue_read || issue_write || issue_fabric),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  sme_clock_gate u_gate_write_data (
+    .clk         (clk),
+    .enable      (issue_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (issue_read) begin
       macro_address <= update_bin[9:2];
     end else if (issue_write) begin
       macro_address <= word_index;
-    end else if (issue_fabric) begin
+    end else begin
       macro_address <= avg_bin[9:2];
     end
-    if (issue_write) begin
-      macro_write_data <= new_word;
-    end
+  end
+
+  always_ff @(posedge write_data_clk) begin
+    macro_write_data <= new_word;
   end
 
   genvar m;
@@ -160,6 +193,8 @@ module sme_average (
   logic         save_valid;
   logic [127:0] save_data;
   logic         take;
+  logic         save_clk;
+  logic         average_clk;
 
   always_comb begin
     take = !hold && read_take;
@@ -181,16 +216,30 @@ module sme_average (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_fresh && !take) begin
-      save_data <= macro_read_data;
-    end
-    if (take) begin
-      average_word <= save_valid ? save_data : macro_read_data;
-    end
+  sme_clock_gate u_gate_save (
+    .clk         (clk),
+    .enable      (data_fresh && !take),
+    .test_enable (scan_en),
+    .gated_clk   (save_clk)
+  );
+
+  sme_clock_gate u_gate_average (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (average_clk)
+  );
+
+  always_ff @(posedge save_clk) begin
+    save_data <= macro_read_data;
+  end
+
+  always_ff @(posedge average_clk) begin
+    average_word <= save_valid ? save_data : macro_read_data;
   end
 
   // FABRIC READ
+  logic fabric_data_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,10 +257,15 @@ module sme_average (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fabric_fresh) begin
-      avg_rdata <= macro_read_data[32*fabric_lane +: 32];
-    end
+  sme_clock_gate u_gate_fabric_data (
+    .clk         (clk),
+    .enable      (fabric_fresh),
+    .test_enable (scan_en),
+    .gated_clk   (fabric_data_clk)
+  );
+
+  always_ff @(posedge fabric_data_clk) begin
+    avg_rdata <= macro_read_data[32*fabric_lane +: 32];
   end
 
   // ASSERTIONS
@@ -220,5 +274,11 @@ module sme_average (
   restart_stable_until_write: assert property (@(posedge clk) disable iff (!rst_n)
       write_wait || write_due |-> $stable(update_restart))
     else $error("average restart flag changed between a word's second pair and its write");
+
+  // The core's command response samples avg_rdata on the edge after its load, so a load on any other edge would
+  // reach no output. The data must still change only with a fabric read.
+  fabric_data_with_read: assert property (@(posedge clk) disable iff (!rst_n)
+      !fabric_fresh |=> $stable(avg_rdata))
+    else $error("average fabric read data changed on an edge that takes no fabric read");
 
 endmodule

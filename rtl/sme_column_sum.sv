@@ -21,6 +21,8 @@ module sme_column_sum (
   localparam logic [9:0] LAST_COLUMN = 10'd1023;
 
   logic                    sum_clk;
+  logic                    column_clk;
+  logic                    normalization_clk;
 
   logic                    half_valid;
   logic                    half_marker;
@@ -77,32 +79,49 @@ module sme_column_sum (
   end
 
   always_ff @(posedge sum_clk) begin
-    half_column <= pixel_column;
-    half_sum    <= half_sum_next;
+    half_sum <= half_sum_next;
   end
 
   // SUM OF EIGHT AND FIRST NORMALIZATION STAGE
   // The copy is loaded as the marker enters this stage, so the columns ahead of it keep the old normalization.
-  always_ff @(posedge sum_clk) begin
-    if (half_marker) begin
-      normalization <= shot_normalization;
-    end
+  sme_clock_gate u_normalization_gate (
+    .clk         (clk),
+    .enable      (~hold & half_marker),
+    .test_enable (scan_en),
+    .gated_clk   (normalization_clk)
+  );
+
+  always_ff @(posedge normalization_clk) begin
+    normalization <= shot_normalization;
   end
 
   assign column_sum = 19'(signed'(half_sum[0])) + 19'(signed'(half_sum[1]));
 
   always_ff @(posedge sum_clk) begin
-    product_column <= half_column;
-    product_low    <= column_sum * $signed({1'b0, normalization[7:0]}) + 28'sd16384;
-    product_high   <= column_sum * $signed({1'b0, normalization[15:8]});
+    product_low  <= column_sum * $signed({1'b0, normalization[7:0]}) + 28'sd16384;
+    product_high <= column_sum * $signed({1'b0, normalization[15:8]});
   end
 
   // SECOND NORMALIZATION STAGE WITH ROUNDING
   assign bin_next = 24'(((36'(product_high) <<< 8) + 36'(product_low)) >>> 15);
 
   always_ff @(posedge sum_clk) begin
-    bin_column <= product_column;
-    bin        <= bin_next;
+    bin <= bin_next;
+  end
+
+  // COLUMN COPIES
+  // The columns are read only behind their valid flags, so they move only while a column is in the stages.
+  sme_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (~hold & (pixel_valid | half_valid | product_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    half_column    <= pixel_column;
+    product_column <= half_column;
+    bin_column     <= product_column;
   end
 
 endmodule

@@ -105,7 +105,7 @@ module sme_divider (
 
     sme_clock_gate u_gate_step (
       .clk         (clk),
-      .enable      (~hold & (unit_load | unit_busy[u])),
+      .enable      (~hold & (unit_load | unit_busy[u] | ~rst_n)),
       .test_enable (scan_en),
       .gated_clk   (step_clk)
     );
@@ -117,20 +117,27 @@ module sme_divider (
       .gated_clk   (job_clk)
     );
 
+    // Busy and step change only while the step gate is open, so they share its clock, on which an edge without
+    // a load is a busy unit's step. The gate also opens during reset, because a simulation that starts with the
+    // reset already low gives them only clock edges.
+    always_ff @(posedge step_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        unit_busy[u] <= 1'b0;
+        step         <= '0;
+      end else if (unit_load) begin
+        unit_busy[u] <= 1'b1;
+        step         <= 5'd1;
+      end else begin
+        unit_busy[u] <= step != 5'(STEPS - 1);
+        step         <= step + 5'd1;
+      end
+    end
+
     always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
-        unit_busy[u]     <= 1'b0;
         unit_finished[u] <= 1'b0;
-        step             <= '0;
       end else begin
         unit_finished[u] <= unit_busy[u] & step == 5'(STEPS - 1);
-        if (unit_load) begin
-          unit_busy[u] <= 1'b1;
-          step         <= 5'd1;
-        end else if (unit_busy[u]) begin
-          unit_busy[u] <= step != 5'(STEPS - 1);
-          step         <= step + 5'd1;
-        end
       end
     end
 

@@ -2,6 +2,7 @@
 module sme_fabric_cdc (
   input  logic        fab_clk,
   input  logic        fab_rst_n,
+  input  logic        scan_en,
   output logic        core_reset_seen,
   input  logic        write_push,
   input  logic [14:2] write_address,
@@ -85,12 +86,12 @@ module sme_fabric_cdc (
   // code only, so a push cut by the asynchronous fabric reset can leave it only at its old or its new value. The
   // free slot at the pointer is written on every edge for the same reason, and the core reads a slot only after
   // the pointer has passed it.
-  logic [ENTRY_WIDTH-1:0] storage [8];
-  logic [3:0]             write_pointer_gray;
-  logic [3:0]             write_pointer;
-  logic [3:0]             write_pointer_next;
-  logic [3:0]             read_pointer_seen;
-  logic [3:0]             read_pointer_gray;
+  logic [7:0][ENTRY_WIDTH-1:0] storage;
+  logic [3:0]                  write_pointer_gray;
+  logic [3:0]                  write_pointer;
+  logic [3:0]                  write_pointer_next;
+  logic [3:0]                  read_pointer_seen;
+  logic [3:0]                  read_pointer_gray;
 
   assign write_pointer[3] = write_pointer_gray[3];
   assign write_pointer[2] = write_pointer[3] ^ write_pointer_gray[2];
@@ -107,9 +108,20 @@ module sme_fabric_cdc (
     end
   end
 
-  always_ff @(posedge fab_clk) begin
-    if (!write_full) begin
-      storage[write_pointer[2:0]] <= {write_address, write_data, write_byte_enable};
+  // Each slot is loaded on a clock of its own. The storage is a packed array, so that it is read as flops and
+  // not as a memory with eight write clocks.
+  for (genvar slot = 0; slot < 8; slot++) begin : gen_slot
+    logic slot_clk;
+
+    sme_clock_gate u_gate_slot (
+      .clk         (fab_clk),
+      .enable      (!write_full && write_pointer[2:0] == 3'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      storage[slot] <= {write_address, write_data, write_byte_enable};
     end
   end
 
@@ -195,6 +207,8 @@ module sme_fabric_cdc (
   logic        busy;
   logic        ack;
   logic [31:0] response;
+  logic        request_clk;
+  logic        response_rdata_clk;
 
   sme_sync #(.WIDTH(1)) u_busy_sync (
     .clk   (fab_clk),
@@ -225,19 +239,33 @@ module sme_fabric_cdc (
     end
   end
 
+  sme_clock_gate u_gate_request (
+    .clk         (fab_clk),
+    .enable      (request_start),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
   // Held from request_start until the core has answered and let busy fall
-  always_ff @(posedge fab_clk) begin
-    if (request_start) begin
-      request_write_q   <= request_write;
-      request_address_q <= request_address;
-      request_wdata_q   <= request_wdata;
-    end
+  always_ff @(posedge request_clk) begin
+    request_write_q   <= request_write;
+    request_address_q <= request_address;
+    request_wdata_q   <= request_wdata;
   end
 
-  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+  // The gate also opens while fab_rst_n is low, so that the register is reset on a clock edge even when
+  // fab_rst_n starts low and never falls.
+  sme_clock_gate u_gate_response_rdata (
+    .clk         (fab_clk),
+    .enable      (request_done | ~fab_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (response_rdata_clk)
+  );
+
+  always_ff @(posedge response_rdata_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       response_rdata <= '0;
-    end else if (request_done) begin
+    end else begin
       response_rdata <= response;
     end
   end
@@ -246,6 +274,8 @@ module sme_fabric_cdc (
   // busy covers the whole service, so a fabric side that dropped its request in a fabric reset waits for the
   // core to finish before it starts the next one.
   logic request_seen;
+  logic command_clk;
+  logic response_clk;
 
   sme_sync #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
@@ -275,19 +305,45 @@ module sme_fabric_cdc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_seen && !busy) begin
-      command_write   <= request_write_q;
-      command_address <= request_address_q;
-      command_wdata   <= request_wdata_q;
-    end
+  sme_clock_gate u_gate_command (
+    .clk         (clk),
+    .enable      (request_seen && !busy),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_write   <= request_write_q;
+    command_address <= request_address_q;
+    command_wdata   <= request_wdata_q;
   end
 
+  sme_clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (command_valid && command_done),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
   // The fabric side samples this after ack is seen, so the core reset leaves it alone
-  always_ff @(posedge clk) begin
-    if (command_valid && command_done) begin
-      response <= command_rdata;
-    end
+  always_ff @(posedge response_clk) begin
+    response <= command_rdata;
   end
+
+  // ASSERTIONS
+  // A register that the other clock samples changes only while the handshake keeps that side away from it, and
+  // a register that samples one loads only behind the synchronized level. A load on another edge could take a
+  // value while it changes.
+  request_held_for_core: assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
+      !request_idle |=> $stable({request_write_q, request_address_q, request_wdata_q}))
+    else $error("fabric request fields changed while the core may sample them");
+
+  command_behind_request: assert property (@(posedge clk) disable iff (!rst_n)
+      !(request_seen && !busy) |=> $stable({command_write, command_address, command_wdata}))
+    else $error("core command fields loaded without a newly seen request");
+
+  response_behind_ack: assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
+      !request_done |=> $stable(response_rdata))
+    else $error("fabric response loaded without a seen acknowledge");
 
 endmodule

@@ -36,25 +36,44 @@ module sme_fit (
   input  logic             result_taken_page
 );
 
-  logic pipeline_clk;
-
-  sme_clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (~hold),
-    .test_enable (scan_en),
-    .gated_clk   (pipeline_clk)
-  );
-
-  // JOB REGISTER
-
+  // CLOCK GATES
+  // The control gate is also open while rst_n is low. A reset that is already low when simulation starts has no
+  // falling edge, so its registers take the reset on a clock edge.
   logic job_page;
   logic job_accept;
+
+  logic control_clk;
+  logic sums_clk;
+  logic result_clk;
 
   always_comb begin
     job_accept = fit_job_valid && fit_job_ready;
   end
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  sme_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (~hold & (sums_valid | job_accept | fit_result_valid | result_taken | ~rst_n)),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  sme_clock_gate u_gate_sums (
+    .clk         (clk),
+    .enable      (~hold & sums_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sums_clk)
+  );
+
+  sme_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (~hold & fit_result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  // JOB REGISTER
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_job_valid <= 1'b0;
       job_page      <= 1'b0;
@@ -66,14 +85,12 @@ module sme_fit (
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    if (sums_valid) begin
-      fit_n   <= sums_n;
-      fit_sx  <= sums_sx;
-      fit_sxx <= sums_sxx;
-      fit_sy  <= sums_sy;
-      fit_sxy <= sums_sxy;
-    end
+  always_ff @(posedge sums_clk) begin
+    fit_n   <= sums_n;
+    fit_sx  <= sums_sx;
+    fit_sxx <= sums_sxx;
+    fit_sy  <= sums_sy;
+    fit_sxy <= sums_sxy;
   end
 
   // PAGES OF ACCEPTED JOBS
@@ -88,7 +105,7 @@ module sme_fit (
     result_page = queue_page[queue_read];
   end
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_page  <= '0;
       queue_write <= 1'b0;
@@ -106,7 +123,7 @@ module sme_fit (
 
   // RESULTS BY PAGE
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= '0;
     end else begin
@@ -120,13 +137,11 @@ module sme_fit (
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    if (fit_result_valid) begin
-      result_slope[result_page]      <= fit_slope;
-      result_intercept[result_page]  <= fit_intercept;
-      result_degenerate[result_page] <= fit_degenerate;
-      result_saturated[result_page]  <= fit_saturated;
-    end
+  always_ff @(posedge result_clk) begin
+    result_slope[result_page]      <= fit_slope;
+    result_intercept[result_page]  <= fit_intercept;
+    result_degenerate[result_page] <= fit_degenerate;
+    result_saturated[result_page]  <= fit_saturated;
   end
 
   // ASSERTIONS
@@ -140,5 +155,11 @@ module sme_fit (
   fit_never_saturates: assert property (@(posedge clk) disable iff (!rst_n)
       fit_result_valid |-> !fit_saturated)
     else $error("fit quotient clamped to 48 bits, FIT_SATURATED set");
+
+  // No bench run offers a fit result on a held edge, so the result gate's hold term is checked here instead.
+  fit_result_still_when_held: assert property (@(posedge clk) disable iff (!rst_n)
+      hold |=> {result_slope, result_intercept, result_degenerate, result_saturated} ===
+               $past({result_slope, result_intercept, result_degenerate, result_saturated}))
+    else $error("fit result changed on a held edge");
 
 endmodule

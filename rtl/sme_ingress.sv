@@ -60,6 +60,8 @@ module sme_ingress (
   logic [127:0] stage1_data;
 
   logic         pipeline_clk;
+  logic         column_clk;
+  logic         header_clk;
   logic         in_shot;               // header taken, columns of the shot still to come
   logic [9:0]   column_count;          // index of the next column to emit
   logic         header_waiting;        // header parked until padding ends and its page is free
@@ -149,19 +151,46 @@ module sme_ingress (
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
+      header_waiting <= 1'b0;
+      stage2_valid   <= 1'b0;
+      stage2_marker  <= 1'b0;
+      stage3_valid   <= 1'b0;
+      stage3_marker  <= 1'b0;
+    end else begin
+      header_waiting <= header_present & ~emit_marker;
+      stage2_valid   <= emit_bin;
+      stage2_marker  <= emit_marker;
+      stage3_valid   <= stage2_valid;
+      stage3_marker  <= stage2_marker;
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    stage2_pad    <= emit_pad;
+    stage2_pixels <= stage1_data;
+    stage3_pad    <= stage2_pad;
+    stage3_pixels <= stage2_pixels;
+  end
+
+  // COLUMN COUNT AND SHOT STATE
+  // The column copies are read only behind their valid flags and the read column only behind cal_read, so they
+  // move with the count and the stage behind it rather than on every edge. The gate also opens during reset,
+  // because a simulation that starts with the reset already low gives the reset flops no falling edge.
+  sme_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (~hold & (emit_marker | emit_bin | stage2_valid | ~rst_n)),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk or negedge rst_n) begin
+    if (!rst_n) begin
       in_shot         <= 1'b0;
       column_count    <= '0;
-      header_waiting  <= 1'b0;
       next_page       <= 1'b0;
       first_shot      <= 1'b1;
       store_truncated <= '0;
-      stage2_valid    <= 1'b0;
-      stage2_marker   <= 1'b0;
-      stage3_valid    <= 1'b0;
-      stage3_marker   <= 1'b0;
     end else begin
-      header_waiting <= header_present & ~emit_marker;
-
       if (emit_marker) begin
         in_shot <= 1'b1;
       end else if (emit_bin && last_column) begin
@@ -181,15 +210,26 @@ module sme_ingress (
       if (truncate) begin
         store_truncated[~next_page] <= 1'b1;
       end
-
-      stage2_valid  <= emit_bin;
-      stage2_marker <= emit_marker;
-      stage3_valid  <= stage2_valid;
-      stage3_marker <= stage2_marker;
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge column_clk) begin
+    // Equal to column_count after this edge, which is the column the next read is for
+    cal_read_column <= column_count + {9'd0, emit_bin};
+
+    stage2_column <= column_count;
+    stage3_column <= stage2_column;
+  end
+
+  // HEADER COPIES
+  sme_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (~hold & (emit_marker | park_header)),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (park_header) begin
       waiting_shot_id       <= stage1_data[31:0];
       waiting_normalization <= stage1_data[47:32];
@@ -199,16 +239,6 @@ module sme_ingress (
       lane_pixel_threshold <= pixel_threshold;
       shot_normalization   <= marker_normalization;
     end
-
-    // Equal to column_count after this edge, which is the column the next read is for
-    cal_read_column <= column_count + {9'd0, emit_bin};
-
-    stage2_pad    <= emit_pad;
-    stage2_column <= column_count;
-    stage2_pixels <= stage1_data;
-    stage3_pad    <= stage2_pad;
-    stage3_column <= stage2_column;
-    stage3_pixels <= stage2_pixels;
   end
 
   assign lane_valid  = stage3_valid;

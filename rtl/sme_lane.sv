@@ -21,6 +21,7 @@ module sme_lane (
 );
 
   logic               lane_clk;
+  logic               threshold_clk;
 
   logic               subtract_valid;
   logic               subtract_marker;
@@ -104,10 +105,15 @@ module sme_lane (
 
   // SATURATE AND THRESHOLD
   // The copy is loaded as the marker enters this stage, so the columns ahead of it keep the old threshold.
-  always_ff @(posedge lane_clk) begin
-    if (scaled_marker) begin
-      pixel_threshold <= in_pixel_threshold;
-    end
+  sme_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (~hold & scaled_marker),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    pixel_threshold <= in_pixel_threshold;
   end
 
   always_comb begin

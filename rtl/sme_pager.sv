@@ -29,32 +29,86 @@ module sme_pager (
   output logic [39:0]      sums_sxy
 );
 
-  logic pipeline_clk;
+  // CLOCK GATES
+  // The stage registers move while a bin, a marker or a last flag is in flight, and while the copies of the page
+  // still differ from it, which they also do after reset. The products and their operands are loaded only for
+  // bins inside a window, because the sums read nothing else from them.
+  // Gates of registers with an asynchronous reset are also open while rst_n is low. A reset that is already low
+  // when simulation starts has no falling edge, so those registers take it on a clock edge.
+  logic page;
+  logic stage_clk;
+  logic marker_clk;
+  logic word_clk;
+  logic operand_clk;
+  logic product_clk;
+  logic sums_clk;
+  logic in_window;
+  logic a_valid;
+  logic a_marker;
+  logic a_in_window;
+  logic b_marker;
+  logic b_last;
+  logic b_in_window;
 
-  sme_clock_gate u_clock_gate (
+  sme_clock_gate u_gate_stage (
     .clk         (clk),
-    .enable      (~hold),
+    .enable      (~hold & (bin_valid | bin_marker | a_valid | a_marker | b_marker | b_last | b_in_window |
+                           sums_valid | (page ^ sums_page) | ~rst_n)),
     .test_enable (scan_en),
-    .gated_clk   (pipeline_clk)
+    .gated_clk   (stage_clk)
+  );
+
+  sme_clock_gate u_gate_marker (
+    .clk         (clk),
+    .enable      (~hold & (bin_marker | ~rst_n)),
+    .test_enable (scan_en),
+    .gated_clk   (marker_clk)
+  );
+
+  sme_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (~hold & (bin_valid | ~rst_n)),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  sme_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (~hold & bin_valid & in_window),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  sme_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (~hold & a_in_window),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  sme_clock_gate u_gate_sums (
+    .clk         (clk),
+    .enable      (~hold & (b_marker | b_in_window | ~rst_n)),
+    .test_enable (scan_en),
+    .gated_clk   (sums_clk)
   );
 
   // PAGE AND WINDOWS
 
-  // The page resets to 1 so that the first marker after reset selects page 0.
-  logic       page;
   logic [9:0] window_a_first;
   logic [9:0] window_a_last;
   logic [9:0] window_b_first;
   logic [9:0] window_b_last;
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  // The page resets to 1 so that the first marker after reset selects page 0.
+  always_ff @(posedge marker_clk or negedge rst_n) begin
     if (!rst_n) begin
       page           <= 1'b1;
       window_a_first <= '0;
       window_a_last  <= '0;
       window_b_first <= '0;
       window_b_last  <= '0;
-    end else if (bin_marker) begin
+    end else begin
       page           <= ~page;
       window_a_first <= store_window_a_first[~page];
       window_a_last  <= store_window_a_last[~page];
@@ -62,8 +116,6 @@ module sme_pager (
       window_b_last  <= store_window_b_last[~page];
     end
   end
-
-  logic in_window;
 
   always_comb begin
     in_window = ((bin_column >= window_a_first) && (bin_column <= window_a_last)) ||
@@ -74,35 +126,36 @@ module sme_pager (
 
   // Bins shift in from the top, so after bin 8w+7 the register holds bin 8w+k at [24k+23:24k]. The word
   // stays in place for the edge on which the projection takes it.
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge word_clk) begin
     if (bin_valid) begin
       page_write_data <= {bin, page_write_data[191:24]};
     end
   end
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
-      page_write         <= 1'b0;
-      page_write_address <= '0;
+      page_write <= 1'b0;
     end else begin
       page_write <= bin_valid && (bin_column[2:0] == 3'd7);
-      if (bin_valid) begin
-        page_write_address <= {page, bin_column[9:3]};
-      end
+    end
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_write_address <= '0;
+    end else begin
+      page_write_address <= {page, bin_column[9:3]};
     end
   end
 
   // STAGE A: INPUT REGISTER
 
-  logic        a_valid;
-  logic        a_marker;
   logic        a_last;
   logic        a_page;
-  logic        a_in_window;
   logic [9:0]  a_x;
   logic [23:0] a_y;
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid     <= 1'b0;
       a_marker    <= 1'b0;
@@ -118,25 +171,20 @@ module sme_pager (
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    if (bin_valid) begin
-      a_x <= bin_column;
-      a_y <= bin;
-    end
+  always_ff @(posedge operand_clk) begin
+    a_x <= bin_column;
+    a_y <= bin;
   end
 
   // STAGE B: PRODUCTS
 
-  logic               b_marker;
-  logic               b_last;
   logic               b_page;
-  logic               b_in_window;
   logic [9:0]         b_x;
   logic signed [23:0] b_y;
   logic [19:0]        b_xx;
   logic signed [33:0] b_xy;
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       b_marker    <= 1'b0;
       b_last      <= 1'b0;
@@ -156,18 +204,16 @@ module sme_pager (
     product_xy = 34'(signed'({1'b0, a_x})) * 34'(signed'(a_y));
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    if (a_valid) begin
-      b_x  <= a_x;
-      b_y  <= a_y;
-      b_xx <= a_x * a_x;
-      b_xy <= product_xy;
-    end
+  always_ff @(posedge product_clk) begin
+    b_x  <= a_x;
+    b_y  <= a_y;
+    b_xx <= a_x * a_x;
+    b_xy <= product_xy;
   end
 
   // STAGE C: ACCUMULATORS
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  always_ff @(posedge sums_clk or negedge rst_n) begin
     if (!rst_n) begin
       sums_n   <= '0;
       sums_sx  <= '0;
@@ -180,7 +226,7 @@ module sme_pager (
       sums_sxx <= '0;
       sums_sy  <= '0;
       sums_sxy <= '0;
-    end else if (b_in_window) begin
+    end else begin
       sums_n   <= sums_n + 11'd1;
       sums_sx  <= sums_sx + 20'(b_x);
       sums_sxx <= sums_sxx + 30'(b_xx);
@@ -189,7 +235,7 @@ module sme_pager (
     end
   end
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       sums_valid <= 1'b0;
       sums_page  <= 1'b0;

@@ -51,15 +51,6 @@ module sme_post (
   output logic             page_released_index
 );
 
-  logic pipeline_clk;
-
-  sme_clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (~hold),
-    .test_enable (scan_en),
-    .gated_clk   (pipeline_clk)
-  );
-
   // SCHEDULE
 
   logic       pass_active;
@@ -70,6 +61,7 @@ module sme_post (
   logic       pairing;
   logic [8:0] pair_count;
   logic       pair_take;
+  logic       p1_valid;
   logic       p2_valid;
   logic       p2_last;
 
@@ -78,7 +70,61 @@ module sme_post (
     pair_take = start_delay[3] || pairing;
   end
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  // CLOCK GATES
+  // The control registers of a pass change only from its start until the edge after its last P3 output, and
+  // awaiting_records covers that edge. Every other group is gated by the condition that loads it.
+  // Gates of registers with an asynchronous reset are also open while rst_n is low. A reset that is already low
+  // when simulation starts has no falling edge, so those registers take it on a clock edge.
+  logic pass_clk;
+  logic bank_clk;
+  logic pair_clk;
+  logic baseline_clk;
+  logic update_clk;
+  logic output_clk;
+
+  sme_clock_gate u_gate_pass (
+    .clk         (clk),
+    .enable      (~hold & (start | pass_active | awaiting_records | ~rst_n)),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  sme_clock_gate u_gate_bank (
+    .clk         (clk),
+    .enable      (~hold & (start | ~rst_n)),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  sme_clock_gate u_gate_pair (
+    .clk         (clk),
+    .enable      (~hold & pair_take),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  sme_clock_gate u_gate_baseline (
+    .clk         (clk),
+    .enable      (~hold & (start_delay[0] | p1_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (baseline_clk)
+  );
+
+  sme_clock_gate u_gate_update (
+    .clk         (clk),
+    .enable      (~hold & p1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  sme_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (~hold & p2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_active         <= 1'b0;
       awaiting_records    <= 1'b0;
@@ -118,7 +164,7 @@ module sme_post (
   logic [22:0] bank_threshold;
   logic [3:0]  bank_avg_shift;
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_shot_id        <= '0;
       bank_slope          <= '0;
@@ -129,7 +175,7 @@ module sme_post (
       bank_avg_restarted  <= 1'b0;
       bank_threshold      <= 23'd1;
       bank_avg_shift      <= '0;
-    end else if (start) begin
+    end else begin
       bank_shot_id        <= store_shot_id[pass_page];
       bank_slope          <= result_slope[pass_page];
       bank_intercept      <= result_intercept[pass_page];
@@ -149,7 +195,7 @@ module sme_post (
   logic [1:0] read_phase;
   logic [6:0] read_word;
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading           <= 1'b0;
       read_phase        <= '0;
@@ -178,14 +224,13 @@ module sme_post (
   // P1: UNPACK
 
   // Word w sits in the read-data register from t = 4w+3 to 4w+7, and pair j of it is taken on t = 4w+4+j.
-  logic        p1_valid;
   logic        p1_first;
   logic        p1_last;
   logic [9:0]  p1_bin;
   logic [23:0] p1_y0;
   logic [23:0] p1_y1;
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       pairing    <= 1'b0;
       pair_count <= '0;
@@ -203,12 +248,10 @@ module sme_post (
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    if (pair_take) begin
-      p1_bin <= {pair_count, 1'b0};
-      p1_y0  <= page_read_data[48*pair_count[1:0] +: 24];
-      p1_y1  <= page_read_data[48*pair_count[1:0] + 24 +: 24];
-    end
+  always_ff @(posedge pair_clk) begin
+    p1_bin <= {pair_count, 1'b0};
+    p1_y0  <= page_read_data[48*pair_count[1:0] +: 24];
+    p1_y1  <= page_read_data[48*pair_count[1:0] + 24 +: 24];
   end
 
   // BASELINE
@@ -225,11 +268,11 @@ module sme_post (
     baseline_origin = (60'(signed'(bank_intercept)) <<< 8) + 60'sd32768;
   end
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge baseline_clk) begin
     if (start_delay[0]) begin
       baseline_even <= baseline_origin;
       baseline_odd  <= baseline_origin + slope_wide;
-    end else if (p1_valid) begin
+    end else begin
       baseline_even <= baseline_even + (slope_wide <<< 1);
       baseline_odd  <= baseline_odd + (slope_wide <<< 1);
     end
@@ -261,7 +304,7 @@ module sme_post (
 
   logic p2_first;
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       p2_valid <= 1'b0;
       p2_first <= 1'b0;
@@ -273,12 +316,10 @@ module sme_post (
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    if (p1_valid) begin
-      update_bin    <= p1_bin;
-      update_value0 <= corrected0;
-      update_value1 <= corrected1;
-    end
+  always_ff @(posedge update_clk) begin
+    update_bin    <= p1_bin;
+    update_value0 <= corrected0;
+    update_value1 <= corrected1;
   end
 
   always_comb begin
@@ -297,7 +338,7 @@ module sme_post (
     pass1 = !update_value1[23] && (update_value1[22:0] >= bank_threshold);
   end
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       post_valid <= 1'b0;
       post_first <= 1'b0;
@@ -309,12 +350,10 @@ module sme_post (
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    if (p2_valid) begin
-      post_bin <= update_bin;
-      post_t0  <= pass0 ? update_value0[22:0] : '0;
-      post_t1  <= pass1 ? update_value1[22:0] : '0;
-    end
+  always_ff @(posedge output_clk) begin
+    post_bin <= update_bin;
+    post_t0  <= pass0 ? update_value0[22:0] : '0;
+    post_t1  <= pass1 ? update_value1[22:0] : '0;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module sme_projection (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         hold,
+  input  logic         scan_en,
 
   input  logic         page_write,
   input  logic [7:0]   page_write_address,
@@ -21,6 +22,7 @@ module sme_projection (
 
   logic issue_read;
   logic issue_write;
+  logic buffer_clk;
 
   always_comb begin
     issue_read  = !hold && page_read;
@@ -39,11 +41,16 @@ module sme_projection (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold && page_write && (page_read || buffer_valid)) begin
-      buffer_address <= page_write_address;
-      buffer_data    <= page_write_data;
-    end
+  sme_clock_gate u_gate_buffer (
+    .clk         (clk),
+    .enable      (!hold && page_write && (page_read || buffer_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_address <= page_write_address;
+    buffer_data    <= page_write_data;
   end
 
   // MACRO PINS
@@ -55,6 +62,8 @@ module sme_projection (
   logic [7:0]   macro_address;
   logic [191:0] macro_write_data;
   logic [191:0] macro_read_data;
+  logic         address_clk;
+  logic         write_data_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,15 +77,30 @@ module sme_projection (
     end
   end
 
-  always_ff @(posedge clk) begin
+  sme_clock_gate u_gate_address (
+    .clk         (clk),
+    .enable      (issue_read || issue_write),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  sme_clock_gate u_gate_write_data (
+    .clk         (clk),
+    .enable      (issue_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (issue_read) begin
       macro_address <= page_read_address;
-    end else if (issue_write) begin
+    end else begin
       macro_address <= buffer_valid ? buffer_address : page_write_address;
     end
-    if (issue_write) begin
-      macro_write_data <= buffer_valid ? buffer_data : page_write_data;
-    end
+  end
+
+  always_ff @(posedge write_data_clk) begin
+    macro_write_data <= buffer_valid ? buffer_data : page_write_data;
   end
 
   genvar m;
@@ -102,6 +126,7 @@ module sme_projection (
   // loaded no earlier than m+2. A save register is therefore not needed here.
   logic read_wait;
   logic read_take;
+  logic read_data_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,10 +138,15 @@ module sme_projection (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold && read_take) begin
-      page_read_data <= macro_read_data;
-    end
+  sme_clock_gate u_gate_read_data (
+    .clk         (clk),
+    .enable      (!hold && read_take),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    page_read_data <= macro_read_data;
   end
 
 endmodule

@@ -63,9 +63,16 @@ module sme_record_out (
   logic        side_clk;
   logic        word_clk;
 
+  // Every control register is still from the edge after a shot's last word until its spectrum arrives. The
+  // table clear pulse is the one that moves on that edge, and a shot is waiting or running until then.
+  // Gates of registers with an asynchronous reset are also open while rst_n is low. A reset that is already low
+  // when simulation starts has no falling edge, so those registers take it on a clock edge.
+  logic        waiting;
+  logic        running;
+
   sme_clock_gate u_gate_control (
     .clk         (clk),
-    .enable      (~hold),
+    .enable      (~hold & (spectrum_valid | waiting | running | table_clear | ~rst_n)),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -94,8 +101,6 @@ module sme_record_out (
   // SHOT CONTROL
   // The shot starts once the table has inserted its last spike. It ends on the edge that forms the last word,
   // and only then is the table cleared and released for the next post pass.
-  logic       waiting;
-  logic       running;
   logic [6:0] kept;
   logic [1:0] header_step;
   logic       finish;
@@ -325,6 +330,12 @@ module sme_record_out (
   logic [1:0]  queue_remain;
   logic [1:0]  queue_next;
   logic [64:0] incoming;
+  logic        output_load;
+  logic        near_load;
+  logic        far_load;
+  logic        output_clk;
+  logic        near_clk;
+  logic        far_clk;
 
   always_comb begin
     incoming     = {word_data_last, word_data};
@@ -335,31 +346,60 @@ module sme_record_out (
     queue_next   = queue_remain + 2'(queue_take);
     rec_stall    = (queue_valid[0] & ~rec_ready) | (queue_next == 2'd3);
     records_done = queue_take & word_data_last;
+    output_load  = (queue_take & (queue_remain == 2'd0)) | queue_fire;
+    near_load    = (queue_take & (queue_remain == 2'd1)) | queue_fire;
+    far_load     = queue_take & (queue_remain == 2'd2);
   end
+
+  sme_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (output_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  sme_clock_gate u_gate_near (
+    .clk         (clk),
+    .enable      (near_load),
+    .test_enable (scan_en),
+    .gated_clk   (near_clk)
+  );
+
+  sme_clock_gate u_gate_far (
+    .clk         (clk),
+    .enable      (far_load),
+    .test_enable (scan_en),
+    .gated_clk   (far_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_valid  <= '0;
-      output_entry <= '0;
+      queue_valid <= '0;
     end else begin
       queue_valid <= {queue_next == 2'd3, queue_next >= 2'd2, queue_next != 2'd0};
-      if (queue_take && queue_remain == 2'd0) begin
-        output_entry <= incoming;
-      end else if (queue_fire) begin
-        output_entry <= skid_near;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_entry <= '0;
+    end else if (queue_take && queue_remain == 2'd0) begin
+      output_entry <= incoming;
+    end else begin
+      output_entry <= skid_near;
+    end
+  end
+
+  always_ff @(posedge near_clk) begin
     if (queue_take && queue_remain == 2'd1) begin
       skid_near <= incoming;
-    end else if (queue_fire) begin
+    end else begin
       skid_near <= skid_far;
     end
-    if (queue_take && queue_remain == 2'd2) begin
-      skid_far <= incoming;
-    end
+  end
+
+  always_ff @(posedge far_clk) begin
+    skid_far <= incoming;
   end
 
   assign rec_valid = queue_valid[0];

@@ -2,6 +2,7 @@
 module sme_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic [15:0] pixel_threshold,
   output logic [22:0] spike_threshold,
   output logic [3:0]  avg_shift,
@@ -69,35 +70,25 @@ module sme_regs (
   assign register_index      = command_address[5:2];
 
   // MEMORY ACCESSES
+  logic access_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= STATE_IDLE;
-      fab_request     <= 1'b0;
-      fab_write       <= 1'b0;
-      fab_address     <= '0;
-      fab_wdata       <= '0;
-      fab_byte_enable <= '0;
-      avg_request     <= 1'b0;
-      avg_bin         <= '0;
+      state       <= STATE_IDLE;
+      fab_request <= 1'b0;
+      avg_request <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE: begin
           if (start_drain) begin
-            state           <= STATE_CAL_WRITE;
-            fab_request     <= 1'b1;
-            fab_write       <= 1'b1;
-            fab_address     <= {entry_address, 2'b00};
-            fab_wdata       <= entry_data;
-            fab_byte_enable <= entry_byte_enable;
+            state       <= STATE_CAL_WRITE;
+            fab_request <= 1'b1;
           end else if (start_command && command_calibration) begin
-            state           <= STATE_CAL_READ;
-            fab_request     <= 1'b1;
-            fab_write       <= 1'b0;
-            fab_address     <= {command_address[14:2], 2'b00};
+            state       <= STATE_CAL_READ;
+            fab_request <= 1'b1;
           end else if (start_command && command_average) begin
             state       <= STATE_AVG_READ;
             avg_request <= 1'b1;
-            avg_bin     <= command_address[11:2];
           end
         end
         STATE_CAL_WRITE,
@@ -117,11 +108,49 @@ module sme_regs (
     end
   end
 
+  // Every gate in this unit also opens while rst_n is low, so that its registers are reset on a clock edge
+  // even when rst_n starts low and never falls.
+  sme_clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (start_drain | start_command | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fab_write       <= 1'b0;
+      fab_address     <= '0;
+      fab_wdata       <= '0;
+      fab_byte_enable <= '0;
+      avg_bin         <= '0;
+    end else if (start_drain) begin
+      fab_write       <= 1'b1;
+      fab_address     <= {entry_address, 2'b00};
+      fab_wdata       <= entry_data;
+      fab_byte_enable <= entry_byte_enable;
+    end else if (start_command && command_calibration) begin
+      fab_write   <= 1'b0;
+      fab_address <= {command_address[14:2], 2'b00};
+    end else if (start_command && command_average) begin
+      avg_bin <= command_address[11:2];
+    end
+  end
+
   assign entry_pop   = state == STATE_CAL_WRITE && fab_ack;
   assign entry_taken = state == STATE_CAL_WRITE;
 
   // SETTINGS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic settings_clk;
+
+  sme_clock_gate u_gate_settings (
+    .clk         (clk),
+    .enable      (register_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_threshold <= 16'd0;
       spike_threshold <= 23'd1;
@@ -130,7 +159,7 @@ module sme_regs (
       window_a_last   <= 10'd63;
       window_b_first  <= 10'd960;
       window_b_last   <= 10'd1023;
-    end else if (register_write) begin
+    end else begin
       case (register_index)
         4'h2: pixel_threshold <= command_wdata[15:0];
         4'h3: spike_threshold <= command_wdata[22:0];
@@ -170,6 +199,7 @@ module sme_regs (
   logic [31:0] records;
   logic [15:0] dropped;
   logic [15:0] truncated;
+  logic        counters_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,7 +215,14 @@ module sme_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  sme_clock_gate u_gate_counters (
+    .clk         (clk),
+    .enable      (header_accepted_q | records_done_q | framing_dropped_q | framing_truncated_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (counters_clk)
+  );
+
+  always_ff @(posedge counters_clk or negedge rst_n) begin
     if (!rst_n) begin
       shots     <= '0;
       records   <= '0;

@@ -101,7 +101,25 @@ module sme_spectrum_out (
   end
 
   always_ff @(posedge clk) begin
-    entry_bin <= next_bin;
+    entry_bin[0] <= next_bin[0];
+  end
+
+  // SKID ENTRIES
+  // The bin of a skid entry is clocked only when the entry will hold a beat, so an empty one keeps a stale bin
+  // instead of following the transport register. Only the output register drives the port while empty.
+  for (genvar i = 1; i < DEPTH; i++) begin : gen_skid
+    logic skid_clk;
+
+    sme_clock_gate u_gate_skid (
+      .clk         (clk),
+      .enable      (next_valid[i] & (pop | ~entry_valid[i])),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      entry_bin[i] <= next_bin[i];
+    end
   end
 
   // PORT

@@ -15,6 +15,7 @@ module sme_spike_table #(
   input  logic [53:0] spike_s2,
 
   input  logic        table_clear,
+  input  logic        table_free,
   output logic        table_idle,
   output logic [6:0]  table_count,
 
@@ -40,6 +41,8 @@ module sme_spike_table #(
   logic [3:0] insert_valid;   // one copy per quarter
   logic       control_clk;
   logic       broadcast_clk;
+  logic       occupancy_clk;
+  logic       read_clk;
 
   sme_clock_gate u_gate_control (
     .clk         (clk),
@@ -122,11 +125,20 @@ module sme_spike_table #(
   end
 
   // OCCUPANCY
+  // The valid flags and the count change only on an insertion or a clear. Their gate also opens during reset,
+  // because a simulation that starts with the reset already low gives them no falling edge, only clock edges.
   logic [6:0] count_kept;
 
   assign count_kept = table_clear ? 7'd0 : table_count;
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  sme_clock_gate u_gate_occupancy (
+    .clk         (clk),
+    .enable      (~hold & ((|insert_valid) | table_clear | ~rst_n)),
+    .test_enable (scan_en),
+    .gated_clk   (occupancy_clk)
+  );
+
+  always_ff @(posedge occupancy_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
       table_count <= 7'd0;
@@ -137,7 +149,9 @@ module sme_spike_table #(
   end
 
   // READ PORT
-  // An index past the kept entries reads zeros, because the slot contents have no reset.
+  // An index past the kept entries reads zeros, because the slot contents have no reset. The record unit reads
+  // the table only while it holds it with table_free low, and asks for no read on the edge that frees it, so the
+  // read word moves only then.
   spike_t      read_source [64];
   logic [63:0] read_live;
   spike_t      read_word;
@@ -152,7 +166,14 @@ module sme_spike_table #(
     end
   end
 
-  always_ff @(posedge control_clk) begin
+  sme_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (~hold & ~table_free),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_word <= read_live[table_read_index] ? read_source[table_read_index] : '0;
   end
 
@@ -161,5 +182,10 @@ module sme_spike_table #(
   assign table_read_s0 = read_word.s0;
   assign table_read_s1 = read_word.s1;
   assign table_read_s2 = read_word.s2;
+
+  // ASSERTIONS
+  // A read asked for while the table is free would find the read word's gate shut.
+  read_while_held: assert property (@(posedge clk) disable iff (!rst_n) $changed(table_read_index) |-> !table_free)
+    else $error("spike table read index moved while the table is free, index %0d", table_read_index);
 
 endmodule
