@@ -32,7 +32,20 @@ detailed_placement
 
 # CLOCK TREES
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+if {$clock_tree_style eq "trunk"} {
+    # The trees behind the gates are built first, each inside its register group, and the trunk from the clock
+    # pins to the gates and the free registers after them, balanced against the gates' own trees.
+    set gated_nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+            lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+    clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cluster_size -max_skew $max_skew
+    clock_tree_synthesis -clk_nets {clk fab_clk} -sink_clustering_size $cluster_size -max_skew $max_skew
+} else {
+    clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+}
 
 # The buffers come out again and each SRAM clock pin takes the leaf net of its buffer, so the SRAM is clocked with
 # the registers of that leaf and not one buffer later.

@@ -79,6 +79,8 @@ set output_depth 120.0         ;# output logic strip along the east edge
 set column_sum_width 380.0     ;# column sum at the west end of the band
 
 # CLOCK TREE
+set clock_tree_style single     ;# single call, or trunk: the gated trees first, then the trunk
+if {[info exists ::env(CLOCK_TREE)]} { set clock_tree_style $::env(CLOCK_TREE) }
 set cluster_size 8              ;# the libraries' fanout limit
 set max_skew 0.2
 set clock_gate_cell sg13g2_slgcp_1
