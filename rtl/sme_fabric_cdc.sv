@@ -253,17 +253,30 @@ module sme_fabric_cdc (
     request_wdata_q   <= request_wdata;
   end
 
-  // The gate also opens while fab_rst_n is low, so that the register is reset on a clock edge even when
-  // fab_rst_n starts low and never falls.
+  // The gate also opens while the fabric reset is held and on the edge after its release, so that the register
+  // is reset on a clock edge even when fab_rst_n starts low and never falls. The pin itself stays out of the
+  // enable, so that it is timed as a reset only.
+  logic response_clear;
+
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      response_clear <= 1'b1;
+    end else begin
+      response_clear <= 1'b0;
+    end
+  end
+
   sme_clock_gate u_gate_response_rdata (
     .clk         (fab_clk),
-    .enable      (request_done | ~fab_rst_n),
+    .enable      (request_done | response_clear),
     .test_enable (scan_en),
     .gated_clk   (response_rdata_clk)
   );
 
   always_ff @(posedge response_rdata_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
+      response_rdata <= '0;
+    end else if (response_clear) begin
       response_rdata <= '0;
     end else begin
       response_rdata <= response;
