@@ -25,10 +25,18 @@ proc clock_port {iterm} {
     return ""
 }
 
+# Spare registers sit behind gates that are closed in every mode the timer sees, so a chain through them would
+# leave the next flop's scan input untimed. They stay off the chains, with their scan input on their own tied data.
 set domain_flops(clk) {}
 set domain_flops(fab_clk) {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match gen_spare* [$inst getName]]} {
+        [$inst findITerm SCD] connect [[$inst findITerm D] getNet]
+        incr spare_flops
+        continue
+    }
     set port [clock_port [$inst findITerm CLK]]
     if {![info exists domain_flops($port)]} {
         error "stitch: [$inst getName] is clocked from '$port'"
@@ -135,3 +143,4 @@ for {set chain 0} {$chain < 8} {incr chain} {
     stitch_chain $block $chain [lrange $core_flops $first [expr {$first + $chain_length - 1}]]
 }
 stitch_chain $block 8 [serpentine $domain_flops(fab_clk)]
+puts "stitch: $spare_flops spare flops left off the chains"

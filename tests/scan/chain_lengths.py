@@ -118,8 +118,13 @@ for chain in range(CHAINS):
     inversions.append(int(inverted))
 
 # COVERAGE
-left = sorted(set(flop_output) - on_chain)
-print(f"scan flops: {len(flop_output)}, on chains: {len(on_chain)}")
+# Spare registers are left off the chains by the stitch, since their gates stay closed in every timed mode.
+spare = {name for name in flop_output if name.startswith("gen_spare[")}
+left = sorted(set(flop_output) - on_chain - spare)
+print(f"scan flops: {len(flop_output)}, on chains: {len(on_chain)}, spare registers off the chains: {len(spare)}")
+if spare & on_chain:
+    print(f"FAIL: {len(spare & on_chain)} spare registers on a chain, first {sorted(spare & on_chain)[0]}")
+    failed = True
 if left:
     print(f"FAIL: {len(left)} scan flops on no chain, first {left[0]}")
     failed = True
