@@ -20,6 +20,34 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $report_dir/$top.spef
 read_spef $report_dir/$top.spef
 
+# SETUP PATHS
+# A driver sized on the global route can meet a longer wire after detailed routing, and the extracted slack then
+# falls under the release's margin. On each path under the margin, a driver whose output slew is over the limit
+# takes the next drive strength of its cell, so that no cell is added; a sized cell may move in legalization, and
+# its nets are routed again.
+set eco_setup_margin 0.35
+set eco_slew_limit 0.3
+set resized {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -sort_by_slack -unique_paths_to_endpoint \
+    -slack_max $eco_setup_margin] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $eco_slew_limit} continue
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || $inst in $resized} continue
+        if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family drive]} continue
+        foreach larger {2 4 8 16} {
+            if {$larger <= $drive || ![llength [get_lib_cells -quiet */${family}_$larger]]} continue
+            puts [format "eco: setup %.3f ns, %s %s to %s_%d" [get_property $path slack] [$inst getName] \
+                [[$inst getMaster] getName] $family $larger]
+            replace_cell [get_cells [get_full_name [get_cells -of_objects $pin]]] ${family}_$larger
+            lappend resized $inst
+            break
+        }
+    }
+}
+puts "eco: [llength $resized] cells sized for setup"
+
 # HOLD ENDPOINTS
 # The chip's own clock tree can read hold inside the block a few ps worse than the block alone, so every endpoint
 # is brought to the ECO's hold margin in both modes: 20 ps for the chip, 20 ps for the extraction and 10 ps spare.
@@ -46,7 +74,14 @@ proc hold_endpoints {} {
 
 set endpoints [hold_endpoints]
 set touched [dict create]
-set added {}
+set added $resized
+foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            dict set touched [[$iterm getNet] getName] 1
+        }
+    }
+}
 set index 0
 dict for {pin slack} $endpoints {
     puts [format "eco: hold %.1f ps at %s" [expr {$slack * 1e12}] $pin]
@@ -69,7 +104,7 @@ dict for {pin slack} $endpoints {
 puts "eco: $index delay cells"
 
 # LEGALIZATION
-# Only the delay cells move; every other cell is held where it is.
+# Only the delay cells and the sized cells move; every other cell is held where it is.
 remove_fillers
 set held {}
 foreach inst [$block getInsts] {
