@@ -694,6 +694,31 @@ $(REGION_DIR)/%/summary.txt: $(BUILD)/pdn/$(TOP).odb
 	    grep -h "^timing func" $(@D)/flow.log | tail -2; \
 	    grep -h "^figures:" $(@D)/power.log; } > $@
 
+# CLOCK TREE STYLES
+# Each style of the clock tree stage is built from this build's placement in a folder of its own, reported by
+# group and taken through the sign-off command's power check, for the clock record (make -j 2 clock-trees).
+CLOCK_STYLES := single trunk
+CLOCK_DIR := $(BUILD)/clock-trees
+
+.PHONY: clock-trees
+clock-trees: $(addprefix $(CLOCK_DIR)/,$(addsuffix /summary.txt,$(CLOCK_STYLES)))
+	@cat $^
+
+$(CLOCK_DIR)/%/summary.txt: $(BUILD)/place/$(TOP).odb
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -a $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(@D)/
+	@ln -sfn $(abspath $(BEFORE)) $(@D)/release-1.1
+	CLOCK_TREE=$* $(MAKE) --no-print-directory BUILD=$(@D) PNR_THREADS=4 finish > $(@D)/flow.log 2>&1 || \
+	    { tail -20 $(@D)/flow.log; exit 1; }
+	$(MAKE) --no-print-directory BUILD=$(@D) report-clocks >> $(@D)/flow.log 2>&1 || { tail -20 $(@D)/flow.log; exit 1; }
+	signoff run $(RELEASE_TOML) --only power -D synth=$(@D)/synth -D final=$(@D)/final --out $(@D)/signoff-power -j 2 \
+	    > $(@D)/power.log 2>&1 || { tail -20 $(@D)/power.log; exit 1; }
+	$(PYTHON) scripts/power_table.py --run $(@D)/signoff-power --output $(@D)/power-tables.rst
+	@{ echo "clock tree $*"; \
+	    grep -h "^clocks " $(@D)/flow.log; \
+	    grep -h "^timing func" $(@D)/flow.log | tail -2; \
+	    grep -h "^figures:" $(@D)/power.log; } > $@
+
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := function finish check-floorplan test-check-floorplan early views layout-check cut-write test-cut-write \
