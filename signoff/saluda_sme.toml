@@ -2,7 +2,7 @@ include = "signoff/saluda_sme.limits.toml"
 design = "design.json"
 patience = 4
 
-# Release 2.0. make builds what this file names, and release 1.1's start from that release's commit.
+# Release 2.1. make builds what this file names, and release 1.1's start from that release's commit.
 [vars]
 release = "build/release-1.1/build/pdn"
 synth = "build/synth"
@@ -142,13 +142,13 @@ committed = "views/*.lib"
 built = "build/views/*.lib"
 
 # DROP-IN REPLACEMENT
-# Release 2.0 is built afresh from its RTL, but the chip places it where release 1.1 stood. The start is release
-# 1.1's layout after its power grid, rebuilt by make from that release's commit; its ports, pins, pin order and
-# outline are set by then and stay so through its flow.
+# Release 2.1 is built afresh from its RTL, but the chip places it where releases 1.1 and 2.0 stood, whose ports,
+# pins, pin order and outline are the same. The start is release 1.1's layout after its power grid, rebuilt by make
+# from that release's commit; those four are set by then and stay so through its flow.
 [frozen]
 start = "$release/saluda_sme.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is a drop-in replacement for release 1.1 at chip level"
+reason = "release 2.1 is a drop-in replacement for release 2.0, whose ports, pins, pin order and outline are release 1.1's"
 
 # TARGETS
 # The chip's own clock tree can read hold inside the block a few ps worse than the block alone.
