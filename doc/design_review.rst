@@ -12,7 +12,8 @@ fix was then read against the requirements and the interface before it was built
 it, and that reading gave RE1 to RE4. A review of release 1.1, which also ran ``make signoff`` once, gave N1 to N5,
 the reasons for release 2.0, and a reading of the first plan for 2.0 gave P1 to P4. The 2.0 divider and its schedule
 were read before they were built by a reader who had not written them, with failing cases only, and that reading
-gave RD1 to RD3.
+gave RD1 to RD3. A review of release 2.0, which ran ``make signoff`` once and read the per-instance power of its
+power check, gave W1 to W5, the reasons for release 2.1.
 
 The table gives each finding with its severity, the fix as the saluda-sme specification now states it, and the
 testbench run or layout run that covers it. Testbench runs are named by test and seed. Layout runs are recorded
@@ -449,3 +450,43 @@ Findings
      - low
      - The specification's schedule gives the margin instead.
      - the fit assertion in every bench run
+   * - W1
+     - The unit regions put the moments multiplier and the fit in the west band, about 2 mm from both ends of their
+       traffic, and cost 2.18 m of wire and 1.46 mW against a placement without regions, for no setup gain.
+     - serious
+     - The bits and toggles crossing between units are measured (``make connections``) and a plan drawn from
+       them. Each plan is judged by routed wire and power against no regions. No plan won: the plan from the
+       connections beat 2.0's regions but not the placement without regions (8.10 m and 23.03 mW against 6.66 m and
+       22.26 mW), so release 2.1 is placed without regions, with the egress outputs 3.2 ns inside their budget at
+       placement.
+     - runs/place-3.rst (``make region-plans``); the unit picture in the specification's floorplan section
+   * - W2
+     - Register groups that hold most of the shot are clocked every cycle: the fit, post pass, pager and spectrum
+       output gate only on ``~hold``, the projection, average and settings registers have no gate, and the fabric
+       side's flops take a full ``fab_clk``. About 6 mW of flop power and the leaf buffers behind them.
+     - serious
+     - Each register group is gated by the condition that loads it, 58 new gates behind the clock gate wrapper
+       with ``scan_en`` as test enable, named row by row in the power record. The power on the workload falls to
+       22.3 mW at the slow corner.
+     - runs/power-1.rst (``make power-table``); the locked testbench and model, unchanged; the seven new
+       assertions and their planted cases (``make test-assertions``); signoff-7
+   * - W3
+     - The clock tree is one stock call, 2,943 buffers and 10.97 mW, and no record says where the buffers and
+       their power go or whether the gates sit near their registers.
+     - medium
+     - Gates are placed at the middle of their registers before the tree, and the tree (trunk from the south pin
+       to the gates, leaf clusters under each gate) was compared with a tree built behind the gates first. The
+       record gives latency, skew, cells and power by group and kind before and after.
+     - runs/clock-2.rst (``make clock-trees``, ``make report-clocks``)
+   * - W4
+     - The ``scan_en`` tree is 25 levels deep with a 1.2 ns slew, built by repair and planned by nobody.
+     - low
+     - A tree planned at placement by location, with sized buffers and repeaters, held from repair: 7 levels and
+       a worst slew of 0.681 ns at the slow corner after routing.
+     - ``make report-scan-enable``; runs/clock-2.rst
+   * - W5
+     - The bench learns the table depth from the first full table, so a design at another depth would pass.
+     - low
+     - Not fixed: the bench and the model are locked as released in 2.0 for release 2.1. Listed in the README. A
+       later bench change can take the depth from the bench's defines in design.json.
+     - none; listed

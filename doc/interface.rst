@@ -490,6 +490,19 @@ Release 1.1 emptied the FIFO only when each domain, through its own synchronizer
 resets had to overlap by at least eight ``fab_clk`` cycles or lie at least eight apart, and a core reset within
 about a nanosecond of the edge that starts a fabric access could write one other calibration word.
 
+Changes from release 2.0
+------------------------
+
+Release 2.1 takes release 2.0's place on the chip without change to the outline, the ports, the pins or their
+order, the clocks, the modes, the timing budgets or the function. What the chip must know:
+
+- The block takes 21.7 mW on the workload at the slow corner, against 41.57 mW for release 2.0, because its
+  register groups are now clocked only when they load. The drop inside the block falls with it (see Supply).
+- The clock insertion delay is shorter on ``clk`` and longer on ``fab_clk``, whose registers now sit behind clock
+  gates too (see Clocks). The timing models are new and keep their library names and arcs.
+- The block holds 384 spare cells in 24 groups for metal-only changes (see Spare cells).
+- The fabric scan chain has 513 flops (one more), and the 48 spare registers are on no chain (see Scan).
+
 Changes from release 1.1
 ------------------------
 
@@ -512,7 +525,7 @@ Integration notes
 -----------------
 
 These notes give what the chip needs to place, connect and time the block. Figures are from the layout of release
-2.0 (runs/, signoff-6 and release-2.0) unless another run is named.
+2.1 (runs/, signoff-7 and release-2.1) unless another run is named.
 
 Placement and views
 ~~~~~~~~~~~~~~~~~~~
@@ -580,15 +593,15 @@ TopMetal2 is free over the whole block. Where the chip's TopMetal2 lines are wid
 over 50 um, they must stay 5 um apart (the kit's rule TM2.bR), in straps and rings as well.
 
 The static drop inside the block is taken at the slow corner (1.08 V, 125 C), where the targets stand, fed at all
-its TopMetal1 pins with the workload's power there (41.6 mW, shots back to back with a full spike table). It is
-0.085% on VDD (0.92 mV) and 0.096% on VSS (1.04 mV). Of the 3% allowed on each rail, the chip's grid may therefore
-take 2.90% up to the block's pins. The figure takes every TopMetal1 stripe as an ideal supply along its whole
-length, so the drop along a stripe between the chip's TopMetal2 straps falls in the chip's share. Release 1.1 gave
-0.10% and 0.13% on its lighter workload (38.6 mW).
+its TopMetal1 pins with the workload's power there (21.7 mW, shots back to back with a full spike table). It is
+0.066% on VDD (0.71 mV) and 0.055% on VSS (0.60 mV). Of the 3% allowed on each rail, the chip's grid may therefore
+take 2.93% up to the block's pins. The figure takes every TopMetal1 stripe as an ideal supply along its whole
+length, so the drop along a stripe between the chip's TopMetal2 straps falls in the chip's share. Release 2.0 gave
+0.085% and 0.096% at 41.6 mW.
 
-The flow's own check at the end of routing reads 1.08% on VDD and 1.35% on VSS at the slow corner (1.07% and 1.35%
+The flow's own check at the end of routing reads 0.99% on VDD and 0.91% on VSS at the slow corner (1.01% and 0.94%
 at the fast one). It is vectorless: every input toggles at a rate of 0.2 and the rate propagates through the logic,
-which gives 236 mW at the slow corner, more than five times the workload's, and spreads the current evenly over all
+which gives many times the workload's power, and spreads the current evenly over all
 the logic, while the workload's activity follows the shots. It bounds the drop for activity far above the
 workload's and is not the block's figure.
 
@@ -613,20 +626,20 @@ Insertion delay from the clock pin to the registers, from the timing models, at 
      - slow, min to max
      - fast, min to max
    * - ``clk``
-     - 1.539 to 2.060 ns
-     - 0.620 to 0.804 ns
+     - 1.228 to 1.712 ns (2.0: 1.539 to 2.060 ns)
+     - 0.509 to 0.688 ns (2.0: 0.620 to 0.804 ns)
    * - ``fab_clk``
-     - 0.382 to 0.397 ns
-     - 0.165 to 0.170 ns
+     - 0.600 to 0.629 ns (2.0: 0.382 to 0.397 ns)
+     - 0.254 to 0.269 ns (2.0: 0.165 to 0.170 ns)
 
-The SRAM clock pins are at the early end of the ``clk`` range (``make report-clocks``: 1.544 to 1.737 ns at the slow
-corner, against 1.820 to 2.042 ns for the flops behind clock gates). The block was timed with each clock
+The SRAM clock pins are at the early end of the ``clk`` range (``make report-clocks``: 1.232 to 1.348 ns at the slow
+corner, against 1.503 to 1.686 ns for the flops behind clock gates). The block was timed with each clock
 pin driven by an ``sg13g2_buf_4``, which gives about 66 ps of transition at the slow corner. The chip's tree should
 deliver at most 150 ps at each clock pin, and the insertion delay grows with that transition as the timing models
 give it. The two clocks are asynchronous inside the block, so the chip need not balance one against the other.
 
-The worst hold slack inside the block is +42 ps at the fast corner in both modes (projection macro 2, ``A_DIN[0]``),
-and the worst setup slack +0.463 ns at the slow corner. The chip's flat timing, with its own tree in front of the
+The worst hold slack inside the block is +56 ps at the fast corner in both modes (a scan input of ``u_regs``), and
+the worst setup slack +0.280 ns at the slow corner (release 2.0: +42 ps and +0.463 ns). The chip's flat timing, with its own tree in front of the
 clock pins, can read hold inside the block a few ps worse than the block alone, and every path keeps at least
 20 ps for that.
 
@@ -723,16 +736,53 @@ Scan
      - ``scan_in[7]``, ``scan_out[7]``
    * - 8
      - ``fab_clk``
-     - 512
+     - 513
      - ``scan_in[8]``, ``scan_out[8]``
 
-Every one of the block's 16,411 flops is on a chain (``make scan-sim``), including the fabric reset level and its
-synchronizer.
+Every one of the block's 16,412 functional flops is on a chain (``make scan-sim``), including the fabric reset level
+and its synchronizer. The 48 spare registers are on no chain: their clock gate is closed in every mode that the
+timing models describe, so a chain through them could not be timed. Their scan input is tied with their data.
 
 In ``func`` ``scan_en`` and ``test_mode`` are 0. In ``shift`` ``test_mode`` is 1 and bypasses the core reset
 synchronizer, both clocks run at 25 MHz (40 ns), and ``scan_en`` is 1 to shift and 0 for the capture edge. Its
-tree is timed in that mode (runs/, clock-1). No chain mixes domains, and each chain shifts on the rising edge of
+tree is planned by location, 7 levels deep with a worst slew of 0.681 ns at the slow corner, and timed in that mode
+(runs/, clock-2). No chain mixes domains, and each chain shifts on the rising edge of
 its clock. The chains are stitched in layout, so ``scan_out`` is 0 in the RTL and the netlist gives the order.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries 24 groups of spare cells for metal-only changes, on a grid of six columns and four rows over the
+core (group g in column g mod 6 from the west and row g div 6 from the south), each legalized round its grid point
+outside the macros and their halos. Each group (``gen_spare[g].u_spare``) holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - kind
+   * - ``u_nand_0``, ``u_nand_1``
+     - ``sg13g2_nand2_1``
+   * - ``u_nor_0``, ``u_nor_1``
+     - ``sg13g2_nor2_1``
+   * - ``u_inv_0``, ``u_inv_1``
+     - ``sg13g2_inv_1``
+   * - ``u_mux``
+     - ``sg13g2_mux2_1``
+   * - ``u_aoi``
+     - ``sg13g2_a21oi_1``
+   * - ``u_buffer``
+     - ``sg13g2_buf_2``
+   * - ``u_register_0``, ``u_register_1``
+     - ``sg13g2_sdfrbp_1``, clocked through ``u_gate``
+   * - ``u_gate.u_cell``
+     - ``sg13g2_slgcp_1``, enable tied low, test enable on ``scan_en``
+   * - ``u_tie_gates``, ``u_tie_complex``, ``u_tie_registers``, ``u_tie_high``
+     - ``sg13g2_tielo`` (three), ``sg13g2_tiehi``
+
+Every input is tied and every output is open, and the registers' reset is tied high. The 384 cells count in the
+block's cells, area and power (leakage only, since the spare gates stay closed). A change that uses a spare
+register connects its clock gate's enable in place of the tie.
 
 Streams and software
 ~~~~~~~~~~~~~~~~~~~~

@@ -5,7 +5,8 @@ saluda-sme reduces one XFEL spectrometer shot to a projected spectrum, a linear 
 centroid and second moment, and a table of its strongest spikes with their moments. It accepts one shot every
 1,040 cycles of the 108 MHz core clock (period 9.259 ns). It is one flat hard macro on IHP SG13G2 with nine
 single-port SRAMs, placed between the detector front end (west) and the link framer (east). The top module is
-``saluda_sme``.
+``saluda_sme``. Its power on the testbench's workload run at the slow corner, where the
+timing targets stand, is at most 35 mW from release 2.1 on (release 2.0 took 41.57 mW).
 
 Shot format
 -----------
@@ -517,54 +518,56 @@ The die is a rectangle of 1.6:1 with the long side east-west. We sized the core 
 netlist (before tree and repair buffers) and the macros fill 62% of it. The first placement (commit 7200bc9) had
 2.148 mm2 of cells and 1.522 mm2 of macros, which gave a core of 3098.88 x 1916.46 um inside a die of
 3139.20 x 1961.82 um (6.159 mm2, aspect 1.6001, under the 7 mm2 limit). The outline was fixed at RTL freeze, and
-release 2.0 keeps it with release 1.1's pins, so its smaller scan netlist (1.870 mm2) starts at 57.11%.
+releases 2.0 and 2.1 keep it with release 1.1's pins. Release 2.1's scan netlist (1.823 mm2, spare cells included)
+starts at 56.32%.
 
 - The four calibration macros line the west half: two along the north edge (R0, pins facing south) and two along
   the south edge (MX, pins facing north). Macro m holds rows 2m and 2m+1, with m = 0 and 1 in the north pair. The
   lanes sit along the pin edges in the band between the rows, and the ingress pins enter the band from the west.
-- The band between the two calibration rows carries the front half and then the arithmetic of the back end, from
-  west to east: the column sum in the middle of the west half, the moments multiplier with the fit, and the
-  divider, which continues into the centre under the projection stack. The divider sits between its only
-  requester and the table that its results go to.
+- The band between the two calibration rows carries the front half and the arithmetic of the back end, and the
+  centre between the calibration pairs and the average stack carries the rest of the pipeline. Release 2.1 leaves
+  the placer to arrange the units there (below).
 - The three projection macros form a stack at the north edge east of the calibration pair, facing south, with an
-  80 um pin channel under each of the upper two. The pager sits under the stack and in its channels.
+  80 um pin channel under each of the upper two.
 - The two average macros form a stack at the south-east corner, facing north, with an 80 um channel over the lower
-  one. The average logic keeps the rows over the west part of the stack and beside it.
-- The post pass and the segmenter take the centre between the divider and the table, south of the pager.
-- The spike table fills the east above the average stack and east of the projection stack, and the record and
-  spectrum output logic a 120 um strip along the east edge, next to the egress pins above the average stack.
-- The AHB, clock, reset and scan pins share the south edge between the calibration pair and the average stack,
-  with the fabric logic behind them.
+  one.
+- The AHB, clock, reset and scan pins share the south edge between the calibration pair and the average stack.
 - Every macro has a 20 um halo for the hold buffers that its inputs need (hold into a macro is about 0.85 ns on
   ``A_ADDR`` and 1.05 ns on ``A_DIN`` at the slow corner).
 
-Each planned unit has a region for global placement, derived in ``flow/place.tcl`` from the macros and the core
-edges, with a 20 um channel between neighbours. Lanes 2m and 2m+1 take the west and east half of a 120 um strip
-along the pin edge of macro m, 40 um clear of its halo for the calibration read registers. The placer closes a
-region to every other cell, so the regions are removed after global placement and the repair buffers, the
-legalization and the clock tree use any row. The region densities at placement are 49% to 55% for the lanes, 56%
-for the moments multiplier, 63% for the divider, 64% for the post pass and 65% for the table (runs/, place-2).
+Release 2.0 gave each unit a region for global placement, planned from the data flow. For release 2.1 we measured
+the bits and workload toggles that cross between each pair of units (``make connections``), drew a plan from them,
+and compared it with 2.0's regions, with strips for the lanes alone and with no regions, on the same netlist through
+routing and the power check (``make region-plans``, runs/, place-3). The placement without regions had the least
+routed wire (6.66 m against 6.67 to 8.72 m) and the lowest power (22.26 mW against 23.03 to 23.55 mW), because the
+placer already keeps the busy input path (west pins, ingress, lanes) short, and every region takes freedom from it.
+Release 2.1 is therefore placed without regions. The plans stay in ``flow/regions`` and the setting
+``unit_regions`` picks one, so that the comparison can be run again.
 
-The picture shows the placed standard cells of release 2.0 coloured by unit (``make unit-image``, from the
+The picture shows the placed standard cells of release 2.1 coloured by unit (``make unit-image``, from the
 placement database). Most synthesized gates carry no unit in their name, so each takes the unit of the registers
-that it feeds or is fed by, found by a walk through the netlist. Every one of the 119,168 placed cells got a unit.
+that it feeds or is fed by, found by a walk through the netlist.
 
 .. image:: ../runs/images/place_units.png
    :width: 600
 
-Against the plan above:
+- The lanes gather in the west band near the ingress pins, the column sum between them, and the moments multiplier
+  east of them.
+- The divider lies south of the centre, the post pass and the output logic between it, the table and the east
+  pins, and the spike table and segmenter along the north under and east of the projection stack.
+- The record and spectrum output logic keeps the egress outputs 3.2 ns inside their 4.6 ns budget at placement.
 
-- The lanes lie in their strips along the calibration pin edges, and the column sum, the moments multiplier and
-  the divider in that order along the band, as planned.
-- The pager sits under the projection stack, the post pass and segmenter in the centre, and the average logic at
-  and over its stack, as planned. The first plan had the segmenter in the east with the table, but there it
-  pushed the table's region to about 72%, so it went to the post pass, whose bins it takes, at the table's west
-  edge.
-- The spike table fills the east above the average stack, and the record and spectrum output logic is centred
-  about 190 um from the east edge. Its outputs keep 3.1 ns of their 4.6 ns budget at placement, where release
-  1.1's kept 1.8 ns with the logic 1.5 mm further west.
-- The regions cost a third more wire than a placement without them (9.02 m against 6.84 m) and 1.46 mW (3.6%) on
-  the workload at the slow corner, for the same setup slack after routing (runs/, place-2).
+Spare cells
+~~~~~~~~~~~
+
+Twenty-four groups of spare cells are placed on a grid of six columns and four rows over the core, each moved
+off the macros and their halos to the nearest rows, so that a metal-only change finds spares within about 500 um
+of any point. A group (``sme_spare_cells``) holds two ``nand2``, two ``nor2``, two ``inv``, a ``mux2``, an
+``a21oi``, a ``buf_2``, two scan registers behind a clock gate whose enable is tied low, three tie-low cells and a
+tie-high cell, 16 cells in all and 384 in the block. Every input is tied and every output is open. The cells are
+kept from optimization in synthesis and held from repair in the flow, and they count in the cells, the
+utilization and the power. The spare registers take their scan input from their own tied data and sit on no
+chain, because their gate stays closed in every mode the timer sees.
 
 RTL freeze
 ~~~~~~~~~~
@@ -593,19 +596,42 @@ cost (N1, with the depth record runs/synth-depth-2.rst and the placed cells by u
 see a slow back end (N3), and the reset findings N4 and N5. ECO 1 is folded into the sources as its base. Release
 2.0 keeps release 1.1's outline, ports, pins and pin order, which the sign-off command holds to release 1.1's.
 
+Release 2.1 reopens the RTL for clock and data gating only (review table, W2), each change acting on a row of the
+power table of release 2.0 (runs/, power-1). Every register group that the table showed clocked with no new data
+now has a gate that opens on the condition that loads it, and keeps ``~hold`` where the group held on a stall, so
+that the stall still holds every pipeline register within two cycles of the ready pin. The function is 2.0's, and
+the testbench and model are 2.0's, unchanged. Besides the gates, 2.1 adds one fabric-side flop (the clear of the
+response register's gate, so that ``fab_rst_n`` stays a reset only) and the spare cell groups.
+
 Clocking
 ~~~~~~~~
 
 ``clk`` and ``fab_clk`` enter on the south edge and each gets its own tree, with at most eight loads per buffer
-(the library's fanout limit). The SRAM clock pins hang on the register tree, not on a separate macro tree, so the
-1,024-word macros are not clocked early against their read-data registers, whose path leaves about 0.9 ns at the
-slow corner. The clock gates of the pipeline groups sit in their regions and are balanced against the free
-branches. Port budgets count from the mean clock arrival at the registers.
+(the library's fanout limit). Every register group of the pipeline sits behind a clock gate (``sme_clock_gate``,
+the kit's ``sg13g2_slgcp_1``, with ``scan_en`` as its test enable) that opens on the condition that loads the group,
+so that the tree behind a gate is quiet while its group holds. Release 2.1 has 156 such gates on ``clk`` and
+``fab_clk`` (2.0: 98), and only 103 ``clk`` registers and 29 ``fab_clk`` registers take a free-running clock.
 
-Seven of the nine SRAM clock pins end up about one buffer ahead of the flops, because each takes a leaf net that
-drives no register. That skew is kept. It gives the hold margin into the SRAMs' data and address pins and costs the
-calibration read paths nothing, since the two macros with the worst reads are clocked with the flops (runs/,
-clock-1). ``scan_en`` has a buffer tree of its own, built for fanout and slew and timed in ``shift``.
+The tree is built from the gate placement. After global placement each gate moves to the middle of the registers
+that it clocks and is legalized there, so that its own tree stays inside its group and the free-running clock ends
+at the gate. The tree builder then builds, in one call, the trunk from the clock pin's buffer at the south edge to
+the gates, the free registers and the SRAM clock pins, and the leaf clusters of at most eight registers under each
+gate. A second style, which builds the trees behind the gates first and the trunk over them after, is a setting of
+the flow (``clock_tree_style``) and was compared on the same placement (runs/, clock-2). It gave a longer trunk and
+more power, so the single call is kept.
+
+The SRAM clock pins hang on the register tree, not on a separate macro tree, so the 1,024-word macros are not
+clocked early against their read-data registers, whose path leaves about 0.9 ns at the slow corner. They take the
+leaf net of a buffer placed at the pin while the tree is built, and end up ahead of the flops: 1.232 to 1.348 ns
+against 1.467 to 1.686 ns at the slow corner (``make report-clocks``). That skew gives the hold margin into the
+SRAMs' data and address pins. Port budgets count from the mean clock arrival at the registers.
+
+``scan_en`` reaches the scan enable of all 16,460 scan registers and 180 clock gates through a tree planned at
+placement (``flow/scan_enable.tcl``): the loads are split by location into clusters of at most eight, a buffer
+goes to each cluster's middle, and so on up to the buffer at the pin, with each buffer sized from the Liberty's
+transition tables and repeaters on branches over 900 um. The tree is held from repair. It has 7 levels and
+2,401 buffers, with a worst slew of 0.681 ns at the slow corner after routing (release 2.0's repair-built tree:
+25 levels, 1.2 ns).
 
 Power grid
 ~~~~~~~~~~
@@ -671,6 +697,11 @@ The testbench and the model take the depth from the top's parameter.
 Releases 1.0 and 1.1 had a divider of 47 stages that took a request every cycle. With it the design was 108,662
 cells at depth 12 and 148,237 at depth 64, so the smallest accepted depth was nearest the planned size. The divider
 of release 2.0 is sized to the schedule instead and saves about 16,500 cells, which buys 15 slots.
+
+Release 2.1 keeps depth 27 and 2.0's function. Its clock gates take the place of the load multiplexers of the
+groups they clock, and the flow's synthesis gives 99,559 cells at depth 27, spare cells included, against 2.0's
+105,121. The rule alone would now ask for a deeper table, but the depth is part of the function that 2.1 keeps, and
+the cell count stays within 6% of the planned size.
 
 Microarchitecture
 -----------------

@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run that decided something, newest last. ``signoff.csv`` holds the main figures of the last recorded whole
-sign-off run of release 2.0's configuration, written by the sign-off command with ``--record``; the command's record
-check compares later runs with it. Release 1.1's figures stand in the file at its own commit. Slack is at the slow corner in ``func`` with 5% derates and 280 ps of
+sign-off run of release 2.1's configuration, written by the sign-off command with ``--record``; the command's record
+check compares later runs with it. Release 1.1's and 2.0's figures stand in the file at their own commits. Slack is at the slow corner in ``func`` with 5% derates and 280 ps of
 setup uncertainty, hold at the fast corner. Before the clock tree, hold is timed with ideal clocks and is only a
 guide. Overflow is the global router's. Area is the standard-cell area of the placed design (design area less the 1.522 mm2 of macros).
 
@@ -230,3 +230,43 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 2.07
      - `DRC with the kit's extra rules on release 2.0 <drc-extra-3.rst>`_
+   * - power-1
+     - e048849 (the run of signoff-6), and signoff-7
+     - power table by kind, unit, gate and register group, before and after
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Power of release 2.0 by unit and kind <power-1.rst>`_
+   * - place-3
+     - 446e89e
+     - routing and power check of four unit-region plans, none kept
+     - +0.591 without regions
+     - 0.000
+     - +0.072
+     - 1 edge over capacity at placement without regions
+     - 0
+     - n/a
+     - `Unit placement of release 2.1 <place-3.rst>`_
+   * - clock-2
+     - 5050dfb
+     - routing and power check of two clock tree styles, and the scan enable tree
+     - +0.390
+     - 0.000
+     - +0.082
+     - n/a
+     - 0
+     - n/a
+     - `Clock and scan enable trees of release 2.1 <clock-2.rst>`_
+   * - signoff-7
+     - 5050dfb
+     - whole sign-off run of release 2.1, SIGNOFF PASS, recorded
+     - +0.280
+     - 0.000
+     - +0.056
+     - n/a
+     - 0
+     - 1.96
+     - `Whole sign-off run of release 2.1 <signoff-7.rst>`_
