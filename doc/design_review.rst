@@ -457,7 +457,7 @@ Findings
      - The bits and toggles crossing between units are measured (``make connections``) and a plan drawn from
        them. Each plan is judged by routed wire and power against no regions. No plan won: the plan from the
        connections beat 2.0's regions but not the placement without regions (8.10 m and 23.03 mW against 6.66 m and
-       22.26 mW), so release 2.1 is placed without regions, with the egress outputs 3.2 ns inside their budget at
+       22.26 mW), so release 2.1 is placed without regions, with the egress outputs 2.8 ns inside their budget at
        placement.
      - runs/place-3.rst (``make region-plans``); the unit picture in the specification's floorplan section
    * - W2

@@ -555,7 +555,8 @@ that it feeds or is fed by, found by a walk through the netlist.
   east of them.
 - The divider lies south of the centre, the post pass and the output logic between it, the table and the east
   pins, and the spike table and segmenter along the north under and east of the projection stack.
-- The record and spectrum output logic keeps the egress outputs 3.2 ns inside their 4.6 ns budget at placement.
+- The record and spectrum output logic keeps the egress outputs 2.76 ns inside their 4.6 ns budget at placement
+  (3.245 ns in the comparison of place-3, on an earlier netlist).
 
 Spare cells
 ~~~~~~~~~~~

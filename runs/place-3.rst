@@ -127,8 +127,8 @@ placement without regions, which is 1.44 m and 0.77 mW better still. The lane st
 wire but cost 1.29 mW: they pull the lanes away from the ingress registers, whose 34 bits a lane toggle at about
 810 M/s, towards the macros, whose read data toggle at a quarter of that. Every region costs the placer some freedom,
 and the placer's own arrangement already keeps the busy input path short. Release 2.1 is therefore placed without
-regions (``unit_regions none``). The egress outputs keep 3.245 ns of their budget at placement, more than the
-1.8 ns asked, because the placer puts the output logic between the spike table, the post pass and the east pins
+regions (``unit_regions none``). The egress outputs keep 3.245 ns of their budget at placement (2.76 ns in the release
+build), more than the 1.8 ns asked, because the placer puts the output logic between the spike table, the post pass and the east pins
 on its own.
 
 The unit picture is renewed from the final placement:
