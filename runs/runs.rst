@@ -270,3 +270,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 1.96
      - `Whole sign-off run of release 2.1 <signoff-7.rst>`_
+   * - release-2.1
+     - 29ced36
+     - make signoff from a clean checkout, release bars, SIGNOFF PASS, 24 own steps passed
+     - +0.280
+     - 0.000
+     - +0.056
+     - 4 edges over capacity at placement
+     - 0
+     - 1.96
+     - `Release 2.1 from a clean checkout <release-2.1.rst>`_
