@@ -84,7 +84,7 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	$(PNR_RUN) -log $(BUILD)/place/log.txt flow/place.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/place/log.txt; exit 1; }
 	TIMING_STAGE=place TIMING_MODE=shift $(PNR_RUN) -log $(BUILD)/place/timing_shift.txt flow/report_timing.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(BUILD)/place/timing_shift.txt; exit 1; }
-	@grep -E "^(stitch|density|timing|Design area)" $(BUILD)/place/log.txt $(BUILD)/place/timing_shift.txt || true
+	@grep -E "^(stitch|density|timing|congestion|Design area)" $(BUILD)/place/log.txt $(BUILD)/place/timing_shift.txt || true
 
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
 
@@ -689,7 +689,7 @@ $(REGION_DIR)/%/summary.txt: $(BUILD)/pdn/$(TOP).odb
 	@{ echo "plan $*"; \
 	    grep -h "Final HPWL  " $(@D)/place/log.txt; \
 	    grep -h "^egress:" $(@D)/place/log.txt; \
-	    echo "placement overflow edges $$(grep -c '^violation type' $(@D)/place/reports/congestion.rpt)"; \
+	    grep -h "^congestion:" $(@D)/place/log.txt; \
 	    grep -h "^Total wire length =" $(@D)/route/log.txt; \
 	    grep -h "^timing func" $(@D)/flow.log | tail -2; \
 	    grep -h "^figures:" $(@D)/power.log; } > $@

@@ -267,4 +267,14 @@ puts [format "egress: worst output slack %.3f ns at the slow corner" \
     [get_property [lindex [find_timing_paths -path_delay max -to [get_ports {spec_* rec_*}]] 0] slack]]
 
 # CONGESTION
-global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+# The router writes its report only when some edge is over capacity, so an old one goes first.
+set congestion_report $report_dir/congestion.rpt
+file delete $congestion_report
+global_route -allow_congestion -congestion_report_file $congestion_report
+set overflow_edges 0
+if {[file exists $congestion_report]} {
+    set handle [open $congestion_report]
+    set overflow_edges [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+puts "congestion: $overflow_edges gcell edges over capacity at placement"
