@@ -627,7 +627,8 @@ test-power-table:
 	    case $$case in \
 	        *.tsv) input=--instances ;; \
 	        *.tcl) input=--activity ;; \
-	        *) echo "$$case: neither an instances nor an activity file"; exit 1 ;; \
+	        *.spef) input=--spef ;; \
+	        *) echo "$$case: neither an instances, an activity nor a parasitics file"; exit 1 ;; \
 	    esac; \
 	    log=$(POWER_DIR)/$$(basename $$case).log; \
 	    if $(PYTHON) scripts/power_table.py --run $(POWER_RUN) $$input $$case --output /dev/null > $$log 2>&1; then \

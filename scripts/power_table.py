@@ -11,6 +11,7 @@ from pathlib import Path
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 CORNER = "slow_1p08V_125C"
 TOLERANCE_MW = 0.01
+SWITCHING_TOLERANCE = 0.02  # nets' wire and pin power against the sign-off switching power, relative
 
 # A register group is clocked with no new data when both hold
 FULL_RATE = 0.9  # clock toggles over root clock toggles, at least
@@ -121,7 +122,7 @@ def read_report(path):
         try:
             figures = json.load(stream)["figures"]
             split = {group: float(figures[f"{group}_power_mw"])
-                     for group in ("sequential", "clock", "combinational", "macro")}
+                     for group in ("sequential", "clock", "combinational", "macro", "switching")}
             return float(figures["power_mw"]), split
         except (ValueError, KeyError, TypeError) as error:
             raise InputError(f"{path}: no power figure ({error})") from None
@@ -138,7 +139,7 @@ def read_liberty(path, cells):
                 stack.append((kind, name))
                 opens -= 1
                 if kind == "cell" and len(stack) == 2:
-                    cells[name] = {"pins": {}, "clocks": set(), "sequential": None, "macro": False}
+                    cells[name] = {"pins": {}, "caps": {}, "clocks": set(), "sequential": None, "macro": False}
                 elif kind in ("ff", "latch") and len(stack) == 3 and stack[1][0] == "cell":
                     cell = cells[stack[1][1]]
                     if cell["sequential"] != "gate":
@@ -151,6 +152,11 @@ def read_liberty(path, cells):
                     pin = stack[-1][1].split("[")[0] if stack[-1][0] != "cell" else None
                     if key == "direction" and pin:
                         cell["pins"][pin] = value
+                    elif key == "capacitance" and pin:
+                        try:
+                            cell["caps"][pin] = float(value)
+                        except ValueError:
+                            raise InputError(f"{path}: capacitance of {stack[1][1]}.{pin} is not a number") from None
                     elif key == "clock" and pin and value == "true":
                         cell["clocks"].add(pin)
                     elif key == "clock_gating_integrated_cell" and not pin:
@@ -162,6 +168,50 @@ def read_liberty(path, cells):
                 stack.pop()
     if stack:
         raise InputError(f"{path}: unbalanced braces at the end")
+
+
+def read_voltage(path):
+    with open_input(path, "Liberty") as stream:
+        for line in stream:
+            match = re.match(r"^\s*nom_voltage\s*:\s*([0-9.]+)\s*;", line)
+            if match:
+                return float(match.group(1))
+    raise InputError(f"{path}: no nom_voltage")
+
+
+# Only the capacitance unit, the name map and each net's total capacitance are read.
+def read_spef(path):
+    names = {}
+    capacitance = {}
+    unit = None
+    with open_input(path, "parasitics") as stream:
+        for number, line in enumerate(stream, 1):
+            if line.startswith("*C_UNIT"):
+                fields = line.split()
+                scale = {"PF": 1e-12, "FF": 1e-15}.get(fields[2] if len(fields) == 3 else "")
+                try:
+                    unit = float(fields[1]) * scale
+                except (ValueError, TypeError):
+                    raise InputError(f"{path}:{number}: unparsed capacitance unit: {line.strip()}") from None
+            elif line.startswith("*D_NET"):
+                fields = line.split()
+                if unit is None:
+                    raise InputError(f"{path}:{number}: a net comes before the capacitance unit")
+                try:
+                    value = float(fields[2])
+                except (ValueError, IndexError):
+                    raise InputError(f"{path}:{number}: unparsed net: {line.strip()}") from None
+                name = re.sub(r"\\(.)", r"\1", names.get(fields[1], fields[1]))
+                if name in capacitance:
+                    raise InputError(f"{path}:{number}: net {name} listed twice")
+                capacitance[name] = value * unit
+            elif line[:1] == "*" and line[1:2].isdigit():
+                fields = line.split()
+                if len(fields) == 2:
+                    names[fields[0]] = fields[1]
+    if not capacitance:
+        raise InputError(f"{path}: no nets")
+    return capacitance
 
 
 def read_netlist(path):
@@ -548,6 +598,70 @@ def unit_table(design, kinds, place, owner):
     return text
 
 
+def wire_table(design, kinds, place, roots, owner, capacitance, voltage):
+    def rate(net, depth=0):
+        name, pin = design.drivers[net]
+        key = pin if name is None else f"{name}.{pin}"
+        if key in design.activity:
+            return design.activity[key][0]
+        if name is not None and design.is_buffer(name) and depth < 200:
+            return rate(design.nets(name, "input")[0], depth + 1)
+        raise InputError(f"no activity for the driver of net {net}, {key}")
+
+    rows = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    for net, (name, pin) in design.drivers.items():
+        loads = design.loads.get(net, [])
+        if not loads:
+            continue
+        if net not in capacitance:
+            raise InputError(f"net {net} has loads but no parasitics")
+        pins = 0.0
+        for load, load_pin in loads:
+            if load is None:
+                continue
+            caps = design.entry(load)["caps"]
+            if load_pin.split("[")[0] not in caps:
+                raise InputError(f"no capacitance for {load}.{load_pin} ({design.instances[load][0]}) in Liberty")
+            pins += caps[load_pin.split("[")[0]] * 1e-12
+        if name is None:
+            key = "clock nets ahead of the gates" if net in roots else "input ports"
+        elif name in place and kinds[name] in ("buffer", "gate"):
+            gate = name if kinds[name] == "gate" else place[name][1]
+            key = "clock nets behind the gates" if gate else "clock nets ahead of the gates"
+        else:
+            key = unit_of(name) or owner.get(name, "other")
+            if key.startswith("gen_spare["):
+                key = "spare cells"
+        toggles = rate(net)
+        row = rows[key]
+        row[0] += 1
+        row[1] += capacitance[net]
+        row[2] += 0.5 * capacitance[net] * voltage ** 2 * toggles
+        row[3] += 0.5 * pins * voltage ** 2 * toggles
+
+    wire_w = sum(row[2] for row in rows.values())
+    pin_w = sum(row[3] for row in rows.values())
+    switching_mw = design.split_mw["switching"]
+    if abs((wire_w + pin_w) * 1e3 - switching_mw) > SWITCHING_TOLERANCE * switching_mw:
+        raise InputError(f"the nets' wire and pin power sum to {(wire_w + pin_w) * 1e3:.3f} mW and the sign-off "
+                         f"switching power is {switching_mw:.3f} mW")
+    order = sorted(rows, key=lambda key: (not key.startswith("clock nets"), -rows[key][2]))
+    table_rows = [[key, f"{rows[key][0]:,}", f"{rows[key][1] * 1e12:.1f}", mw(rows[key][2]), mw(rows[key][3])]
+                  for key in order]
+    table_rows.append(["total", f"{sum(row[0] for row in rows.values()):,}",
+                       f"{sum(row[1] for row in rows.values()) * 1e12:.1f}", mw(wire_w), mw(pin_w)])
+    text = section("Wire switching power")
+    text += paragraph(
+        f"A net switches 0.5 C V^2 for each toggle, at {voltage:g} V. C is the net's wire capacitance from the "
+        "parasitics, or the sum of its loads' pin capacitances from Liberty, and the toggle rate is its driver's, "
+        "found back through buffers that have no activity of their own. Output ports' loads are left out. Wire and "
+        f"pins sum to {(wire_w + pin_w) * 1e3:.2f} mW against the sign-off command's switching power of "
+        f"{switching_mw:.2f} mW, and the wire's share, {wire_w * 1e3:.2f} mW, is the part of the total that "
+        "placement and routing set. Signal nets are counted in the unit of their driver, as in the table by unit.")
+    text += table(["nets", "count", "wire pF", "wire mW", "pins mW"], table_rows, ["<", ">", ">", ">", ">"])
+    return text
+
+
 def gate_table(design, kinds, place, root_rate):
     behind = defaultdict(lambda: defaultdict(float))
     for name, (root, gate) in place.items():
@@ -660,13 +774,15 @@ def write(arguments):
     owner = attribute_logic(design, kinds)
 
     sources = ", ".join(str(path) for path in (arguments.instances, arguments.activity, arguments.netlist,
-                                               arguments.report))
+                                               arguments.report, arguments.spef))
     text = f".. Written by scripts/power_table.py from {sources}; do not edit by hand.\n\n"
     text += paragraph(
         f"Power is the sign-off command's figure per instance. The instances sum to {sum_mw:.2f} mW against "
         f"{design.total_mw:.2f} mW in its report. The clock roots, found back from the flops' clock pins, are "
         + " and ".join(f"``{root}`` ({root_rate[root]:.5e} toggles/s)" for root in root_names) + ".")
     text += kind_table(design, kinds, place, root_names, stray)
+    text += wire_table(design, kinds, place, roots, owner, read_spef(arguments.spef),
+                       read_voltage(arguments.liberty_dir / f"sg13g2_stdcell_{CORNER}.lib"))
     text += unit_table(design, kinds, place, owner)
     text += gate_table(design, kinds, place, root_rate)
     text += group_table(design, kinds, place, root_rate)
@@ -680,11 +796,13 @@ def main():
     parser.add_argument("--activity", type=Path, help="activity per pin (default RUN/activity/activity.tcl)")
     parser.add_argument("--netlist", type=Path, help="flat routed netlist (default RUN/layout/final.v)")
     parser.add_argument("--report", type=Path, help="sign-off figures (default RUN/report.json)")
+    parser.add_argument("--spef", type=Path, help=f"parasitics (default RUN/parasitics/{CORNER}.spef)")
     parser.add_argument("--liberty-dir", type=Path, help="the kit's Liberty folder (default from FLOW_HOME)")
     parser.add_argument("--output", type=Path, help="the tables (default standard output)")
     arguments = parser.parse_args()
     for name, default in (("instances", "power/instances.tsv"), ("activity", "activity/activity.tcl"),
-                          ("netlist", "layout/final.v"), ("report", "report.json")):
+                          ("netlist", "layout/final.v"), ("report", "report.json"),
+                          ("spef", f"parasitics/{CORNER}.spef")):
         if getattr(arguments, name) is None:
             if arguments.run is None:
                 parser.error(f"--{name} or --run is required")
