@@ -45,6 +45,7 @@ set average [macro_box u_average.gen_macro\[1\].u_sram.u_macro]
 set average_west [$average xMin]
 set average_top [$average yMax]
 
+set unit_patterns {}   ;# a plan may split a unit, by the instance name prefixes that it lists
 if {$unit_regions ne "none"} {
     source flow/regions/$unit_regions.tcl
 }
@@ -59,6 +60,13 @@ foreach inst [$block getInsts] {
     lappend names $name
     set loads($name) {}
     set drivers($name) {}
+    foreach pattern $unit_patterns {
+        if {[regexp $pattern $name unit]} {
+            set unit_of($name) [string map {"\\" ""} $unit]
+            break
+        }
+    }
+    if {[info exists unit_of($name)]} continue
     if {[regexp {^(gen_lane\\?\[\d+\\?\]|[A-Za-z_]\w*)(?:\\?\[\d+\\?\])?\.} $name -> unit]} {
         set unit_of($name) [string map {"\\" ""} $unit]
     }

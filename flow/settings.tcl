@@ -77,6 +77,9 @@ set pager_depth 250.0          ;# pager and projection logic under the projectio
 set average_depth 200.0        ;# rows over and beside the average stack left to its logic
 set output_depth 120.0         ;# output logic strip along the east edge
 set column_sum_width 380.0     ;# column sum at the west end of the band
+set input_depth 280.0          ;# input path over the south calibration pair
+set input_reach 1000.0         ;# input path in front of the in_data pins
+set divider_unit_side 215.0    ;# box of one divider unit
 
 # CLOCK TREE
 set clock_tree_style single     ;# single call, or trunk: the gated trees first, then the trunk
