@@ -454,12 +454,13 @@ Findings
      - The unit regions put the moments multiplier and the fit in the west band, about 2 mm from both ends of their
        traffic, and cost 2.18 m of wire and 1.46 mW against a placement without regions, for no setup gain.
      - serious
-     - The bits and toggles crossing between units are measured (``make connections``) and a plan drawn from
-       them. Each plan is judged by routed wire and power against no regions. No plan won: the plan from the
-       connections beat 2.0's regions but not the placement without regions (8.10 m and 23.03 mW against 6.66 m and
-       22.26 mW), so release 2.1 is placed without regions, with the egress outputs 2.8 ns inside their budget at
-       placement.
-     - runs/place-3.rst (``make region-plans``); the unit picture in the specification's floorplan section
+     - The bits and toggles crossing between units (``make connections``) and the wire power of each unit's nets
+       (``make power-table``) are measured, and plans drawn from them. Each plan is judged by routed wire and power
+       against no regions. None won: six plans gave 6.50 to 8.52 m and 22.57 to 23.36 mW against 6.38 m and
+       21.73 mW without regions, so release 2.1 is placed without regions, with the egress outputs 2.8 ns inside
+       their budget at placement. The aim that regions beat no regions is not met.
+     - runs/place-3.rst and runs/place-4.rst (``make region-plans``); the unit picture in the specification's
+       floorplan section
    * - W2
      - Register groups that hold most of the shot are clocked every cycle: the fit, post pass, pager and spectrum
        output gate only on ``~hold``, the projection, average and settings registers have no gate, and the fabric

@@ -536,13 +536,15 @@ starts at 56.32%.
   ``A_ADDR`` and 1.05 ns on ``A_DIN`` at the slow corner).
 
 Release 2.0 gave each unit a region for global placement, planned from the data flow. For release 2.1 we measured
-the bits and workload toggles that cross between each pair of units (``make connections``), drew a plan from them,
-and compared it with 2.0's regions, with strips for the lanes alone and with no regions, on the same netlist through
-routing and the power check (``make region-plans``, runs/, place-3). The placement without regions had the least
-routed wire (6.66 m against 6.67 to 8.72 m) and the lowest power (22.26 mW against 23.03 to 23.55 mW), because the
-placer already keeps the busy input path (west pins, ingress, lanes) short, and every region takes freedom from it.
-Release 2.1 is therefore placed without regions. The plans stay in ``flow/regions`` and the setting
-``unit_regions`` picks one, so that the comparison can be run again.
+the bits and workload toggles that cross between each pair of units (``make connections``) and the switching power
+in the wire of each unit's nets (``make power-table``), drew plans from them, and compared them with 2.0's regions
+and with no regions, on the same netlist through routing and the power check (``make region-plans``, runs/,
+place-3 and place-4). The placement without regions had the least routed wire (6.38 m against 6.50 to 8.52 m) and
+the lowest power (21.73 mW against 22.57 to 23.36 mW). Only 3.19 mW of the power is switched in wire, and the placer
+already keeps the busiest of it, the input path from the west pins through the ingress to the lanes, short. Every
+region takes freedom from it, and with regions the tree builder also chose a clock tree of buffers where it
+otherwise uses mostly inverters. Release 2.1 is therefore placed without regions. The plans stay in
+``flow/regions`` and the setting ``unit_regions`` picks one, so that the comparison can be run again.
 
 The picture shows the placed standard cells of release 2.1 coloured by unit (``make unit-image``, from the
 placement database). Most synthesized gates carry no unit in their name, so each takes the unit of the registers
@@ -551,12 +553,14 @@ that it feeds or is fed by, found by a walk through the netlist.
 .. image:: ../runs/images/place_units.png
    :width: 600
 
-- The lanes gather in the west band near the ingress pins, the column sum between them, and the moments multiplier
-  east of them.
-- The divider lies south of the centre, the post pass and the output logic between it, the table and the east
-  pins, and the spike table and segmenter along the north under and east of the projection stack.
-- The record and spectrum output logic keeps the egress outputs 2.76 ns inside their 4.6 ns budget at placement
-  (3.245 ns in the comparison of place-3, on an earlier netlist).
+- The lanes gather in the south half of the west band, in front of the ``in_data`` pins and over the south
+  calibration pair, with the column sum east of them.
+- The divider fills the north half of the west band under the north calibration pair, and the moments multiplier
+  lies east of it, west of the projection stack.
+- The pager lies under the projection stack and the post pass south of it in the centre, with the fit beside it.
+- The segmenter and spike table fill the east third. The record and spectrum output logic lies between them, the
+  post pass and the east pins, and keeps the egress outputs 2.76 ns inside their 4.6 ns budget at placement.
+- The fabric side lies behind the south pins, and the average logic along its stack.
 
 Spare cells
 ~~~~~~~~~~~

@@ -136,6 +136,9 @@ The unit picture is renewed from the final placement:
 .. image:: images/place_units.png
    :width: 700
 
+The picture has since been renewed from release 2.1's own placement, which differs from this run's on the earlier
+netlist (runs/, place-4).
+
 What did not work or was not checked
 ------------------------------------
 

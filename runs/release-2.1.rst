@@ -85,7 +85,7 @@ and model are release 2.0's.
      - 6.38 m
    * - gcell edges over capacity at placement
      - 15
-     - 4
+     - 0
    * - setup, slow, ``func``
      - +0.463 ns
      - +0.280 ns
@@ -135,6 +135,10 @@ Layout
 
 .. image:: images/route.png
    :width: 700
+
+The gcell figure of 2.1 first stood here as 4. It came from a router report left by an earlier run, because the
+router writes none when no edge is over capacity. The placement stage now counts the edges itself, and 2.1's
+placement has none (runs/, place-4).
 
 What was not run
 ----------------

@@ -276,7 +276,17 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - +0.280
      - 0.000
      - +0.056
-     - 4 edges over capacity at placement
+     - none at placement (first written as 4, from an older run's report)
      - 0
      - 1.96
      - `Release 2.1 from a clean checkout <release-2.1.rst>`_
+   * - place-4
+     - d1a6831
+     - routing and power check of seven unit-region plans with the wire power of each, none kept
+     - +0.390 without regions
+     - 0.000
+     - +0.082
+     - none at placement without regions
+     - 0
+     - n/a
+     - `Unit regions against the wire power of release 2.1 <place-4.rst>`_
