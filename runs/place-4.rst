@@ -4,8 +4,10 @@ Unit regions against the wire power of release 2.1
 Place-3 found no region plan that beat the placement without regions, so release 2.1 has none. For this run we
 first measured which part of 2.1's power placement can move at all, drew three more plans from that, and placed,
 routed and took through the sign-off command's power check every plan of ``flow/regions`` from one power grid
-database (``make -j 4 region-plans``, four threads each, on the commit that adds the plans). The run without
-regions gave release 2.1's layout at four threads as at eight: 6.38 m of wire and 21.725 mW.
+database, each by the rule of ``make region-plans`` (four threads, a folder of its own) on the commit that adds the
+plans. The run without regions gave release 2.1's layout at four threads as at eight: 6.38 m of wire and
+21.725 mW. The changes to the flow are to the plans and to the placement stage's log, and ``make finish`` on that
+commit builds release 2.1's final DEF byte for byte.
 
 What placement can move
 -----------------------
