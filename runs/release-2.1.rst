@@ -143,6 +143,6 @@ placement has none (runs/, place-4).
 What was not run
 ----------------
 
-- The kit's extra DRC rules and its density check did not run on release 2.1's layout (they ran on 2.0's,
-  drc-extra-3). The block carries no fill.
+- The kit's extra DRC rules did not run in this run. They ran apart on the same layout afterwards, with no marker
+  (drc-extra-4). No density check has run, and the block carries no fill.
 - No gate-level simulation with delays was made.

@@ -290,3 +290,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - n/a
      - `Unit regions against the wire power of release 2.1 <place-4.rst>`_
+   * - drc-extra-4
+     - 29ced36 layout (release 2.1)
+     - DRC with the kit's extra rules, no marker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1.96
+     - `DRC with the kit's extra rules on release 2.1 <drc-extra-4.rst>`_
