@@ -300,3 +300,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 1.96
      - `DRC with the kit's extra rules on release 2.1 <drc-extra-4.rst>`_
+   * - signoff-8
+     - 4f1a96b
+     - make signoff from a clean checkout, release bars, SIGNOFF PASS, 24 own steps passed, layout equal to 2.1's
+     - +0.280
+     - 0.000
+     - +0.056
+     - none at placement
+     - 0
+     - 1.96
+     - `Sign-off of the flow after place-4 <signoff-8.rst>`_
