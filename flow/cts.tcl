@@ -32,6 +32,7 @@ detailed_placement
 
 # CLOCK TREES
 estimate_parasitics -placement
+set tree_options [list -buf_list $clock_tree_cells -sink_clustering_size $cluster_size -max_skew $max_skew]
 if {$clock_tree_style eq "trunk"} {
     # The trees behind the gates are built first, each inside its register group, and the trunk from the clock
     # pins to the gates and the free registers after them, balanced against the gates' own trees.
@@ -41,10 +42,10 @@ if {$clock_tree_style eq "trunk"} {
             lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
         }
     }
-    clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cluster_size -max_skew $max_skew
-    clock_tree_synthesis -clk_nets {clk fab_clk} -sink_clustering_size $cluster_size -max_skew $max_skew
+    clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+    clock_tree_synthesis -clk_nets {clk fab_clk} {*}$tree_options
 } else {
-    clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+    clock_tree_synthesis {*}$tree_options
 }
 
 # The buffers come out again and each SRAM clock pin takes the leaf net of its buffer, so the SRAM is clocked with

@@ -139,7 +139,7 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL PLACEMENT
-set placement_options [list -density $place_density]
+set placement_options [list -density $place_density -random_seed $place_seed]
 if {$timing_driven} { lappend placement_options -timing_driven }
 if {$routability_driven} { lappend placement_options -routability_driven }
 global_placement {*}$placement_options

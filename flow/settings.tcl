@@ -66,6 +66,8 @@ set macro_stripe_pitch 37.8
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set place_density 0.66
+set place_seed 1                ;# the placer's draw; 1 is its default, which every release used
+if {[info exists ::env(PLACE_SEED)]} { set place_seed $::env(PLACE_SEED) }
 set timing_driven 1
 set routability_driven 1
 set unit_regions none           ;# a plan in flow/regions, or none
@@ -85,6 +87,11 @@ set divider_unit_side 215.0    ;# box of one divider unit
 set clock_tree_style single     ;# single call, or trunk: the gated trees first, then the trunk
 if {[info exists ::env(CLOCK_TREE)]} { set clock_tree_style $::env(CLOCK_TREE) }
 set cluster_size 8              ;# the libraries' fanout limit
+# The tree's cells are named in full. Left to itself, the tree builder took inverters and buffers without regions
+# but buffers alone with them, which cost a region plan 0.3 to 0.7 mW. With the list, the placement without regions
+# gets the same tree as before.
+set clock_tree_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+    sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set max_skew 0.2
 set clock_gate_cell sg13g2_slgcp_1
 set macro_clock_pin A_CLK
