@@ -695,6 +695,29 @@ $(REGION_DIR)/%/summary.txt: $(BUILD)/pdn/$(TOP).odb
 	    grep -h "^timing func" $(@D)/flow.log | tail -2; \
 	    grep -h "^figures:" $(@D)/power.log; } > $@
 
+# REGION DRAWS
+# The placer's result moves with its draw, so each plan, and none, is also placed with several seeds (placement
+# stage only, four threads, a folder each) and judged by the mean over the draws (make -j 3 region-draws).
+REGION_SEEDS := 1 2 3
+REGION_DRAWS := $(foreach plan,$(REGION_PLANS),$(foreach seed,$(REGION_SEEDS),$(plan)-$(seed)))
+DRAW_DIR := $(BUILD)/region-draws
+
+.PHONY: region-draws
+region-draws: $(addprefix $(DRAW_DIR)/,$(addsuffix /summary.txt,$(REGION_DRAWS)))
+	@cat $^
+
+$(DRAW_DIR)/%/summary.txt: $(BUILD)/pdn/$(TOP).odb
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -a $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(@D)/
+	@ln -sfn $(abspath $(BEFORE)) $(@D)/release-1.1
+	UNIT_REGIONS=$(patsubst %-$(lastword $(subst -, ,$*)),%,$*) PLACE_SEED=$(lastword $(subst -, ,$*)) \
+	    $(MAKE) --no-print-directory BUILD=$(@D) PNR_THREADS=4 place > $(@D)/flow.log 2>&1 || \
+	    { tail -20 $(@D)/flow.log; exit 1; }
+	@{ echo "draw $*"; \
+	    grep -h "Final HPWL  " $(@D)/place/log.txt; \
+	    grep -h "^congestion:" $(@D)/place/log.txt; \
+	    grep -h "^timing func slow" $(@D)/place/log.txt; } > $@
+
 # CLOCK TREE STYLES
 # Each style of the clock tree stage is built from this build's placement in a folder of its own, reported by
 # group and taken through the sign-off command's power check, for the clock record (make -j 2 clock-trees).
