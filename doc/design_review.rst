@@ -456,11 +456,13 @@ Findings
      - serious
      - The bits and toggles crossing between units (``make connections``) and the wire power of each unit's nets
        (``make power-table``) are measured, and plans drawn from them. Each plan is judged by routed wire and power
-       against no regions. None won: six plans gave 6.50 to 8.52 m and 22.57 to 23.36 mW against 6.38 m and
-       21.73 mW without regions, so release 2.1 is placed without regions, with the egress outputs 2.8 ns inside
-       their budget at placement. The aim that regions beat no regions is not met.
-     - runs/place-3.rst and runs/place-4.rst (``make region-plans``); the unit picture in the specification's
-       floorplan section
+       against no regions, with the clock tree's cells named so that every plan gets the same kind of tree, and
+       at placement over three draws of the placer. None won: six plans gave 6.57 to 8.54 m and 21.92 to
+       22.87 mW against 6.38 m and 21.73 mW without regions, and every draw of every plan had more wire at
+       placement than every draw without regions. Release 2.1 is placed without regions, with the egress outputs
+       2.8 ns inside their budget at placement. The aim that regions beat no regions is not met.
+     - runs/place-3.rst, runs/place-4.rst and runs/place-5.rst (``make region-plans``, ``make region-draws``);
+       the unit picture in the specification's floorplan section
    * - W2
      - Register groups that hold most of the shot are clocked every cycle: the fit, post pass, pager and spectrum
        output gate only on ``~hold``, the projection, average and settings registers have no gate, and the fabric

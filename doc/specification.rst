@@ -535,15 +535,17 @@ starts at 56.32%.
 - Every macro has a 20 um halo for the hold buffers that its inputs need (hold into a macro is about 0.85 ns on
   ``A_ADDR`` and 1.05 ns on ``A_DIN`` at the slow corner).
 
-Release 2.0 gave each unit a region for global placement, planned from the data flow. For release 2.1 we measured
-the bits and workload toggles that cross between each pair of units (``make connections``) and the switching power
-in the wire of each unit's nets (``make power-table``), drew plans from them, and compared them with 2.0's regions
-and with no regions, on the same netlist through routing and the power check (``make region-plans``, runs/,
-place-3 and place-4). The placement without regions had the least routed wire (6.38 m against 6.50 to 8.52 m) and
-the lowest power (21.73 mW against 22.57 to 23.36 mW). Only 3.19 mW of the power is switched in wire, and the placer
-already keeps the busiest of it, the input path from the west pins through the ingress to the lanes, short. Every
-region takes freedom from it, and with regions the tree builder also chose a clock tree of buffers where it
-otherwise uses mostly inverters. Release 2.1 is therefore placed without regions. The plans stay in
+Release 2.0 gave each unit a region for global placement, planned from the data flow. For release 2.1 the bits
+and workload toggles that cross between each pair of units (``make connections``) and the switching power in the
+wire of each unit's nets (``make power-table``) were measured, plans were drawn from them, and they were compared
+with 2.0's regions and with no regions, on the same netlist through routing and the power check (``make
+region-plans`` and ``make region-draws``, runs/, place-3, place-4 and place-5). With the clock tree's cells named,
+so that every plan gets a tree of mostly inverters, the placement without regions had the least routed wire
+(6.38 m against 6.57 to 8.54 m) and the lowest power (21.73 mW against 21.92 to 22.87 mW), and at placement each
+of three draws of the placer without regions was shorter than every draw of every plan. Only 3.19 mW of the power
+is switched in wire, and the placer already keeps the busiest of it, the input path from the west pins through the
+ingress to the lanes, short. Every region takes freedom from it, and the plans that shorten the input path need a
+larger tree ahead of the clock gates. Release 2.1 is therefore placed without regions. The plans stay in
 ``flow/regions`` and the setting ``unit_regions`` picks one, so that the comparison can be run again.
 
 The picture shows the placed standard cells of release 2.1 coloured by unit (``make unit-image``, from the

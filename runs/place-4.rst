@@ -156,7 +156,7 @@ from 2.7% for the lane strips to 40% for release 2.0's regions (4.5% for ``input
   3,375 of 3,712 cells without regions. The tree's wire was about the same (679 to 745 mm against 683 mm on
   ``clk``), but the buffer trees took 5.4 to 5.9 mW against 4.7 mW. That choice is the tree builder's own, and it
   accounts for most of each plan's power loss. It does not change the verdict, because every plan also lost on
-  wire.
+  wire (place-5 confirms it with the tree's cells named).
 
 Release 2.1 stays without regions. The aim of the review's W1, regions that beat no regions on wire and power, is
 not met: six plans with regions were tried and none did.
@@ -164,8 +164,9 @@ not met: six plans with regions were tried and none did.
 What was not done
 -----------------
 
-- The clock tree's cell choice was not held equal between plans. The tree builder has no option that asks for
-  inverters, only one that forbids them.
+- The clock tree's cell choice was not held equal between plans. This record said that the tree builder has no
+  option that asks for inverters; that was wrong, since a list of cells given to it replaces its own choice.
+  Place-5 runs every plan again with the tree's cells named.
 - The congestion figures at placement come from the placement stage's own count. Before this run the record took
   them from the router's report, which the router writes only when an edge is over capacity, so release 2.1's
   figure of 4 edges came from an older run's report. Release 2.1's placement has none.

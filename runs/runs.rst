@@ -310,3 +310,14 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - 1.96
      - `Sign-off of the flow after place-4 <signoff-8.rst>`_
+   * - place-5
+     - 91b8561
+     - routing and power check of seven unit-region plans with the clock tree's cells named, and three placer draws
+       of each, none kept
+     - +0.390 without regions
+     - 0.000
+     - +0.082
+     - none at placement without regions
+     - 0
+     - n/a
+     - `Unit regions with the clock tree's cells named, over three draws of the placer <place-5.rst>`_
