@@ -3,11 +3,11 @@ Unit regions with the clock tree's cells named, over three draws of the placer
 
 Place-4 found that with every region plan the tree builder built a clock tree of buffers alone, where it built a
 tree of mostly inverters without regions, and wrote that the tree builder had no option that asks for inverters.
-That was wrong. In every region run the tree builder's log says that it kept to the buffer family on its own
-account, and that a list of cells given to it would replace that choice (the lines are quoted in the tool notes,
-section "Clock tree cells"). The flow now names the tree's cells in full: the five inverters and the five buffers
-of the library (``clock_tree_cells`` in the settings). It also takes the placer's seed as a setting
-(``place_seed``, 1, the placer's default).
+That was wrong. In place-4's region runs, and again on ``lane_strips``' placement in this run, the tree builder's log
+says that it kept to the buffer family on its own account, and that a list of cells given to it would replace that
+choice (the lines are quoted in "Tools", section "Clock tree cells"). The flow now names the tree's cells in full:
+the five inverters and the five buffers of the library (``clock_tree_cells`` in the settings). It also takes the
+placer's seed as a setting (``place_seed``, 1, the placer's default).
 
 With both settings, ``make finish`` at eight threads on commit ada5651 built release 2.1's final DEF unchanged
 (equal line for line apart from its date line), and so did the run without regions below at four threads. The power,
