@@ -672,7 +672,7 @@ test-connections:
 # REGION PLANS
 # Each unit-region plan of flow/regions, and none, is placed and routed from this build's power grid in a folder of
 # its own and taken through the sign-off command's power check, for the placement record (make -j 4 region-plans).
-REGION_PLANS := none release_2_0 plan lane_strips input_path input_pins divider_units
+REGION_PLANS := none release_2_0 plan lane_strips input_path input_pins divider_units input_packed
 REGION_DIR := $(BUILD)/regions
 
 .PHONY: region-plans
