@@ -82,6 +82,7 @@ set column_sum_width 380.0     ;# column sum at the west end of the band
 set input_depth 280.0          ;# input path over the south calibration pair
 set input_reach 1000.0         ;# input path in front of the in_data pins
 set input_packed_reach 547.0   ;# the same, packed to about 84%
+set ingress_reach 120.0        ;# the ingress alone in front of the in_data pins
 set divider_unit_side 215.0    ;# box of one divider unit
 
 # CLOCK TREE
