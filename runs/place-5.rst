@@ -13,10 +13,11 @@ With both settings, ``make finish`` at eight threads on commit ada5651 built rel
 (equal line for line apart from its date line), and so did the run without regions below at four threads. The power,
 wire and slack of release 2.1 are therefore those of its records.
 
-All runs below are on commit 91b8561, from one power grid database: ``make -j 3 region-plans`` (each plan placed,
-routed and taken through the sign-off command's power check, four threads) and ``make -j 2 region-draws`` (each plan
-placed with the placer's seeds 1, 2 and 3, placement stage only, four threads). The power split is
-``scripts/power_table.py`` on each plan's power check.
+All runs below come from one power grid database, on commits 91b8561 to c71f3f8, which differ only by the plans
+that they add: ``make -j 3 region-plans`` (each plan placed, routed and taken through the sign-off command's power
+check, four threads) and ``make -j 3 region-draws`` (each plan placed with the placer's seeds 1, 2 and 3, placement
+stage only, four threads). ``make region-plans`` on b5494c4 gave the plans of 91b8561 the same figures again. The
+power split is ``scripts/power_table.py`` on each plan's power check.
 
 Routed, with the tree's cells named
 -----------------------------------
@@ -96,13 +97,23 @@ Routed, with the tree's cells named
      - 22.87 mW
      - 23.25 mW
      - 3,561 (3,223)
+   * - input_packed
+     - 5.39 m
+     - 0
+     - +2.779 ns
+     - 6.48 m
+     - +0.508 ns
+     - 21.40 mW
+     - not run
+     - 3,614 (3,321)
 
 Setup is the flow's own figure at the slow corner in ``func`` after the ECO stage. Tree cells are the clock buffers
 and inverters of both clocks in the final DEF. Each plan's placement gave the HPWL of place-4 again; the tree
 and what follows it changed.
 
 With the cells named, every plan gets a tree of about 90% inverters, as the run without regions does, and the
-plans' power falls by 0.11 to 0.73 mW. None falls below the run without regions. Where the rest goes, in mW:
+power of place-4's plans falls by 0.11 to 0.73 mW. None of them falls below the run without regions;
+``input_packed``, a plan of this run, does (next section). Where the power goes, in mW:
 
 .. list-table::
    :header-rows: 1
@@ -155,16 +166,22 @@ plans' power falls by 0.11 to 0.73 mW. None falls below the run without regions.
      - 2.66
      - 3.07
      - 3.92 (1,488)
+   * - input_packed
+     - 10.18
+     - 2.08 (150)
+     - 2.54
+     - 2.53
+     - 2.83 (1,051)
 
 The first four columns are the power table's kinds (flops and tree of both clocks); wire switching is the part of
 the nets' switching power that their wire capacitance carries, and it is also inside the other columns. The clock
 gates take 0.26 mW and the macros 3.81 mW in every plan.
 
-``input_pins`` comes nearest: its boxes cut the wire switching power below that of the run without regions (3.15
-against 3.19 mW), because the busy nets from the ``in_data`` pins through the ingress get shorter, but the tree
-ahead of the gates needs 40 more cells to reach the clock gates of the packed input path and the rest of the core,
-and the total wire grows by 50 pF and 0.24 m. ``lane_strips`` has the largest tree ahead of the gates (314 cells).
-``input_path`` misses setup after routing at this draw.
+Of place-4's plans, ``input_pins`` comes nearest: its boxes cut the wire switching power below that of the run
+without regions (3.15 against 3.19 mW), because the busy nets from the ``in_data`` pins through the ingress get
+shorter, but the tree ahead of the gates needs 40 more cells to reach the clock gates of the packed input path and
+the rest of the core, and the total wire grows by 50 pF and 0.24 m. ``lane_strips`` has the largest tree ahead of
+the gates (314 cells). ``input_path`` misses setup after routing at this draw.
 
 Three draws
 -----------
@@ -216,27 +233,102 @@ placement stage's figure at the slow corner.
      - 7.279 m, +38.3%
      - 8 / 7 / 2
      - -0.243 / +0.234 / +0.388 ns
+   * - input_packed
+     - 5.385 / 5.344 / 5.419 m
+     - 5.383 m, +2.2%
+     - 0 / 0 / 0
+     - +0.254 / +0.266 / +0.243 ns
+   * - input_anchored
+     - 5.585 / 5.558 / 5.720 m
+     - 5.621 m, +6.8%
+     - 32 / 49 / 32
+     - +0.201 / +0.236 / +0.281 ns
+   * - ingress_pins
+     - 5.576 / 5.535 / 5.503 m
+     - 5.538 m, +5.2%
+     - 1 / 2 / 0
+     - +0.438 / +0.367 / +0.248 ns
 
 The draws spread the placement without regions over 2.5% of HPWL, and seed 1, the flow's, is its shortest. Every
 draw of every plan is longer than every draw without regions: the nearest pair is ``lane_strips`` at seed 1
 (5.339 m) against none at seed 3 (5.327 m). Congestion at placement moves with the draw more than with the plan
 (51 edges without regions at seed 3).
 
+Packed input path
+-----------------
+
+``input_pins`` comes nearest on power, but its box is loose: the input path's cells fill 46.5% of its rows. Three
+plans were added from that (``flow/regions``, settings ``input_packed_reach`` and ``ingress_reach``):
+
+- ``input_packed``: the box of ``input_pins`` cut short to 547 um from the west edge, so that the same units fill
+  84% of it. A box of 620 um (74%), run in a copy of the flow outside the repository, gave 5.367, 5.388 and 5.415 m
+  at placement, about as much.
+- ``input_anchored``: ``input_packed``, with the fabric side and the settings registers held in a box beside the
+  AHB pins, where the placement without regions puts them.
+- ``ingress_pins``: the ingress alone, in a strip 120 um deep in front of the pins (74%), with the lanes and column
+  sum free.
+
+``input_packed`` is the first plan below the placement without regions on power. It was routed and taken through the
+power check at all three seeds (``PLACE_SEED=2`` and ``3`` with ``make region-plans REGION_PLANS="none
+input_packed" REGION_DIR=build/regions-N``, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - routed wire, none / input_packed
+     - power, none / input_packed
+     - setup after the ECO stage, none / input_packed
+   * - 1
+     - 6.377 / 6.476 m
+     - 21.725 / 21.401 mW
+     - +0.390 / +0.508 ns
+   * - 2
+     - 6.463 / 6.502 m
+     - 21.977 / 21.847 mW
+     - +0.380 / +0.430 ns
+   * - 3
+     - 6.532 / 6.623 m
+     - 21.900 / 21.577 mW
+     - +0.375 / +0.517 ns
+   * - mean
+     - 6.457 / 6.534 m, +1.2%
+     - 21.867 / 21.608 mW, -1.2%
+     - +0.382 / +0.485 ns
+
+At every seed it takes 0.13 to 0.32 mW less and 0.04 to 0.10 m more wire. At seed 1 the power table places the
+saving: the wire switching power falls from 3.19 to 2.83 mW, most of it in the ingress (0.55 to 0.21 mW, the nets
+from the ``in_data`` pins), combinational power from 2.67 to 2.53 mW and the tree ahead of the gates from 182 to 150
+cells. The wire capacitance rises from 1,028 to 1,051 pF. By the driving unit's HPWL at placement (seed 1, a
+scratch count over the placement database, not committed), the packed input path shortens the ingress by 47 mm,
+the column sum by 24 mm, the spike table by 30 mm and the nets from the input ports by 11 mm, but it draws the
+fabric side (centre from 1,689 to 1,171 um in x) and the settings registers (from 1,566 to 871 um) west after the
+lanes, and the fabric side's nets grow by 77 mm, the pager's by 71 mm, the post pass's by 60 mm, the calibration
+logic's by 56 mm and the divider's by 31 mm. Holding the fabric side and settings registers in place
+(``input_anchored``) made the placement longer still, and packing the ingress alone (``ingress_pins``) spread it
+along the pins, with more wire than ``input_packed`` at every draw.
+
+So the region plan that saves power does it by shortening the few nets that switch most, at the cost of more wire on
+the many that switch little. No plan tried beats the placement without regions on both.
+
 Result
 ------
 
-Naming the tree's cells removed the buffer trees, which were most of each plan's power loss in place-4, but no
-plan beats the placement without regions on wire or on power, and none does on any draw at placement. Release 2.1
-stays without regions, and the review's aim for W1 is not met. The setting stays in the flow, so that a later plan
-is compared on the same tree.
+Naming the tree's cells removed the buffer trees, which were most of each plan's power loss in place-4. With them,
+``input_packed`` takes less power than the placement without regions at each of three draws (mean -0.26 mW), but
+more routed wire at each (mean +0.08 m), and every other plan loses on both. No plan beats the placement without
+regions on wire and power, which the review's aim for W1 asks, so release 2.1 stays without regions and the aim is
+not met. The tree cell setting stays in the flow, so that later plans are compared on the same tree.
 
 What was not done
 -----------------
 
-- Only the three seeds were drawn, and only at placement; routed wire and power are for seed 1 alone.
-- No new plan was drawn. The plans' boxes are sized for their units at about 60%, near the placement's own
-  density, and were not packed tighter.
+- Only ``none`` and ``input_packed`` were routed at seeds 2 and 3; the other plans' routed wire and power are for
+  seed 1 alone.
+- ``input_packed`` was not adopted for its power saving, since the plan is kept only if it beats no regions on wire
+  as well. Release 2.1's power stays 21.725 mW.
 - In a copy of the flow outside the repository, the placement without regions was also run with the placement
   density raised from 0.66 to 0.72 and 0.80 (seed 1). HPWL fell by 0.7% and 4.1%, with 32 and 48 gcell edges over
-  capacity at placement. Those runs were not routed, and the density stays at 0.66.
+  capacity at placement. Those runs were not routed, and the density stays at 0.66. No plan was run at a raised
+  density.
 - Placement that prices each net by its activity on the workload was not tried.
