@@ -457,10 +457,12 @@ Findings
      - The bits and toggles crossing between units (``make connections``) and the wire power of each unit's nets
        (``make power-table``) are measured, and plans drawn from them. Each plan is judged by routed wire and power
        against no regions, with the clock tree's cells named so that every plan gets the same kind of tree, and
-       at placement over three draws of the placer. None won: six plans gave 6.57 to 8.54 m and 21.92 to
-       22.87 mW against 6.38 m and 21.73 mW without regions, and every draw of every plan had more wire at
-       placement than every draw without regions. Release 2.1 is placed without regions, with the egress outputs
-       2.8 ns inside their budget at placement. The aim that regions beat no regions is not met.
+       over three draws of the placer. None won on both: the packed input path (``input_packed``) took 0.13 to
+       0.32 mW less than no regions at each routed draw but 0.04 to 0.10 m more wire; the other eight plans had
+       more wire at placement at every draw, and the six of them routed at the flow's draw more power too (6.57
+       to 8.54 m and 21.92 to 22.87 mW against 6.38 m and 21.73 mW). Release 2.1 is placed without regions, with
+       the egress outputs 2.8 ns inside their budget at placement. The aim that regions beat no regions is not
+       met.
      - runs/place-3.rst, runs/place-4.rst and runs/place-5.rst (``make region-plans``, ``make region-draws``);
        the unit picture in the specification's floorplan section
    * - W2

@@ -535,18 +535,20 @@ starts at 56.32%.
 - Every macro has a 20 um halo for the hold buffers that its inputs need (hold into a macro is about 0.85 ns on
   ``A_ADDR`` and 1.05 ns on ``A_DIN`` at the slow corner).
 
-Release 2.0 gave each unit a region for global placement, planned from the data flow. For release 2.1 the bits
-and workload toggles that cross between each pair of units (``make connections``) and the switching power in the
-wire of each unit's nets (``make power-table``) were measured, plans were drawn from them, and they were compared
-with 2.0's regions and with no regions, on the same netlist through routing and the power check (``make
-region-plans`` and ``make region-draws``, runs/, place-3, place-4 and place-5). With the clock tree's cells named,
-so that every plan gets a tree of mostly inverters, the placement without regions had the least routed wire
-(6.38 m against 6.57 to 8.54 m) and the lowest power (21.73 mW against 21.92 to 22.87 mW), and at placement each
-of three draws of the placer without regions was shorter than every draw of every plan. Only 3.19 mW of the power
-is switched in wire, and the placer already keeps the busiest of it, the input path from the west pins through the
-ingress to the lanes, short. Every region takes freedom from it, and the plans that shorten the input path need a
-larger tree ahead of the clock gates. Release 2.1 is therefore placed without regions. The plans stay in
-``flow/regions`` and the setting ``unit_regions`` picks one, so that the comparison can be run again.
+Release 2.0 gave each unit a region for global placement, planned from the data flow. For release 2.1 the bits and
+workload toggles that cross between each pair of units (``make connections``) and the switching power in the wire of
+each unit's nets (``make power-table``) were measured, plans were drawn from them, and they were compared with 2.0's
+regions and with no regions, on the same netlist through routing and the power check (``make region-plans`` and
+``make region-draws``, runs/, place-3, place-4 and place-5). The clock tree's cells are named, so that every plan
+gets a tree of mostly inverters. At the flow's draw of the placer, the placement without regions had the least
+routed wire (6.38 m against 6.48 to 8.54 m). Only 3.19 mW of its 21.73 mW is switched in wire, most of that in the
+clock tree and in the input path from the west pins through the ingress to the lanes. Packing the input path in
+front of its pins (``input_packed``) cut that to 2.83 mW and took 0.13 to 0.32 mW less at each of three draws of the
+placer, but it drew the fabric side and the settings registers west after the lanes and lengthened the routed wire
+by 0.04 to 0.10 m at each draw. Every other plan had more wire at placement at every draw, and the six routed at the
+flow's draw took more power too. Release 2.1 is placed without regions, since a plan is kept only if it beats no
+regions on wire and power. The plans stay in ``flow/regions`` and the setting ``unit_regions`` picks one, so that
+the comparison can be run again.
 
 The picture shows the placed standard cells of release 2.1 coloured by unit (``make unit-image``, from the
 placement database). Most synthesized gates carry no unit in their name, so each takes the unit of the registers
