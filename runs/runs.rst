@@ -311,9 +311,9 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 1.96
      - `Sign-off of the flow after place-4 <signoff-8.rst>`_
    * - place-5
-     - 91b8561
-     - routing and power check of seven unit-region plans with the clock tree's cells named, and three placer draws
-       of each, none kept
+     - 91b8561 to c71f3f8
+     - routing and power check of seven unit-region plans with the clock tree's cells named, three placer draws of
+       nine, three routed draws of the packed input path (less power, more wire); none kept
      - +0.390 without regions
      - 0.000
      - +0.082
