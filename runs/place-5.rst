@@ -179,9 +179,9 @@ gates take 0.26 mW and the macros 3.81 mW in every plan.
 
 Of place-4's plans, ``input_pins`` comes nearest: its boxes cut the wire switching power below that of the run
 without regions (3.15 against 3.19 mW), because the busy nets from the ``in_data`` pins through the ingress get
-shorter, but the tree ahead of the gates needs 40 more cells to reach the clock gates of the packed input path and
-the rest of the core, and the total wire grows by 50 pF and 0.24 m. ``lane_strips`` has the largest tree ahead of
-the gates (314 cells). ``input_path`` misses setup after routing at this draw.
+shorter, but the tree ahead of the gates has 40 more cells (222 against 182), and the total wire grows by 50 pF and
+0.24 m. ``lane_strips`` has the largest tree ahead of the gates (314 cells). ``input_path`` misses setup after
+routing at this draw.
 
 Three draws
 -----------
