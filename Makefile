@@ -699,8 +699,9 @@ $(REGION_DIR)/%/summary.txt: $(BUILD)/pdn/$(TOP).odb
 # The placer's result moves with its draw, so each plan, and none, is also placed with several seeds (placement
 # stage only, four threads, a folder each) and judged by the mean over the draws (make -j 3 region-draws).
 REGION_SEEDS := 1 2 3
-# input_anchored and ingress_pins lost to input_packed at every draw, by 2 to 6% of HPWL, so they are only placed.
-DRAW_PLANS := $(REGION_PLANS) input_anchored ingress_pins
+# input_anchored and ingress_pins lost to input_packed at every draw, by 2 to 6% of HPWL, and spike_packed and
+# input_spike overflowed 29 to 133 gcell edges at placement, so these are only placed.
+DRAW_PLANS := $(REGION_PLANS) input_anchored ingress_pins spike_packed input_spike
 REGION_DRAWS := $(foreach plan,$(DRAW_PLANS),$(foreach seed,$(REGION_SEEDS),$(plan)-$(seed)))
 DRAW_DIR := $(BUILD)/region-draws
 

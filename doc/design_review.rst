@@ -458,9 +458,10 @@ Findings
        (``make power-table``) are measured, and plans drawn from them. Each plan is judged by routed wire and power
        against no regions, with the clock tree's cells named so that every plan gets the same kind of tree, and
        over three draws of the placer. None won on both: the packed input path (``input_packed``) took 0.13 to
-       0.32 mW less than no regions at each routed draw but 0.04 to 0.10 m more wire; the other eight plans had
-       more wire at placement at every draw, and the six of them routed at the flow's draw more power too (6.57
-       to 8.54 m and 21.92 to 22.87 mW against 6.38 m and 21.73 mW). Release 2.1 is placed without regions, with
+       0.32 mW less than no regions at each routed draw but 0.04 to 0.10 m more wire; the six plans of place-4
+       had more wire and power at the flow's draw (6.57 to 8.54 m and 21.92 to 22.87 mW against 6.38 m and
+       21.73 mW), and the four others more wire at placement on the mean of three draws, one of them (the packed
+       spike table) with 49 to 133 gcell edges over capacity. Release 2.1 is placed without regions, with
        the egress outputs 2.8 ns inside their budget at placement. The aim that regions beat no regions is not
        met.
      - runs/place-3.rst, runs/place-4.rst and runs/place-5.rst (``make region-plans``, ``make region-draws``);

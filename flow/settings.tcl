@@ -83,6 +83,8 @@ set input_depth 280.0          ;# input path over the south calibration pair
 set input_reach 1000.0         ;# input path in front of the in_data pins
 set input_packed_reach 547.0   ;# the same, packed to about 84%
 set ingress_reach 120.0        ;# the ingress alone in front of the in_data pins
+set spike_width 620.0          ;# spike table box, packed to about 84%
+set spike_height 895.0
 set divider_unit_side 215.0    ;# box of one divider unit
 
 # CLOCK TREE

@@ -248,11 +248,22 @@ placement stage's figure at the slow corner.
      - 5.538 m, +5.2%
      - 1 / 2 / 0
      - +0.438 / +0.367 / +0.248 ns
+   * - spike_packed
+     - 5.385 / 5.246 / 5.266 m
+     - 5.299 m, +0.6%
+     - 133 / 86 / 49
+     - -0.482 / -3.564 / +0.248 ns
+   * - input_spike
+     - 5.841 / 5.413 / 5.391 m
+     - 5.548 m, +5.4%
+     - 2 / 29 / 98
+     - +0.169 / +0.275 / +0.160 ns
 
 The draws spread the placement without regions over 2.5% of HPWL, and seed 1, the flow's, is its shortest. Every
-draw of every plan is longer than every draw without regions: the nearest pair is ``lane_strips`` at seed 1
-(5.339 m) against none at seed 3 (5.327 m). Congestion at placement moves with the draw more than with the plan
-(51 edges without regions at seed 3).
+draw of place-4's plans and of the three packed input path plans is longer than every draw without regions: the
+nearest pair is ``lane_strips`` at seed 1 (5.339 m) against none at seed 3 (5.327 m). Only ``spike_packed`` (below)
+came under a draw without regions, with congestion. Congestion at placement moves with the draw as well as with the
+plan (51 edges without regions at seed 3).
 
 Packed input path
 -----------------
@@ -309,22 +320,36 @@ logic's by 56 mm and the divider's by 31 mm. Holding the fabric side and setting
 along the pins, with more wire than ``input_packed`` at every draw.
 
 So the region plan that saves power does it by shortening the few nets that switch most, at the cost of more wire on
-the many that switch little. No plan tried beats the placement without regions on both.
+the many that switch little.
+
+The wire might instead come from the largest unit. The spike table holds a fifth of the placement's wire and
+switches 0.04 mW in it; without regions its cells fill about two thirds of the box between their 5th and 95th
+percentiles in x and y (a scratch count over the placement database, not committed). ``spike_packed`` packs it to
+84% in that place, with the east strip left to the output logic (settings ``spike_width`` and ``spike_height``), and
+``input_spike`` joins it to ``input_packed``. Both were judged at placement only: ``spike_packed`` came within 0.6%
+of the placement without regions on the mean and under it at seeds 2 and 3 (5.246 against 5.271 m, 5.266 against
+5.327 m), but with 49 to 133 gcell edges over capacity, against 0 at seeds 1 and 2 without regions, and setup at
+placement down to -3.564 ns. ``input_spike`` was longer than ``input_packed`` at every draw. Neither was routed. No
+plan tried beats the placement without regions on both wire and power.
 
 Result
 ------
 
 Naming the tree's cells removed the buffer trees, which were most of each plan's power loss in place-4. With them,
 ``input_packed`` takes less power than the placement without regions at each of three draws (mean -0.26 mW), but
-more routed wire at each (mean +0.08 m), and every other plan loses on both. No plan beats the placement without
-regions on wire and power, which the review's aim for W1 asks, so release 2.1 stays without regions and the aim is
-not met. The tree cell setting stays in the flow, so that later plans are compared on the same tree.
+more routed wire at each (mean +0.08 m). Place-4's six plans take more wire and power at the flow's draw, and every
+other plan more wire at placement on the mean of three draws; the packed spike table, the nearest on wire, overflows
+at placement and was not routed. No plan beats the placement without regions on wire and power, which the review's
+aim for W1 asks, so release 2.1 stays without regions and the aim is not met. The tree cell setting stays in the
+flow, so that later plans are compared on the same tree.
 
 What was not done
 -----------------
 
 - Only ``none`` and ``input_packed`` were routed at seeds 2 and 3; the other plans' routed wire and power are for
   seed 1 alone.
+- ``input_anchored``, ``ingress_pins``, ``spike_packed`` and ``input_spike`` were placed only, not routed, and their
+  power was not measured. ``spike_packed`` was not tried with a looser box.
 - ``input_packed`` was not adopted for its power saving, since the plan is kept only if it beats no regions on wire
   as well. Release 2.1's power stays 21.725 mW.
 - In a copy of the flow outside the repository, the placement without regions was also run with the placement
