@@ -349,7 +349,8 @@ What was not done
 - Only ``none`` and ``input_packed`` were routed at seeds 2 and 3; the other plans' routed wire and power are for
   seed 1 alone.
 - ``input_anchored``, ``ingress_pins``, ``spike_packed`` and ``input_spike`` were placed only, not routed, and their
-  power was not measured. ``spike_packed`` was not tried with a looser box.
+  power was not measured. ``spike_packed`` with a looser box (660 by 940 um, 77%), set in the working copy and not
+  committed, gave 5.327, 5.497 and 5.336 m at placement with 233, 63 and 50 gcell edges over capacity.
 - ``input_packed`` was not adopted for its power saving, since the plan is kept only if it beats no regions on wire
   as well. Release 2.1's power stays 21.725 mW.
 - In a copy of the flow outside the repository, the placement without regions was also run with the placement
