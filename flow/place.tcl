@@ -142,11 +142,22 @@ foreach inst [$block getInsts] {
 set placement_options [list -density $place_density -random_seed $place_seed]
 if {$timing_driven} { lappend placement_options -timing_driven }
 if {$routability_driven} { lappend placement_options -routability_driven }
-global_placement {*}$placement_options
-
-# The regions end with global placement, so that repair buffers, legalization and the clock tree may use any row.
-foreach name $region_names {
-    odb::dbRegion_destroy $region($name)
+if {$region_release_overflow > 0} {
+    # Two steps: the regions shape the placement until its density overflow falls to the release share, and the
+    # placer goes on from there without them, so that cells may cross the boxes' edges where that shortens their
+    # nets. Without regions the same two steps measure what the second start costs by itself.
+    global_placement {*}$placement_options -overflow $region_release_overflow
+    foreach name $region_names {
+        odb::dbRegion_destroy $region($name)
+    }
+    global_placement {*}$placement_options -incremental
+} else {
+    global_placement {*}$placement_options
+    # The regions end with global placement, so that repair buffers, legalization and the clock tree may use any
+    # row.
+    foreach name $region_names {
+        odb::dbRegion_destroy $region($name)
+    }
 }
 
 # CLOCK GATES

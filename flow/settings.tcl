@@ -72,6 +72,8 @@ set timing_driven 1
 set routability_driven 1
 set unit_regions none           ;# a plan in flow/regions, or none
 if {[info exists ::env(UNIT_REGIONS)]} { set unit_regions $::env(UNIT_REGIONS) }
+set region_release_overflow 0.0 ;# placement overflow at which the regions end; 0: they hold to the end, in one step
+if {[info exists ::env(REGION_RELEASE)]} { set region_release_overflow $::env(REGION_RELEASE) }
 set region_channel 30.0        ;# left free between neighbouring unit regions
 set lane_gap 40.0              ;# calibration read registers between a macro's halo and its lanes
 set lane_depth 120.0
