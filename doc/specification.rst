@@ -514,7 +514,7 @@ by location after the first placement.
 Floorplan
 ---------
 
-The die is a rectangle of 1.6:1 with the long side east-west. We sized the core so that standard cells of the scan
+The die is a rectangle of 1.6:1 with the long side east-west. The core is sized so that standard cells of the scan
 netlist (before tree and repair buffers) and the macros fill 62% of it. The first placement (commit 7200bc9) had
 2.148 mm2 of cells and 1.522 mm2 of macros, which gave a core of 3098.88 x 1916.46 um inside a die of
 3139.20 x 1961.82 um (6.159 mm2, aspect 1.6001, under the 7 mm2 limit). The outline was fixed at RTL freeze, and

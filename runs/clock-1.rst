@@ -93,7 +93,7 @@ The spread helps. The 20 worst hold paths at the fast corner include 16 into SRA
 early SRAM clock adds 0.058 to 0.105 ns of hold slack. Without it, 9 of the 20 would miss, the worst by 0.068 ns.
 The 20 worst setup paths at the slow corner are all reads of calibration macros 0 and 1, which are the two SRAMs
 clocked with the flops. Their clock term costs 0.001 to 0.076 ns, which comes from derates on the 0.8 ns of clock
-path that launch and capture do not share, not from the spread. We keep the tree as it is.
+path that launch and capture do not share, not from the spread. The tree is kept as it is.
 
 One gain was seen but not tried: the north calibration pair could be clocked a buffer earlier like the other
 SRAMs, which would add about 0.1 ns to the worst setup slack. The setup paths into those two macros have 3.4 ns to

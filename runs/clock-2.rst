@@ -24,7 +24,7 @@ is planned around that:
   clocked with the registers and not on an early macro tree, and end up just ahead of them. This gives the hold
   margin into the SRAM inputs and costs the calibration reads nothing.
 
-We built this in two styles from the same placement (commit 5050dfb, ``make -j 2 clock-trees``): ``single``, one
+This was built in two styles from the same placement (commit 5050dfb, ``make -j 2 clock-trees``): ``single``, one
 call of the tree builder over both clocks, and ``trunk``, the trees behind the gates first, each inside its group,
 and then the trunk over them, balanced against the gates' trees (``clock_tree_style`` in ``flow/settings.tcl``).
 Each was routed and taken through the sign-off command's power check:

@@ -4,8 +4,8 @@ Unit placement of release 2.0
 Release 1.1 was placed without regions. The divider and fit took the east third of the die and the spike table
 and segmenter the middle of the band, so the record and spectrum output logic sat about 1.5 mm west of the east
 pins, and the egress outputs kept only 1.8 ns of their 4.6 ns budget (review table, N2). Release 2.0 has a much
-smaller divider and a table of 27 slots, so we planned the standard-cell placement by unit from the data flow and
-ran the flow of commit 2309d8c on the RTL of de38150 and later (the same netlist, 105,121 cells).
+smaller divider and a table of 27 slots, so the standard-cell placement was planned by unit from the data flow, and
+the flow of commit 2309d8c was run on the RTL of de38150 and later (the same netlist, 105,121 cells).
 
 Plan and mechanism
 ------------------

@@ -1,7 +1,7 @@
 Unit regions against the wire power of release 2.1
 ==================================================
 
-Place-3 found no region plan that beat the placement without regions, so release 2.1 has none. For this run we
+Place-3 found no region plan that beat the placement without regions, so release 2.1 has none. This run
 first measured which part of 2.1's power placement can move at all, drew three more plans from that, and placed,
 routed and took through the sign-off command's power check every plan of ``flow/regions`` from one power grid
 database, each by the rule of ``make region-plans`` (four threads, a folder of its own) on the commit that adds the

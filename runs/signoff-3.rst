@@ -14,8 +14,8 @@ The command passed 29 checks and failed one::
 
 The testbench changed between the two runs (commit 60b59a1): its idle values between beats and on the idle AHB
 bus are now random instead of zero, so the workload run toggles the input pins and their first registers more,
-and the power of that run rose by 7.7%. The layout did not change. We renewed the power figure in
-``runs/signoff.csv`` with a run of the power check alone and ``--record``.
+and the power of that run rose by 7.7%. The layout did not change. The power figure in
+``runs/signoff.csv`` was renewed with a run of the power check alone and ``--record``.
 
 The project's own checks passed, eight of eight:
 

@@ -58,7 +58,7 @@ an input delay on both clocks in that mode, so its ``fab_clk`` launch into the `
 the 40 ns bound between the asynchronous clocks, while its ``clk`` launch times them in full. That is why the
 endpoints under an exception grew to 44,536. One exception fewer is the case analysis on ``scan_en`` in ``shift``.
 The netlist lost the fabric reset synchronizer, so synthesis gave 279 cells fewer. Signal wire grew by 4.4%, which
-we did not trace further. The worst hold path moved to a calibration write-data pin at +3 ps, and the worst setup
+was not traced further. The worst hold path moved to a calibration write-data pin at +3 ps, and the worst setup
 path is still a calibration macro read.
 
 ``fab_rst_n`` is timed as recovery and removal against ``fab_clk``: removal slack is +0.129 ns at the fast corner

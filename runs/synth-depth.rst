@@ -1,8 +1,8 @@
 Spike table depth
 =================
 
-The spike table depth is the design's sizing parameter. We synthesized the full RTL at five depths on commit
-48891a5, at the slow corner with a 9.259 ns clock and registers kept, and counted the cells of each netlist.
+The spike table depth is the design's sizing parameter. The full RTL was synthesized at five depths on commit
+48891a5, at the slow corner with a 9.259 ns clock and registers kept, and the cells of each netlist counted.
 
 .. list-table::
    :header-rows: 1
