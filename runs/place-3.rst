@@ -3,9 +3,9 @@ Unit placement of release 2.1
 
 Release 2.0 placed its units in regions planned from the data flow. The review (W1) found that the plan put the
 moments multiplier and the fit in the west band, about 2 mm from both ends of their traffic, and that the regions
-cost 2.18 m of wire and 1.46 mW against a placement without them (place-2). For release 2.1 the
-connections between units were measured, a plan drawn from them, and compared with release 2.0's regions and with no regions
-on the same netlist, at placement and after routing.
+cost 2.18 m of wire and 1.46 mW against a placement without them (place-2). For release 2.1 the connections
+between units were measured, a plan drawn from them, and compared with release 2.0's regions and with no regions on
+the same netlist, at placement and after routing.
 
 Connections between units
 -------------------------
