@@ -461,10 +461,11 @@ Findings
        0.32 mW less than no regions at each routed draw but 0.04 to 0.10 m more wire; the six plans of place-4
        had more wire and power at the flow's draw (6.57 to 8.54 m and 21.92 to 22.87 mW against 6.38 m and
        21.73 mW), and the four others more wire at placement on the mean of three draws, one of them (the packed
-       spike table) with 49 to 133 gcell edges over capacity. Release 2.1 is placed without regions, with
-       the egress outputs 2.8 ns inside their budget at placement. The aim that regions beat no regions is not
-       met.
-     - runs/place-3.rst, runs/place-4.rst and runs/place-5.rst (``make region-plans``, ``make region-draws``);
+       spike table) with 49 to 133 gcell edges over capacity. Ending the regions part way through placement made
+       both packed plans longer (place-6). Release 2.1 is placed without regions, with the egress outputs 2.8 ns
+       inside their budget at placement, so the regions' cost of 2.0 is gone. No plan tried beats no regions, so
+       none is kept.
+     - runs/place-3.rst to runs/place-6.rst (``make region-plans``, ``make region-draws``);
        the unit picture in the specification's floorplan section
    * - W2
      - Register groups that hold most of the shot are clocked every cycle: the fit, post pass, pager and spectrum

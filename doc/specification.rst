@@ -546,9 +546,11 @@ clock tree and in the input path from the west pins through the ingress to the l
 front of its pins (``input_packed``) cut that to 2.83 mW and took 0.13 to 0.32 mW less at each of three draws of the
 placer, but it drew the fabric side and the settings registers west after the lanes and lengthened the routed wire
 by 0.04 to 0.10 m at each draw. Every other plan had more wire at placement on the mean of three draws, and the six
-routed at the flow's draw took more power too. Release 2.1 is placed without regions, since a plan is kept only if
-it beats no regions on wire and power. The plans stay in ``flow/regions`` and the setting ``unit_regions`` picks
-one, so that the comparison can be run again.
+routed at the flow's draw took more power too. Ending the regions part way through global placement
+(``region_release_overflow``) made both packed plans longer, since the placer's second start by itself costs about
+2% of the placement's wire (runs/, place-6). Release 2.1 is placed without regions, since a plan is kept only if it
+beats no regions on wire and power. The plans stay in ``flow/regions`` and the setting ``unit_regions`` picks one,
+so that the comparison can be run again.
 
 The picture shows the placed standard cells of release 2.1 coloured by unit (``make unit-image``, from the
 placement database). Most synthesized gates carry no unit in their name, so each takes the unit of the registers

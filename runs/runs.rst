@@ -321,3 +321,14 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - 0
      - n/a
      - `Unit regions with the clock tree's cells named, over three draws of the placer <place-5.rst>`_
+   * - place-6
+     - 02d5e72
+     - placement of the packed input path and the packed spike table with their regions ended part way through
+       global placement, three placer draws each, and of no regions in the same two steps; none kept
+     - -0.157 without regions in two steps, seed 1
+     - -0.512
+     - -0.680, ideal clocks
+     - 0 to 56 gcell edges at placement
+     - n/a
+     - n/a
+     - `Unit regions released part way through global placement <place-6.rst>`_
