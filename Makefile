@@ -751,7 +751,7 @@ $(CLOCK_DIR)/%/summary.txt: $(BUILD)/place/$(TOP).odb
 CI_STEPS := function finish check-floorplan test-check-floorplan early views layout-check cut-write test-cut-write \
     scan-sim test-scan-sim xcheck test-xcheck test-assertions equiv test-equiv check-views test-check-views \
     report-clocks test-report-clocks report-scan-enable test-report-scan-enable ci-worst-paths test-ci-worst-paths \
-    test-connections
+    test-connections test-density
 
 .PHONY: ci function layout-check
 function:
@@ -852,3 +852,34 @@ runs-images: $(BUILD)/place/$(TOP).def $(BUILD)/final/$(TOP).odb
 	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/place/image_small.log 2>&1
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_FILE=runs/images/route.png \
 	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/final/image_small.log 2>&1
+
+# DENSITY
+# The kit's density deck alone on the final GDS (four threads, about 22 minutes), for the integration notes. The
+# block carries no fill, so the deck's minimum densities are expected to fail: the target passes when the deck ran
+# to its table of ten layers (exit 0 or 1), keeps the table and the rules that failed, and fails on any other end
+# (make test-density: an empty GDS, on which the deck also ends with 1).
+DENSITY_DIR := $(BUILD)/density
+DENSITY_GDS := $(BUILD)/final/$(TOP).gds
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: density test-density
+density: $(DENSITY_GDS)
+	@rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
+	@$(PYTHON) $(DENSITY_DECK) --path=$(abspath $(DENSITY_GDS)) --topcell=$(TOP) --density_only --density_thr=4 \
+	    --run_dir=$(abspath $(DENSITY_DIR))/run > $(DENSITY_DIR)/log.txt 2>&1; \
+	    status=$$?; \
+	    if [ $$status -gt 1 ]; then tail -20 $(DENSITY_DIR)/log.txt; echo "density: the deck ended with $$status"; exit 1; fi
+	@grep -E "Density % =" $(DENSITY_DIR)/log.txt | sed 's/^.* : //' > $(DENSITY_DIR)/report.txt
+	@grep -E "Violated rules are" $(DENSITY_DIR)/log.txt | sed 's/^.*Violated rules are : /failed rules: /' \
+	    >> $(DENSITY_DIR)/report.txt || true
+	@test $$(grep -c "Density % =" $(DENSITY_DIR)/report.txt) -eq 10 || \
+	    { tail -20 $(DENSITY_DIR)/log.txt; echo "density: no table of ten layers in $(DENSITY_DIR)/log.txt"; exit 1; }
+	@cat $(DENSITY_DIR)/report.txt
+
+test-density:
+	@if $(MAKE) --no-print-directory density DENSITY_GDS=tests/cases/density_empty.gds \
+	    DENSITY_DIR=$(BUILD)/density-case > $(BUILD)/density-case.log 2>&1; then \
+	    echo "test-density: passed on an empty GDS, but must fail"; exit 1; fi
+	@grep -q "no table of ten layers" $(BUILD)/density-case.log || \
+	    { tail -5 $(BUILD)/density-case.log; echo "test-density: failed on an empty GDS for another reason"; exit 1; }
+	@echo "test-density: fails on an empty GDS, as it must"
