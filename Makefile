@@ -854,7 +854,7 @@ runs-images: $(BUILD)/place/$(TOP).def $(BUILD)/final/$(TOP).odb
 	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/final/image_small.log 2>&1
 
 # DENSITY
-# The kit's density deck alone on the final GDS (four threads, about 22 minutes), for the integration notes. The
+# The kit's density deck alone on the final GDS (four threads, 22 to 26 minutes), for the integration notes. The
 # block carries no fill, so the deck's minimum densities are expected to fail: the target passes when the deck ran
 # to its table of ten layers (exit 0 or 1), keeps the table and the rules that failed, and fails on any other end
 # (make test-density: an empty GDS, on which the deck also ends with 1).
@@ -870,8 +870,8 @@ density: $(DENSITY_GDS)
 	    status=$$?; \
 	    if [ $$status -gt 1 ]; then tail -20 $(DENSITY_DIR)/log.txt; echo "density: the deck ended with $$status"; exit 1; fi
 	@grep -E "Density % =" $(DENSITY_DIR)/log.txt | sed 's/^.* : //' > $(DENSITY_DIR)/report.txt
-	@grep -E "Violated rules are" $(DENSITY_DIR)/log.txt | sed 's/^.*Violated rules are : /failed rules: /' \
-	    >> $(DENSITY_DIR)/report.txt || true
+	@grep -E "Violated rules are" $(DENSITY_DIR)/log.txt | sed 's/^.*Violated rules are : //' | tr -d "{}' " | \
+	    tr , '\n' | sort | paste -sd ' ' | sed 's/^/failed rules: /' >> $(DENSITY_DIR)/report.txt || true
 	@test $$(grep -c "Density % =" $(DENSITY_DIR)/report.txt) -eq 10 || \
 	    { tail -20 $(DENSITY_DIR)/log.txt; echo "density: no table of ten layers in $(DENSITY_DIR)/log.txt"; exit 1; }
 	@cat $(DENSITY_DIR)/report.txt

@@ -614,6 +614,46 @@ Metal1 to Metal5, TopMetal1 and TopMetal2), working from the merged GDS and keep
 block's shapes. Fill next to the block's signal wires adds coupling capacitance that its sign-off did not see. This
 was not measured, and the chip's timing after fill should read the block with parasitics extracted with the fill.
 
+Without fill, the kit's density deck reads these densities over the block's die, the SRAMs' layout included (run
+density-1, ``make density``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+     - the deck's limits
+   * - Activ
+     - 32.25%
+     - 35 to 55%
+   * - GatPoly
+     - 22.43%
+     - at least 15%
+   * - Metal1
+     - 26.86%
+     - 35 to 60%
+   * - Metal2
+     - 14.21%
+     - 35 to 60%
+   * - Metal3
+     - 17.22%
+     - 35 to 60%
+   * - Metal4
+     - 16.80%
+     - 35 to 60%
+   * - Metal5
+     - 11.91%
+     - 35 to 60%
+   * - TopMetal1
+     - 12.90%
+     - 25 to 70%
+   * - TopMetal2
+     - 0.00%
+     - 25 to 70%
+
+Every layer but GatPoly needs fill inside the block's area, Metal2 to Metal5 the most (18 to 23 points), and the
+deck's window rules fail on Activ and Metal1 to Metal5 as well. No layer is over its maximum.
+
 Clocks
 ~~~~~~
 

@@ -332,3 +332,14 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - n/a
      - n/a
      - `Unit regions released part way through global placement <place-6.rst>`_
+   * - density-1
+     - 4774cb3
+     - the kit's density deck alone on the final GDS of 02d5e72 (release 2.1's layout), no fill: Activ and every
+       metal layer under its minimum density
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - density only, 13 rules failed
+     - 1.96
+     - `Layer density of release 2.1 without fill <density-1.rst>`_
