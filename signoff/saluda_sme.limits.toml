@@ -71,22 +71,16 @@ top_supply_layer = "TopMetal1"
 figure = "die_area_um2"
 max = 7000000
 
-# Outline frozen at RTL freeze: 6456 sites by 507 rows of core, 3139.20 x 1961.82 um of die.
+# OUTLINE
+# From release 3.0 the outline is sized again, at the RTL freeze of that release, for 62% starting utilization of
+# its netlist, with the spike table depth set nearest 105,000 cells. Every 62% outline of a netlist of that size
+# falls inside this range; the project's floorplan check holds the utilization itself, and the project's
+# configuration holds the exact outline once it is frozen.
 [[goal]]
-figure = "frozen_die_area_um2"
+figure = "recovered_die_area_um2"
 value = "die_area_um2"
-min = 6158000
-max = 6159100
-
-[[goal]]
-figure = "die_width_um"
-min = 3139.1
-max = 3139.3
-
-[[goal]]
-figure = "die_height_um"
-min = 1961.7
-max = 1961.9
+min = 5450000
+max = 5950000
 
 [[goal]]
 figure = "die_aspect_ratio"
