@@ -59,19 +59,26 @@ module sme_divider (
   end
 
   // UNIT SELECT
-  logic [3:0]       next_unit;
+  // The turn is a one-hot ring, and each unit's load is a flop of its own that is set on the edge that takes the
+  // request into the magnitude stage. A decode of a binary pointer in front of the 184-bit start select was the
+  // block's worst setup path.
+  logic [UNITS-1:0] turn;
+  logic [UNITS-1:0] next_turn;
+  logic [UNITS-1:0] unit_load;
   logic [UNITS-1:0] unit_busy;
   logic [UNITS-1:0] unit_finished;
+
+  assign next_turn = load ? {turn[UNITS-2:0], turn[UNITS-1]} : turn;
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       load      <= 1'b0;
-      next_unit <= '0;
+      turn      <= UNITS'(1);
+      unit_load <= '0;
     end else begin
-      load <= req_valid;
-      if (load) begin
-        next_unit <= next_unit == 4'(UNITS - 1) ? '0 : next_unit + 4'd1;
-      end
+      load      <= req_valid;
+      turn      <= next_turn;
+      unit_load <= next_turn & {UNITS{req_valid}};
     end
   end
 
@@ -85,7 +92,6 @@ module sme_divider (
   logic [UNITS-1:0][7:0]  unit_tag;
 
   for (genvar u = 0; u < UNITS; u++) begin : gen_unit
-    logic        unit_load;
     logic        step_clk;
     logic        job_clk;
     logic [4:0]  step;
@@ -101,18 +107,16 @@ module sme_divider (
     logic [68:0] second_partial;
     logic [68:0] second_difference;
 
-    assign unit_load = load & (next_unit == 4'(u));
-
     sme_clock_gate u_gate_step (
       .clk         (clk),
-      .enable      (~hold & (unit_load | unit_busy[u] | ~rst_n)),
+      .enable      (~hold & (unit_load[u] | unit_busy[u] | ~rst_n)),
       .test_enable (scan_en),
       .gated_clk   (step_clk)
     );
 
     sme_clock_gate u_gate_job (
       .clk         (clk),
-      .enable      (~hold & unit_load),
+      .enable      (~hold & unit_load[u]),
       .test_enable (scan_en),
       .gated_clk   (job_clk)
     );
@@ -124,7 +128,7 @@ module sme_divider (
       if (!rst_n) begin
         unit_busy[u] <= 1'b0;
         step         <= '0;
-      end else if (unit_load) begin
+      end else if (unit_load[u]) begin
         unit_busy[u] <= 1'b1;
         step         <= 5'd1;
       end else begin
@@ -143,7 +147,7 @@ module sme_divider (
 
     // The load edge already does the first two steps from the magnitude stage.
     always_comb begin
-      if (unit_load) begin
+      if (unit_load[u]) begin
         start_remainder = {14'd0, magnitude[101:48]};
         start_shifter   = magnitude[47:0];
         start_divisor   = magnitude_divisor;
@@ -231,7 +235,13 @@ module sme_divider (
 
   // ASSERTIONS
   // The divider has no ready, so the unit whose turn it is must have finished its last job.
-  unit_free_on_load: assert property (@(posedge clk) disable iff (!rst_n) load |-> !unit_busy[next_unit])
-    else $error("divider unit loaded while busy, unit %0d", next_unit);
+  unit_free_on_load: assert property (@(posedge clk) disable iff (!rst_n) (unit_load & unit_busy) == '0)
+    else $error("divider unit loaded while busy, units %b", $sampled(unit_load & unit_busy));
+
+  turn_one_hot: assert property (@(posedge clk) disable iff (!rst_n) $onehot(turn))
+    else $error("divider turn is not one-hot: %b", $sampled(turn));
+
+  unit_load_follows_load: assert property (@(posedge clk) disable iff (!rst_n) (unit_load != '0) == load)
+    else $error("divider unit load %b against load %b", $sampled(unit_load), $sampled(load));
 
 endmodule
