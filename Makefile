@@ -786,7 +786,7 @@ ci:
 # DEPTH SWEEP
 # The spike table depth is the design's sizing parameter. The full RTL is synthesized at each depth, with the
 # top's default changed in a copy, and counted as the flow's synthesis counts it.
-DEPTHS := 12 16 20 24 25 26 27 28 29 32 40 48 56 64
+DEPTHS := 12 16 20 24 27 30 31 32 33 34 35 36 37 38 40 48 56 64
 DEPTH_DIR := $(BUILD)/depth
 
 .PHONY: depth-sweep

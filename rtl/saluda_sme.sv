@@ -1,6 +1,6 @@
 // Spectrometer moment engine: west ingress, east egress, fabric port on the south edge.
 module saluda_sme #(
-  parameter int SPIKE_DEPTH = 27
+  parameter int SPIKE_DEPTH = 33
 ) (
   input  logic         clk,
   input  logic         fab_clk,
