@@ -4,12 +4,15 @@ TOP := saluda_sme
 BUILD := build
 
 # RELEASE
-# The stages below build release 2.0. Its pins are release 1.1's, read from that release's own flow, which make
-# rebuilds from its commit (section RELEASE 1.1).
+# The stages below build release 3.0. Its pins keep the edges and the order of release 2.1's, read from that
+# release's floorplan, which make rebuilds from its commit (section RELEASES BEFORE).
 RELEASE_TOML := signoff/$(TOP).toml
-RELEASE_BEFORE := db56212
-BEFORE := $(BUILD)/release-1.1
-RELEASE_PIN_DEF := $(BEFORE)/build/pdn/$(TOP).def
+RELEASE_BEFORE := 29ced36
+BEFORE := $(BUILD)/release-2.1
+RELEASE_PIN_DEF := $(BEFORE)/build/floorplan/$(TOP).def
+RELEASE_1_1 := db56212
+BEFORE_1_1 := $(BUILD)/release-1.1
+RELEASE_1_1_DEF := $(BEFORE_1_1)/build/pdn/$(TOP).def
 export RELEASE_PIN_DEF
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -147,7 +150,8 @@ check-floorplan: $(BUILD)/place/$(TOP).def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --scan-def $(BUILD)/scan/$(TOP).def \
 	    --settings $(SETTINGS)
 
-# Each case must fail with the line that its '# expect:' comment gives.
+# Each case must fail with the line that its '# expect:' comment gives. A case marked '# role: scan' stands for the
+# scan netlist as well as for the placed layout.
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.def)
 
 test-check-floorplan: $(BUILD)/scan/$(TOP).odb
@@ -156,7 +160,9 @@ test-check-floorplan: $(BUILD)/scan/$(TOP).odb
 	    expected=$$(sed -n 's/^# expect: //p' $$case); \
 	    test -n "$$expected" || { echo "$$case: no '# expect:' line"; exit 1; }; \
 	    log=$(BUILD)/place/$$(basename $$case .def).log; \
-	    if $(PYTHON) scripts/check_floorplan.py --def $$case --scan-def $(BUILD)/scan/$(TOP).def \
+	    scan_def=$(BUILD)/scan/$(TOP).def; \
+	    if grep -qx "# role: scan" $$case; then scan_def=$$case; fi; \
+	    if $(PYTHON) scripts/check_floorplan.py --def $$case --scan-def $$scan_def \
 	        --settings $(SETTINGS) > $$log 2>&1; then \
 	        echo "$$case: passed, but must fail"; exit 1; \
 	    elif grep -qxF "$$expected" $$log; then \
@@ -383,7 +389,7 @@ early: $(BUILD)/place/$(TOP).def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/hold $(BUILD)/reroute $(BUILD)/final $(BUILD)/views $(BEFORE)
+	    $(BUILD)/hold $(BUILD)/reroute $(BUILD)/final $(BUILD)/views $(BEFORE) $(BEFORE_1_1)
 
 # BLOCK VIEWS
 # The chip's views of the block, from the final database: abstract, timing models, netlists, parasitics and
@@ -682,7 +688,8 @@ region-plans: $(addprefix $(REGION_DIR)/,$(addsuffix /summary.txt,$(REGION_PLANS
 $(REGION_DIR)/%/summary.txt: $(BUILD)/pdn/$(TOP).odb
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@cp -a $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(@D)/
-	@ln -sfn $(abspath $(BEFORE)) $(@D)/release-1.1
+	@ln -sfn $(abspath $(BEFORE)) $(@D)/release-2.1
+	@ln -sfn $(abspath $(BEFORE_1_1)) $(@D)/release-1.1
 	UNIT_REGIONS=$* $(MAKE) --no-print-directory BUILD=$(@D) PNR_THREADS=4 finish > $(@D)/flow.log 2>&1 || \
 	    { tail -20 $(@D)/flow.log; exit 1; }
 	signoff run $(RELEASE_TOML) --only power -D synth=$(@D)/synth -D final=$(@D)/final --out $(@D)/signoff-power -j 2 \
@@ -712,7 +719,8 @@ region-draws: $(addprefix $(DRAW_DIR)/,$(addsuffix /summary.txt,$(REGION_DRAWS))
 $(DRAW_DIR)/%/summary.txt: $(BUILD)/pdn/$(TOP).odb
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@cp -a $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(@D)/
-	@ln -sfn $(abspath $(BEFORE)) $(@D)/release-1.1
+	@ln -sfn $(abspath $(BEFORE)) $(@D)/release-2.1
+	@ln -sfn $(abspath $(BEFORE_1_1)) $(@D)/release-1.1
 	UNIT_REGIONS=$(patsubst %-$(lastword $(subst -, ,$*)),%,$*) PLACE_SEED=$(lastword $(subst -, ,$*)) \
 	    $(MAKE) --no-print-directory BUILD=$(@D) PNR_THREADS=4 place > $(@D)/flow.log 2>&1 || \
 	    { tail -20 $(@D)/flow.log; exit 1; }
@@ -734,7 +742,8 @@ clock-trees: $(addprefix $(CLOCK_DIR)/,$(addsuffix /summary.txt,$(CLOCK_STYLES))
 $(CLOCK_DIR)/%/summary.txt: $(BUILD)/place/$(TOP).odb
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@cp -a $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(@D)/
-	@ln -sfn $(abspath $(BEFORE)) $(@D)/release-1.1
+	@ln -sfn $(abspath $(BEFORE)) $(@D)/release-2.1
+	@ln -sfn $(abspath $(BEFORE_1_1)) $(@D)/release-1.1
 	CLOCK_TREE=$* $(MAKE) --no-print-directory BUILD=$(@D) PNR_THREADS=4 finish > $(@D)/flow.log 2>&1 || \
 	    { tail -20 $(@D)/flow.log; exit 1; }
 	$(MAKE) --no-print-directory BUILD=$(@D) report-clocks >> $(@D)/flow.log 2>&1 || { tail -20 $(@D)/flow.log; exit 1; }
@@ -802,19 +811,27 @@ depth-sweep:
 	    echo "depth $$depth $$(tr '\n' ' ' < $$folder/synth/cell_counts.txt)"; \
 	done | tee $(DEPTH_DIR)/counts.txt
 
-# RELEASE 1.1
-# Release 1.1 is rebuilt from its commit in a folder of its own, with its own Makefile, up to its power grid. Its
-# ports, pins, pin order and outline are set there and never change later in its flow, so that database gives release
-# 2.0 its pins and the sign-off command the start of its [frozen] check.
-.PHONY: release-1.1
-release-1.1: $(RELEASE_PIN_DEF)
+# RELEASES BEFORE
+# Release 2.1 is rebuilt from its commit in a folder of its own, with its own Makefile, up to its floorplan, where
+# its ports, pins and pin order are set. Its own pins come from release 1.1, which is rebuilt the same way from its
+# commit up to its power grid and handed to release 2.1's Makefile.
+.PHONY: release-2.1 release-1.1
+release-2.1: $(RELEASE_PIN_DEF)
+release-1.1: $(RELEASE_1_1_DEF)
 
-$(RELEASE_PIN_DEF):
+$(RELEASE_PIN_DEF): | $(RELEASE_1_1_DEF)
 	rm -rf $(BEFORE)
 	mkdir -p $(BEFORE)/src
 	git archive $(RELEASE_BEFORE) | tar -x -C $(BEFORE)/src
-	$(MAKE) --no-print-directory -C $(BEFORE)/src pdn BUILD=$(abspath $(BEFORE))/build > $(BEFORE)/log.txt 2>&1 || \
-	    { tail -20 $(BEFORE)/log.txt; exit 1; }
+	$(MAKE) --no-print-directory -C $(BEFORE)/src floorplan BUILD=$(abspath $(BEFORE))/build \
+	    BEFORE=$(abspath $(BEFORE_1_1)) > $(BEFORE)/log.txt 2>&1 || { tail -20 $(BEFORE)/log.txt; exit 1; }
+
+$(RELEASE_1_1_DEF):
+	rm -rf $(BEFORE_1_1)
+	mkdir -p $(BEFORE_1_1)/src
+	git archive $(RELEASE_1_1) | tar -x -C $(BEFORE_1_1)/src
+	$(MAKE) --no-print-directory -C $(BEFORE_1_1)/src pdn BUILD=$(abspath $(BEFORE_1_1))/build > $(BEFORE_1_1)/log.txt \
+	    2>&1 || { tail -20 $(BEFORE_1_1)/log.txt; exit 1; }
 
 # SIGN-OFF
 # Rebuilds every stage from the committed files, runs the whole sign-off command and then the project's own

@@ -135,18 +135,23 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Every signal pin goes exactly where release 1.1 has it, so that the block keeps its place in the chip. The pins
-# are read from that release's DEF, which names each port once with one shape.
+# Every signal pin keeps the edge and the order of release 2.1, so that the chip's wiring to the block keeps its
+# order. Each interface has the stretch of edge that the data flow gives it, between the macros that border it,
+# and a pin keeps its relative place in that stretch as the outline changes. The pins are read from release 2.1's
+# floorplan DEF, which names each port once with one shape.
 if {![info exists ::env(RELEASE_PIN_DEF)] || ![file readable $::env(RELEASE_PIN_DEF)]} {
-    error "floorplan: RELEASE_PIN_DEF must name the DEF of release 1.1"
+    error "floorplan: RELEASE_PIN_DEF must name the floorplan DEF of release 2.1"
 }
 set pin_def $::env(RELEASE_PIN_DEF)
 
 proc signal_pins {path} {
     set handle [open $path]
     set units ""
+    set die ""
     while {[gets $handle line] >= 0} {
         regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+        regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $line -> die_x die_y
+        if {[info exists die_x]} { set die [list $die_x $die_y] }
         if {[regexp {^PINS \d+ ;} $line]} break
     }
     set pins [dict create]
@@ -169,13 +174,13 @@ proc signal_pins {path} {
         set statement ""
     }
     close $handle
-    if {$units eq "" || !$ended} {
-        error "floorplan: $path has no units or no whole PINS section"
+    if {$units eq "" || [llength $die] != 2 || !$ended} {
+        error "floorplan: $path has no units, no die area from the origin or no whole PINS section"
     }
-    return [list $units $pins]
+    return [list $units $die $pins]
 }
 
-lassign [signal_pins $pin_def] pin_units release_pins
+lassign [signal_pins $pin_def] pin_units release_die release_pins
 if {$pin_units != $dbu} {
     error "floorplan: $pin_def has $pin_units units a micron, the design $dbu"
 }
@@ -194,7 +199,31 @@ if {[llength $missing] || [llength $extra]} {
         ports of $pin_def not in the design: [llength $extra] ([lrange $extra 0 7])"
 }
 
+# Stretches of edge, from the macros that border them: the west band between the calibration rows, the east edge
+# above the average stack, and the south edge between the south calibration pair and the average stack. The same
+# rule gives release 2.1's stretches from its outline, whose macros stand at the same offsets from the core's edges.
+proc pin_stretches {die_width die_height} {
+    global margin_x margin_y calibration_width calibration_height memory_width memory_height macro_gap \
+        stack_channel macro_halo
+    set left $margin_x
+    set bottom $margin_y
+    set right [expr {$die_width - $margin_x}]
+    set top [expr {$die_height - $margin_y}]
+    set calibration_east [expr {$left + 2 * $calibration_width + $macro_gap}]
+    dict create \
+        west [list [expr {$bottom + $calibration_height + $macro_halo}] [expr {$top - $calibration_height - $macro_halo}]] \
+        east [list [expr {$bottom + 2 * $memory_height + $stack_channel + $macro_halo}] $top] \
+        south [list [expr {$calibration_east + $macro_halo}] [expr {$right - $memory_width - $macro_halo}]]
+}
+
+set release_width [expr {double([lindex $release_die 0]) / $dbu}]
+set release_height [expr {double([lindex $release_die 1]) / $dbu}]
+set old_stretches [pin_stretches $release_width $release_height]
+set new_stretches [pin_stretches $die_width $die_height]
+
+# Each pin's edge, its place along the edge and its shape, in release 2.1
 set pin_pattern {^- \S+ \+ NET \S+ \+ DIRECTION (\S+) \+ USE SIGNAL \+ PORT \+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$}
+set edge_pins [dict create west {} east {} south {}]
 dict for {port statement} $release_pins {
     if {![regexp $pin_pattern $statement -> direction layer x0 y0 x1 y1 status x y]} {
         error "floorplan: pin $port of $pin_def is not one upright shape on one layer: $statement"
@@ -203,33 +232,101 @@ dict for {port statement} $release_pins {
     if {[$bterm getIoType] ne $direction} {
         error "floorplan: port $port is [$bterm getIoType] in the design and $direction in $pin_def"
     }
-    set centre [list [expr {($x + ($x0 + $x1) / 2.0) / $dbu}] [expr {($y + ($y0 + $y1) / 2.0) / $dbu}]]
+    set centre_x [expr {($x + ($x0 + $x1) / 2.0) / $dbu}]
+    set centre_y [expr {($y + ($y0 + $y1) / 2.0) / $dbu}]
     set size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
-    set status [expr {$status eq "PLACED" ? "-placed_status" : ""}]
-    place_pin -pin_name $port -layer $layer -location $centre -pin_size $size {*}$status
+    if {$centre_x < 1.0} {
+        set edge west
+        set along $centre_y
+        set depth $centre_x
+    } elseif {$centre_x > $release_width - 1.0} {
+        set edge east
+        set along $centre_y
+        set depth [expr {$release_width - $centre_x}]
+    } elseif {$centre_y < 1.0} {
+        set edge south
+        set along $centre_x
+        set depth $centre_y
+    } else {
+        error "floorplan: pin $port of $pin_def is on no edge that release 2.1 uses"
+    }
+    dict lappend edge_pins $edge [list $along $port $layer $size $depth $status]
+}
+
+# Each edge in order, from the stretch's start. A pin keeps at least the two tracks that the pin placer left
+# between neighbours, and the last must still end inside the stretch.
+set pin_pitch(Metal2) $track_pitch_x
+set pin_pitch(Metal3) $track_pitch_y
+dict for {edge pins} $edge_pins {
+    lassign [dict get $old_stretches $edge] old_start old_end
+    lassign [dict get $new_stretches $edge] new_start new_end
+    set scale [expr {($new_end - $new_start) / ($old_end - $old_start)}]
+    set previous ""
+    set first ""
+    foreach pin [lsort -real -index 0 $pins] {
+        lassign $pin along port layer size depth status
+        set pitch $pin_pitch($layer)
+        set place [expr {round(($new_start + ($along - $old_start) * $scale) / $pitch) * $pitch}]
+        if {$previous ne "" && $place < $previous + 2 * $pitch - 1e-6} {
+            set place [expr {$previous + 2 * $pitch}]
+        }
+        if {$place < $new_start || $place > $new_end} {
+            error [format "floorplan: pin %s at %.2f um lies outside the %s stretch %.2f to %.2f um" \
+                $port $place $edge $new_start $new_end]
+        }
+        set previous $place
+        if {$first eq ""} { set first $place }
+        switch $edge {
+            west { set location [list $depth $place] }
+            east { set location [list [expr {$die_width - $depth}] $place] }
+            south { set location [list $place $depth] }
+        }
+        set status [expr {$status eq "PLACED" ? "-placed_status" : ""}]
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size {*}$status
+    }
+    puts [format "floorplan: %d pins on the %s edge from %.2f to %.2f um, in the stretch from %.2f to %.2f um" \
+        [llength $pins] $edge $first $previous $new_start $new_end]
 }
 
 write_stage floorplan
 
 # CHECK OF THE PINS
-# The DEF just written must give every signal pin the same statement, in the same order, as release 1.1's.
-lassign [signal_pins $build_dir/floorplan/$top.def] - placed_pins
+# The DEF just written must give every signal pin the same edge, order, layer and shape as release 2.1's.
 # A floorplan that fails here is deleted, so that make never takes it up.
 proc reject_floorplan {message} {
     global build_dir top
     file delete $build_dir/floorplan/$top.odb $build_dir/floorplan/$top.def
     error "floorplan: $message"
 }
-if {[dict keys $placed_pins] ne [dict keys $release_pins]} {
-    reject_floorplan "the DEF written lists other signal pins, or in another order, than $pin_def"
+
+proc edge_order {pins width} {
+    set pattern {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ \S+ \( (-?\d+) (-?\d+) \)}
+    set sides [dict create west {} east {} south {} north {}]
+    dict for {port statement} $pins {
+        regexp $pattern $statement -> layer x0 y0 x1 y1 x y
+        set shape [list $layer [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        if {$x < 1000} {
+            dict lappend sides west [list $y $port $shape]
+        } elseif {$x > $width - 1000} {
+            dict lappend sides east [list $y $port $shape]
+        } elseif {$y < 1000} {
+            dict lappend sides south [list $x $port $shape]
+        } else {
+            dict lappend sides north [list $x $port $shape]
+        }
+    }
+    dict map {side list} $sides { lmap pin [lsort -integer -index 0 $list] { lrange $pin 1 2 } }
 }
-set moved {}
-dict for {port statement} $release_pins {
-    if {[dict get $placed_pins $port] ne $statement} { lappend moved $port }
+
+lassign [signal_pins $build_dir/floorplan/$top.def] - placed_die placed_pins
+if {[lsort [dict keys $placed_pins]] ne [lsort [dict keys $release_pins]]} {
+    reject_floorplan "the DEF written lists other signal pins than $pin_def"
 }
-if {[llength $moved]} {
-    set port [lindex $moved 0]
-    reject_floorplan "[llength $moved] pins differ from $pin_def, first $port:\
-        [dict get $placed_pins $port] against [dict get $release_pins $port]"
+set placed_order [edge_order $placed_pins [lindex $placed_die 0]]
+set release_order [edge_order $release_pins [lindex $release_die 0]]
+foreach side {west east south north} {
+    if {[dict get $placed_order $side] ne [dict get $release_order $side]} {
+        reject_floorplan "the $side edge holds other pins, in another order or with other shapes, than in $pin_def"
+    }
 }
-puts "floorplan: [dict size $placed_pins] signal pins as in $pin_def"
+puts "floorplan: [dict size $placed_pins] signal pins on the edges and in the order of $pin_def"

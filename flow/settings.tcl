@@ -30,8 +30,8 @@ set mode_sdc(shift) constraints/shift.sdc
 
 # FLOORPLAN
 set target_utilization 0.62   ;# scan netlist and macros over the core
-set frozen_rows 507           ;# outline frozen at RTL freeze
-set frozen_sites 6456
+set frozen_rows 490           ;# outline frozen at the RTL freeze of release 3.0
+set frozen_sites 6242
 set die_aspect 1.6            ;# width over height
 set core_margin 20.0
 set site CoreSite

@@ -203,8 +203,7 @@ def main():
     utilization = 100 * scan_area / core_area
     print(f"info: scan netlist {len(scan['components'])} instances, {scan_area:.0f} um2 over a core of "
           f"{core_area:.0f} um2")
-    # The outline was sized at 62% when it was frozen, so a later netlist may fill it less, never more.
-    check.expect(utilization <= 63.0, f"starting utilization {utilization:.2f}% is at most 62% plus 1 point")
+    check.expect(abs(utilization - 62.0) <= 0.5, f"starting utilization {utilization:.2f}% is 62% within half a point")
     rows, sites = int(settings["frozen_rows"]), int(settings["frozen_sites"])
     frozen_area = rows * ROW_HEIGHT * sites * SITE_WIDTH
     check.expect(abs(core_area - frozen_area) < 1.0, f"core of {core_area:.0f} um2 is the frozen outline of {rows} rows "

@@ -2,9 +2,9 @@ include = "signoff/saluda_sme.limits.toml"
 design = "design.json"
 patience = 4
 
-# Release 2.1. make builds what this file names, and release 1.1's start from that release's commit.
+# Release 3.0. make builds what this file names, and release 2.1's floorplan from that release's commit.
 [vars]
-release = "build/release-1.1/build/pdn"
+release = "build/release-2.1/build/floorplan"
 synth = "build/synth"
 final = "build/final"
 
@@ -141,16 +141,27 @@ built = "build/views/*.lef"
 committed = "views/*.lib"
 built = "build/views/*.lib"
 
-# DROP-IN REPLACEMENT
-# Release 2.1 is built afresh from its RTL, but the chip places it where releases 1.1 and 2.0 stood, whose ports,
-# pins, pin order and outline are the same. The start is release 1.1's layout after its power grid, rebuilt by make
-# from that release's commit; those four are set by then and stay so through its flow.
+# PINS OF RELEASE 2.1
+# Release 3.0 has a smaller outline, sized again at its RTL freeze, so its pins move with the edges. The chip keeps
+# its wiring to the block in order: the ports, and the edge and order of every pin, stay as release 2.1 has them.
+# The start is release 2.1's floorplan, rebuilt by make from that release's commit.
 [frozen]
 start = "$release/saluda_sme.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.1 is a drop-in replacement for release 2.0, whose ports, pins, pin order and outline are release 1.1's"
+keep = ["ports", "pin_order"]
+reason = "release 3.0 keeps release 2.1's ports and the edge and order of its pins; the outline and the pin positions change with the outline sized at 62% at the RTL freeze of release 3.0"
 
 # TARGETS
+# The outline frozen at the RTL freeze of release 3.0: 490 rows of 6242 sites of core.
+[[goal]]
+figure = "die_width_um"
+min = 3036.38
+max = 3036.58
+
+[[goal]]
+figure = "die_height_um"
+min = 1897.46
+max = 1897.66
+
 # The chip's own clock tree can read hold inside the block a few ps worse than the block alone.
 [[goal]]
 figure = "hold_func_fast_margin_ns"
