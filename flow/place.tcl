@@ -41,6 +41,7 @@ set projection [macro_box u_projection.gen_macro\[2\].u_sram.u_macro]
 set projection_west [$projection xMin]
 set projection_east [$projection xMax]
 set projection_bottom [$projection yMin]
+set projection_top [macro_box u_projection.gen_macro\[0\].u_sram.u_macro]
 set average [macro_box u_average.gen_macro\[1\].u_sram.u_macro]
 set average_west [$average xMin]
 set average_top [$average yMax]
@@ -138,6 +139,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CHANNEL MOUTHS
+# The read data of the upper two projection macros leaves their pin channels at the east end and turns south round
+# the corner of the lowest macro to the post pass, past the spike table. A strip along the stack's east side, from
+# the upper channel down past that corner, and a box under the corner are kept partly free of cells, so that the
+# wires have room.
+set stack_east [expr {$projection_east / double($dbu)}]
+set stack_bottom [expr {$projection_bottom / double($dbu)}]
+set mouth_top [expr {[$projection_top yMin] / double($dbu)}]
+set mouth_boxes [list \
+    [list [expr {$stack_east + $macro_halo}] [expr {$stack_bottom - $macro_halo - $mouth_depth}] \
+        [expr {$stack_east + $macro_halo + $mouth_depth}] $mouth_top] \
+    [list [expr {$stack_east - $mouth_depth}] [expr {$stack_bottom - $macro_halo - $mouth_depth}] \
+        [expr {$stack_east + $macro_halo}] [expr {$stack_bottom - $macro_halo}]]]
+if {$mouth_step eq "placement"} {
+    foreach box $mouth_boxes { create_blockage -region $box -max_density $mouth_density }
+}
+
 # GLOBAL PLACEMENT
 set placement_options [list -density $place_density -random_seed $place_seed]
 if {$timing_driven} { lappend placement_options -timing_driven }
@@ -159,29 +177,127 @@ if {$region_release_overflow > 0} {
         odb::dbRegion_destroy $region($name)
     }
 }
+if {$mouth_step eq "incremental"} {
+    foreach box $mouth_boxes { create_blockage -region $box -max_density $mouth_density }
+    global_placement {*}$placement_options -incremental
+} elseif {$mouth_step eq "legalize"} {
+    foreach box $mouth_boxes { create_blockage -region $box }
+}
+if {$mouth_step ne "none"} {
+    foreach box $mouth_boxes {
+        puts [format "place: channel mouth from %.1f %.1f to %.1f %.1f um kept free (%s)" {*}$box $mouth_step]
+    }
+}
 
 # CLOCK GATES
 # Each gate goes to the middle of the registers it clocks, so that its own tree stays inside the group and the
-# free-running clock ends at the gate. It moves before the scan enable tree is planned, which reaches it too.
-set moved_gates 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+# free-running clock ends at the gate. It moves before the scan enable tree is planned, which reaches it too. A
+# group whose middle lies far from every one of its registers, or inside a macro's halo, lies in two clusters (one
+# on each side of a macro, say), and one gate between them would hang both on a long gated net. Such a group is
+# split in two by nearest centre, and the second cluster gets a copy of the gate, with the same enable, test enable
+# and clock, at its own middle.
+proc middle {points} {
     set x 0.0
     set y 0.0
-    set sinks 0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc nearest {point points} {
+    set best ""
+    foreach other $points {
+        set d [distance $point $other]
+        if {$best eq "" || $d < $best} { set best $d }
+    }
+    return $best
+}
+
+set gate_blocked {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend gate_blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc blocked {point} {
+    foreach box $::gate_blocked {
+        lassign $box x0 y0 x1 y1
+        if {[lindex $point 0] > $x0 && [lindex $point 0] < $x1 && [lindex $point 1] > $y0 && [lindex $point 1] < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set gate_reach [microns $gate_split_reach]
+set moved_gates 0
+set split_gates 0
+set placed_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set sinks {}
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] found sink_x sink_y
         if {!$found} continue
-        set x [expr {$x + $sink_x}]
-        set y [expr {$y + $sink_y}]
-        incr sinks
+        lappend sinks [list $sink_x $sink_y $iterm]
     }
-    if {!$sinks} continue
-    $inst setLocation [expr {round($x / $sinks)}] [expr {round($y / $sinks)}]
+    if {![llength $sinks]} continue
+    set centre [middle $sinks]
+    set clusters [list $sinks]
+    if {[llength $sinks] >= 2 * $cluster_size && ([nearest $centre $sinks] > $gate_reach || [blocked $centre])} {
+        # Two centres, from the sink farthest from the middle and the sink farthest from that one
+        set first [lindex [lsort -real -decreasing -index 0 [lmap s $sinks {list [distance $s $centre] $s}]] 0 1]
+        set second [lindex [lsort -real -decreasing -index 0 [lmap s $sinks {list [distance $s $first] $s}]] 0 1]
+        set centres [list $first $second]
+        for {set pass 0} {$pass < 20} {incr pass} {
+            set parts [list {} {}]
+            foreach sink $sinks {
+                set side [expr {[distance $sink [lindex $centres 0]] <= [distance $sink [lindex $centres 1]] ? 0 : 1}]
+                lset parts $side [linsert [lindex $parts $side] end $sink]
+            }
+            if {![llength [lindex $parts 0]] || ![llength [lindex $parts 1]]} break
+            set centres [list [middle [lindex $parts 0]] [middle [lindex $parts 1]]]
+        }
+        if {[llength [lindex $parts 0]] >= $cluster_size && [llength [lindex $parts 1]] >= $cluster_size} {
+            set clusters [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $parts]
+        }
+    }
+    lassign [middle [lindex $clusters 0]] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    lappend placed_gates $inst
     incr moved_gates
+    if {[llength $clusters] == 1} continue
+
+    set name [$inst getName]
+    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_cluster]
+    foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_cluster"]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink [lindex $clusters 1] {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    lassign [middle [lindex $clusters 1]] x y
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
+    lappend placed_gates $copy
+    incr split_gates
+    puts [format "place: %s split, %d registers at %.1f %.1f um and %d at %.1f %.1f um" $name \
+        [llength [lindex $clusters 0]] {*}[lmap v [middle [lindex $clusters 0]] {expr {$v / $dbu}}] \
+        [llength [lindex $clusters 1]] {*}[lmap v [middle [lindex $clusters 1]] {expr {$v / $dbu}}]]
 }
-puts "place: $moved_gates clock gates moved to the middle of their registers"
+puts "place: $moved_gates clock gates moved to the middle of their registers, $split_gates of them split in two"
 
 # SPARE CELLS
 # The groups go on a grid over the core, each at the nearest point outside the macros and their halos.
@@ -218,6 +334,14 @@ foreach group [lsort -integer [dict keys $spare_groups]] {
         [llength [dict get $spare_groups $group]]]
 }
 if {!$spare_count} { error "place: no spare cells" }
+
+# The gates are legalized where they were put and then held there, since repair and the wire length improvement
+# would otherwise pull each gate towards its enable's driver and the clock pin.
+detailed_placement
+foreach inst $placed_gates {
+    $inst setPlacementStatus FIRM
+}
+puts "place: [llength $placed_gates] clock gates legalized and held"
 
 # SCAN CHAINS
 # The stitch rewires the spare registers too, so their hold is lifted for it.

@@ -70,6 +70,11 @@ set place_seed 1                ;# the placer's draw; 1 is its default, which ev
 if {[info exists ::env(PLACE_SEED)]} { set place_seed $::env(PLACE_SEED) }
 set timing_driven 1
 set routability_driven 1
+set mouth_depth 100.0           ;# strip east of the projection stack's channel mouths
+set mouth_density 50            ;# percent of the strip's rows that cells may take, where it is partial
+set mouth_step incremental      ;# none, placement or incremental (partial), legalize (no cells)
+if {[info exists ::env(MOUTH_STEP)]} { set mouth_step $::env(MOUTH_STEP) }
+set gate_split_reach 50.0       ;# a gate group whose middle is this far from every register is split
 set unit_regions none           ;# a plan in flow/regions, or none
 if {[info exists ::env(UNIT_REGIONS)]} { set unit_regions $::env(UNIT_REGIONS) }
 set region_release_overflow 0.0 ;# placement overflow at which the regions end; 0: they hold to the end, in one step
