@@ -33,6 +33,8 @@ detailed_placement
 # CLOCK TREES
 estimate_parasitics -placement
 set tree_options [list -buf_list $clock_tree_cells -sink_clustering_size $cluster_size -max_skew $max_skew]
+# Options added for a comparison only, such as another leaf slew aim or cell list (runs/, clock-3)
+if {[info exists ::env(CLOCK_TREE_EXTRA)]} { lappend tree_options {*}$::env(CLOCK_TREE_EXTRA) }
 if {$clock_tree_style eq "trunk"} {
     # The trees behind the gates are built first, each inside its register group, and the trunk from the clock
     # pins to the gates and the free registers after them, balanced against the gates' own trees.

@@ -78,7 +78,8 @@ proc clock_tree {clock} {
             set pin [[$iterm getMTerm] getName]
             set level [expr {$levels + 1}]
             if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-                lappend cells [list $master $level [expr {[llength $path] ? "behind" : "ahead"}]]
+                lappend cells [list $master $level [expr {[llength $path] ? "behind" : "ahead"}] [lindex $path end] \
+                    [$inst getName]]
                 set next [[$inst findITerm [expr {[string match *_inv_* $master] ? "Y" : "X"}]] getNet]
                 if {$next ne "NULL"} { lappend nets [list $next $level $wire $path $held] }
             } elseif {[regexp {^sg13g2_s?lgcp_} $master] && $pin eq "CLK"} {
@@ -91,6 +92,8 @@ proc clock_tree {clock} {
                         [expr {$held || $gate_held}]]
                 }
             } else {
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL"} { set ::leaf_cells([[$driver getInst] getName]) 1 }
                 if {[[$inst getMaster] isBlock]} {
                     set group sram
                 } elseif {$held} {
@@ -371,5 +374,58 @@ puts $group_table "there to the mean position of the sinks' clock pins. The summ
 puts $group_table "groups with a latency, and the worst distance over every gate, held gates included."
 close $group_table
 
-foreach line [concat $group_lines $tree_lines] { puts $line }
+# TREES BEHIND THE GATES
+# Each gate's own tree: its buffers and inverters, those of them that drive registers (leaves), and its depth below
+# the gate. The least count is that of a buffer tree with the fanout limit at every level, the gate included.
+proc least_cells {sinks limit} {
+    set cells 0
+    while {$sinks > $limit} {
+        set sinks [expr {($sinks + $limit - 1) / $limit}]
+        incr cells $sinks
+    }
+    return $cells
+}
+
+set gate_table [open $db_dir/clock_gates_$corner.txt w]
+puts $gate_table "Trees behind the clock gates at the $corner corner, on $db_dir/$top.odb."
+puts $gate_table ""
+puts $gate_table [format "%-8s %-*s %6s %6s %6s %9s %6s %6s" clock $width gate sinks cells leaves inverters levels least]
+foreach clock {clk fab_clk} {
+    set gate_cells {}
+    foreach cell $tree_cells($clock) {
+        lassign $cell master level place gate name
+        if {$place ne "behind"} continue
+        dict lappend gate_cells $gate [list $master $level [info exists leaf_cells($name)]]
+    }
+    set totals [dict create sinks 0 cells 0 leaves 0 inverters 0 least 0]
+    foreach gate [lsort -dictionary -index 0 $tree_gates($clock)] {
+        lassign $gate name gate_level held
+        set key [list [expr {$held ? "held" : "gated"}] $name]
+        set sinks [expr {[dict exists $members($clock) $key] ? [llength [dict get $members($clock) $key]] : 0}]
+        set cells [expr {[dict exists $gate_cells $name] ? [dict get $gate_cells $name] : {}}]
+        set leaves [llength [lsearch -all -index 2 $cells 1]]
+        set inverters [llength [lsearch -all -glob -index 0 $cells *_inv_*]]
+        set depth [expr {[llength $cells] ? [tcl::mathfunc::max {*}[lmap c $cells {lindex $c 1}]] - $gate_level : 0}]
+        set least [least_cells $sinks $cluster_size]
+        puts $gate_table [format "%-8s %-*s %6d %6d %6d %9d %6d %6d" $clock $width [string map {\\ ""} $name] $sinks \
+            [llength $cells] $leaves $inverters $depth $least]
+        foreach {field value} [list sinks $sinks cells [llength $cells] leaves $leaves inverters $inverters \
+            least $least] {
+            dict incr totals $field $value
+        }
+    }
+    puts $gate_table [format "%-8s %-*s %6d %6d %6d %9d %6s %6d" $clock $width all [dict get $totals sinks] \
+        [dict get $totals cells] [dict get $totals leaves] [dict get $totals inverters] "" [dict get $totals least]]
+    lappend gate_lines [format "clocks %s %s behind the gates: %d cells (%d leaves, %d inverters) for %d sinks of\
+        %d gates, against %d for buffer trees at the fanout limit" $corner $clock [dict get $totals cells] \
+        [dict get $totals leaves] [dict get $totals inverters] [dict get $totals sinks] [llength $tree_gates($clock)] \
+        [dict get $totals least]]
+}
+puts $gate_table ""
+puts $gate_table "Cells are the buffers and inverters between a gate and its registers, leaves those that drive a register,"
+puts $gate_table "and levels the depth of the tree below the gate. Least is the count of a buffer tree whose every cell,"
+puts $gate_table "and the gate, drives the fanout limit of $cluster_size pins."
+close $gate_table
+
+foreach line [concat $group_lines $tree_lines $gate_lines] { puts $line }
 if {$failed} { exit 1 }
