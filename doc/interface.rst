@@ -820,9 +820,39 @@ outside the macros and their halos. Each group (``gen_spare[g].u_spare``) holds:
    * - ``u_tie_gates``, ``u_tie_complex``, ``u_tie_registers``, ``u_tie_high``
      - ``sg13g2_tielo`` (three), ``sg13g2_tiehi``
 
-Every input is tied and every output is open, and the registers' reset is tied high. The 384 cells count in the
-block's cells, area and power (leakage only, since the spare gates stay closed). A change that uses a spare
-register connects its clock gate's enable in place of the tie.
+Every input is tied and every output is open. The 384 cells count in the block's cells, area and power (leakage
+only, since the spare gates stay closed). A spare register is connected as follows, and a metal-only change that
+brings one into use must rewire what the second column gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - as delivered
+     - to use the register
+   * - ``D``
+     - tied low (``u_tie_registers``)
+     - the new logic
+   * - ``CLK``
+     - ``u_gate``'s gated clock, whose ``GATE`` is tied low, so the register never clocks in ``func``
+     - ``u_gate``'s ``GATE`` moved from the tie to the load condition, or to ``u_tie_high`` for a register that
+       loads on every edge; ``u_gate``'s ``CLK`` is already on the ``clk`` tree
+   * - ``RESET_B``
+     - tied high (``u_tie_high``)
+     - left tied high for a register without reset, or moved to a core reset net nearby, which is the
+       synchronized ``rst_n`` of the block
+   * - ``SCD``
+     - tied low, with ``D``
+     - left as it is
+   * - ``SCE``
+     - on the ``scan_en`` tree
+     - left as it is
+
+A spare register brought into use stays off every scan chain. In ``shift`` it loads its tied ``SCD`` on every edge,
+so it holds 0 during the shift and cannot be set or observed from the chains, and the logic that it feeds or is fed
+by in the change is not tested by any scan pattern. Putting it on a chain would cut a chain and change its length,
+which a metal-only change should not do. Its clock timing is that of the ``clk`` tree leaf behind ``u_gate``, and
+the chip must time the changed paths again.
 
 Streams and software
 ~~~~~~~~~~~~~~~~~~~~

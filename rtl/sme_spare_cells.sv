@@ -35,8 +35,8 @@ module sme_spare_cells (
   sg13g2_buf_2   u_buffer (.A (low_registers), .X (buffer_x));
 
   // REGISTERS
-  // The gate stays closed in operation, so the spare registers cost no clock power. In shift the test enable opens
-  // it and the registers sit on a scan chain like any other.
+  // The gate stays closed in operation, so the spare registers cost no clock power. They are on no scan chain: in
+  // shift the test enable opens the gate and each register loads its tied scan input.
   logic spare_clk;
   logic register_q [2];
   logic register_qn [2];
