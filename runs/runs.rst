@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run that decided something, newest last. ``signoff.csv`` holds the main figures of the last recorded whole
-sign-off run of release 2.1's configuration, written by the sign-off command with ``--record``; the command's record
-check compares later runs with it. Release 1.1's and 2.0's figures stand in the file at their own commits. Slack is at the slow corner in ``func`` with 5% derates and 280 ps of
+sign-off run of release 3.0's configuration, written by the sign-off command with ``--record``; the command's record
+check compares later runs with it. Earlier releases' figures stand in the file at their own commits. Slack is at the slow corner in ``func`` with 5% derates and 280 ps of
 setup uncertainty, hold at the fast corner. Before the clock tree, hold is timed with ideal clocks and is only a
 guide. Overflow is the global router's. Area is the standard-cell area of the placed design (design area less the 1.522 mm2 of macros).
 
@@ -343,3 +343,56 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - density only, 13 rules failed
      - 1.96
      - `Layer density of release 2.1 without fill <density-1.rst>`_
+   * - synth-depth-3
+     - 734705b
+     - synthesis at 18 depths of the RTL with the divider's registered loads; depth 33 nearest 105,000 cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.66 at depth 33
+     - `Spike table depth of release 3.0 <synth-depth-3.rst>`_
+   * - place-7
+     - f361ecf to 8a51363
+     - placement on the outline sized at 62% at the RTL freeze of release 3.0: keep-outs at the projection stack's
+       channel mouths, gates split by cluster and held; routed once
+     - +0.422 at placement, +0.456 routed
+     - 0.000
+     - -0.680, ideal clocks
+     - 8 to 16 gcell edges at placement before the fix, none after
+     - 0
+     - 2.08
+     - `Placement of release 3.0 on its new outline <place-7.rst>`_
+   * - clock-3
+     - 8a51363
+     - gates split by cluster and held; the tree behind the gates by gate, against two other trees from the same
+       placement, routed with the power check; the tree kept
+     - +0.456
+     - 0.000
+     - +0.052
+     - none at placement
+     - 0
+     - 2.08
+     - `Clock gates and the trees behind them in release 3.0 <clock-3.rst>`_
+   * - signoff-9
+     - b8ac5c1
+     - whole sign-off run of release 3.0, SIGNOFF PASS, recorded
+     - +0.456
+     - 0.000
+     - +0.052
+     - none at placement
+     - 0
+     - 2.08
+     - `Whole sign-off run of release 3.0 <signoff-9.rst>`_
+   * - density-2
+     - 8a51363
+     - the kit's density deck alone on the final GDS of release 3.0, no fill: Activ and every metal layer under its
+       minimum density
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - density only, 12 rules failed
+     - 2.08
+     - `Layer density of release 3.0 without fill <density-2.rst>`_
