@@ -13,7 +13,9 @@ it, and that reading gave RE1 to RE4. A review of release 1.1, which also ran ``
 the reasons for release 2.0, and a reading of the first plan for 2.0 gave P1 to P4. The 2.0 divider and its schedule
 were read before they were built by a reader who had not written them, with failing cases only, and that reading
 gave RD1 to RD3. A review of release 2.0, which ran ``make signoff`` once and read the per-instance power of its
-power check, gave W1 to W5, the reasons for release 2.1.
+power check, gave W1 to W5, the reasons for release 2.1. A review of release 2.1, which ran ``make signoff`` once and
+read the release, power, clock and place records, the floorplan check and the divider's load path, gave X1 to X5,
+the reasons for release 3.0.
 
 The table gives each finding with its severity, the fix as the saluda-sme specification now states it, and the
 testbench run or layout run that covers it. Testbench runs are named by test and seed. Layout runs are recorded
@@ -494,6 +496,59 @@ Findings
    * - W5
      - The bench learns the table depth from the first full table, so a design at another depth would pass.
      - low
-     - Not fixed: the bench and the model are locked as released in 2.0 for release 2.1. Listed in the README. A
-       later bench change can take the depth from the bench's defines in design.json.
+     - Not fixed: the bench and the model are locked as released in 2.0 for releases 2.1 and 3.0. Listed in the README.
+       A later bench change can take the depth from the bench's defines in design.json.
      - none; listed
+   * - X1
+     - Release 2.1's gating took about 5,900 cells out, so ``SPIKE_DEPTH`` 27 gave 99,559 cells where about 105,000
+       are asked, and that netlist filled the outline sized for release 1.0 to 56.32% where the outline is sized at
+       62% at RTL freeze. The floorplan check passed anything up to 63%, so a 40% outline would pass.
+     - serious
+     - The depth is set again by a recorded sweep of the RTL with the X2 fix: depth 33 gives 104,997 cells. The
+       outline is sized at that RTL freeze (f361ecf) for 62% of the scan netlist and macros, 1.6:1, long side
+       east-west: 3036.48 x 1897.56 um, 5.762 mm2, at 61.97%. The floorplan check holds 62% within half a point
+       and fails on a 40% outline, and the sign-off configuration holds the die's width and height. Pins keep
+       release 2.1's edges and order, which the ``[frozen]`` check holds to 2.1's floorplan.
+     - runs/synth-depth-3.rst (``make depth-sweep``); ``make check-floorplan`` and its case
+       ``tests/cases/floorplan_loose_outline.def``; runs/place-7.rst; release-3.0
+   * - X2
+     - The worst setup path of 2.1 (+0.280 ns, 2.0: +0.463 ns) runs from the divider's round-robin pointer through
+       each unit's load decode into the 184-bit start select and two 69-bit subtract steps.
+     - medium
+     - Each unit loads from a register of its own, set from a one-hot turn on the edge that takes the request.
+       The pointer is off every worst path: at placement the divider's worst is +0.553 ns, from the magnitude
+       stage through the subtract steps, and the block's worst setup after routing is +0.456 ns.
+     - the locked testbench and model, unchanged, with coverage and mutants; the assertions
+       ``unit_free_on_load``, ``turn_one_hot`` and ``unit_load_follows_load`` and their planted cases; ``make
+       equiv``; runs/place-7.rst; signoff-9
+   * - X3
+     - 19 of 156 gates end more than 50 um from the middle of their registers, the worst 474 um, from a group that
+       wraps round the projection stack: a group in two clusters gets one gate between them.
+     - low
+     - A group whose middle lies more than 50 um from every register, or in a macro's halo, is split in two by
+       nearest centre and the second cluster gets a copy of the gate (65 groups). Gates are legalized at their
+       middles and held, since repair and the wire-length step pulled 96 of them away. Three of 227 live gates end
+       more than 50 um away, the farthest 71 um.
+     - runs/clock-3.rst (``make report-clocks``)
+   * - X4
+     - 3,530 tree cells behind the gates for about 16,280 gated sinks, where clusters of eight with their upper
+       levels take about 2,400, and no record says where the rest come from.
+     - low
+     - The clock report now gives each gate's tree (sinks, cells, leaves, inverters, depth) against a buffer
+       tree at the fanout limit. Of release 3.0's 1,161 cells over that bound, 451 are leaves that drive fewer
+       than eight registers, since the leaves aim at a slew of 84 ps and lines of registers along the macros' pin
+       edges spread their clusters, and 710 are upper levels, most of them the pairs that an inverter tree needs
+       for polarity. Both were measured from the same placement: leaves aimed at 125 ps take 99 cells out and
+       cost 0.14 ns of setup, and a tree of buffers takes 462 out behind the gates but adds 252 ahead of them,
+       0.4 ns of latency and 0.14 ns of setup. Every part has a cause, so none is removed.
+     - runs/clock-3.rst (``make report-clocks``, the tree stage with ``CLOCK_TREE_EXTRA``)
+   * - X5
+     - A spare register sits behind a gate whose enable is tied low, with its reset tied high and its scan input
+       tied, on no chain; a change that uses one must reconnect enable and reset, and the register then stays
+       untestable. The notes named only the enable.
+     - low
+     - The integration notes give each pin of a spare register as delivered and what a metal-only change must
+       connect (data, the gate's enable, the reset), and state that the register stays off every chain, loads its
+       tied scan input in shift and is not tested by any pattern. The README lists it.
+     - doc/interface.rst, section "Spare cells"; the placement stage's stitch report (48 spare registers left off
+       the chains)

@@ -7,7 +7,7 @@ the south edge gives software access to the calibration memory, the running aver
 registers. The three streams run on ``clk`` and the AHB-Lite slave on ``fab_clk``. The two clocks are
 asynchronous to each other.
 
-The top has one parameter, ``SPIKE_DEPTH`` (12 to 64, 27 in release 2.0), the depth of the spike table. Its value
+The top has one parameter, ``SPIKE_DEPTH`` (12 to 64, 33 in release 3.0), the depth of the spike table. Its value
 is set at synthesis, and it bounds the length of a shot's records.
 
 Ports
@@ -247,10 +247,10 @@ saluda-sme specification, section "Column sum and normalization". A padded bin (
 Record words
 ~~~~~~~~~~~~
 
-Each shot gives ``5 + 2*KEPT`` record words, where ``KEPT`` is at most ``SPIKE_DEPTH`` (27), so at most 59 words.
+Each shot gives ``5 + 2*KEPT`` record words, where ``KEPT`` is at most ``SPIKE_DEPTH`` (33), so at most 71 words.
 ``rec_last`` is high on the final word of the shot and low on every other word. The word layout and the flags are
 given in the saluda-sme specification, section "Records". The records of a shot leave in word order after its post
-pass. With shots back to back and a full table they leave between about 560 and 670 clk cycles after the next
+pass. With shots back to back and a full table they leave between about 560 and 694 clk cycles after the next
 shot's header, while the spectrum of the next shot is being sent, so the framer must not wait for records before
 it takes bins. ``rec_valid`` can be low between the words of one shot.
 
@@ -490,6 +490,26 @@ Release 1.1 emptied the FIFO only when each domain, through its own synchronizer
 resets had to overlap by at least eight ``fab_clk`` cycles or lie at least eight apart, and a core reset within
 about a nanosecond of the edge that starts a fabric access could write one other calibration word.
 
+Changes from release 2.1
+------------------------
+
+Release 3.0 keeps release 2.1's function, ports, clocks, modes and timing budgets, and the edges and order of its
+pins. It is sized again to its specification, so the chip must take new views and a new outline:
+
+- The block is smaller: 3036.48 x 1897.56 um (5.762 mm2) against 3139.20 x 1961.82 um (6.159 mm2). Every pin keeps
+  its edge, its layer, its shape and its order along the edge, but the pins move with the outline (see Placement
+  and views). The supply stripes keep their width, pitch and first positions, and there are 39 for VDD and 40 for
+  VSS instead of 40 and 41.
+- The spike table holds 33 spikes instead of 27, so a shot gives up to 71 record words instead of 59 (``KEPT`` in
+  word 0 goes up to 33). The records of a shot still leave during the next shot's spectrum (above).
+- The clock insertion delay is longer on ``clk`` (see Clocks). The timing models are new and keep their library
+  names and arcs.
+- The block takes 22.3 mW on the workload at the slow corner, against 21.7 mW, for the deeper table and the larger
+  netlist.
+- The spare cells are the same 24 groups of 16, on the same grid over the smaller core. The notes now give what a
+  metal-only change must connect to use a spare register (see Spare cells).
+- The scan chains are longer, since the table has more registers (see Scan).
+
 Changes from release 2.0
 ------------------------
 
@@ -525,15 +545,17 @@ Integration notes
 -----------------
 
 These notes give what the chip needs to place, connect and time the block. Figures are from the layout of release
-2.1 (runs/, signoff-7 and release-2.1) unless another run is named.
+3.0 (runs/, signoff-9 and release-3.0) unless another run is named.
 
 Placement and views
 ~~~~~~~~~~~~~~~~~~~
 
-The block is a hard macro of 3139.20 x 1961.82 um, placed in R0 with its long side east-west, so that the west
-pins face the detector front end and the east pins the link framer. Signal pins on the west and east edges are on
-Metal3, and those on the south edge on Metal2. The block routes on Metal1 to Metal5 and its supply pins are on
-TopMetal1, so the chip may route over it on TopMetal2 only.
+The block is a hard macro of 3036.48 x 1897.56 um, placed in R0 with its long side east-west, so that the west pins face
+the detector front end and the east pins the link framer. Signal pins on the west and east edges are on Metal3, and
+those on the south edge on Metal2. The ``in_*`` pins lie on the west edge between y = 401.5 and 947.9 um, the ``spec_*``
+and ``rec_*`` pins on the east edge between y = 852.2 and 1618.7 um, and the south pins between x = 1629.6 and 2211.8
+um, each in release 2.1's order. The block routes on Metal1 to Metal5 and its supply pins are on TopMetal1, so the chip
+may route over it on TopMetal2 only.
 
 .. list-table::
    :header-rows: 1
@@ -586,8 +608,8 @@ the chip must set it by case analysis.
 Supply
 ~~~~~~
 
-The supply pins are vertical TopMetal1 stripes, 5.0 um wide, that run the full die height. There are 40 for VDD and
-41 for VSS, each net at a pitch of 75.6 um and the two nets 37.8 um apart. The first VSS stripe is centred at
+The supply pins are vertical TopMetal1 stripes, 5.0 um wide, that run the full die height. There are 39 for VDD and
+40 for VSS, each net at a pitch of 75.6 um and the two nets 37.8 um apart. The first VSS stripe is centred at
 x = 57.96 um and the first VDD stripe at x = 95.76 um. The chip's TopMetal2 grid must cross and strap every stripe.
 TopMetal2 is free over the whole block. Where the chip's TopMetal2 lines are wider than 5 um and run side by side for
 over 50 um, they must stay 5 um apart (the kit's rule TM2.bR), in straps and rings as well.
@@ -615,7 +637,7 @@ block's shapes. Fill next to the block's signal wires adds coupling capacitance 
 was not measured, and the chip's timing after fill should read the block with parasitics extracted with the fill.
 
 Without fill, the kit's density deck reads these densities over the block's die, the SRAMs' layout included (run
-density-1, ``make density``):
+density-2, ``make density``):
 
 .. list-table::
    :header-rows: 1
@@ -624,35 +646,35 @@ density-1, ``make density``):
      - density
      - the deck's limits
    * - Activ
-     - 32.25%
+     - 32.45%
      - 35 to 55%
    * - GatPoly
-     - 22.43%
+     - 20.71%
      - at least 15%
    * - Metal1
-     - 26.86%
+     - 28.51%
      - 35 to 60%
    * - Metal2
-     - 14.21%
+     - 15.64%
      - 35 to 60%
    * - Metal3
-     - 17.22%
+     - 19.01%
      - 35 to 60%
    * - Metal4
-     - 16.80%
+     - 18.95%
      - 35 to 60%
    * - Metal5
-     - 11.91%
+     - 13.01%
      - 35 to 60%
    * - TopMetal1
-     - 12.90%
+     - 13.01%
      - 25 to 70%
    * - TopMetal2
      - 0.00%
      - 25 to 70%
 
-Every layer but GatPoly needs fill inside the block's area, Metal2 to Metal5 the most (18 to 23 points), and the
-deck's window rules fail on Activ and Metal1 to Metal5 as well. No layer is over its maximum.
+Every layer but GatPoly needs fill inside the block's area, Metal2 to Metal5 the most (16 to 22 points), and the
+deck's window rules fail on Activ and Metal2 to Metal5 as well. No layer is over its maximum.
 
 Clocks
 ~~~~~~
@@ -666,22 +688,22 @@ Insertion delay from the clock pin to the registers, from the timing models, at 
      - slow, min to max
      - fast, min to max
    * - ``clk``
-     - 1.228 to 1.712 ns (2.0: 1.539 to 2.060 ns)
-     - 0.509 to 0.688 ns (2.0: 0.620 to 0.804 ns)
+     - 1.374 to 1.859 ns (2.1: 1.228 to 1.712 ns)
+     - 0.542 to 0.725 ns (2.1: 0.509 to 0.688 ns)
    * - ``fab_clk``
-     - 0.600 to 0.629 ns (2.0: 0.382 to 0.397 ns)
-     - 0.254 to 0.269 ns (2.0: 0.165 to 0.170 ns)
+     - 0.601 to 0.645 ns (2.1: 0.600 to 0.629 ns)
+     - 0.247 to 0.266 ns (2.1: 0.254 to 0.269 ns)
 
-The SRAM clock pins are at the early end of the ``clk`` range (``make report-clocks``: 1.232 to 1.348 ns at the slow
-corner, against 1.503 to 1.686 ns for the flops behind clock gates). The block was timed with each clock
+The SRAM clock pins are at the early end of the ``clk`` range (``make report-clocks``: 1.350 to 1.496 ns at the slow
+corner, against 1.603 to 1.818 ns for the flops behind clock gates). The block was timed with each clock
 pin driven by an ``sg13g2_buf_4``, which gives about 66 ps of transition at the slow corner. The chip's tree should
 deliver at most 150 ps at each clock pin, and the insertion delay grows with that transition as the timing models
 give it. The two clocks are asynchronous inside the block, so the chip need not balance one against the other.
 
-The worst hold slack inside the block is +56 ps at the fast corner in both modes (a scan input of ``u_regs``), and
-the worst setup slack +0.280 ns at the slow corner (release 2.0: +42 ps and +0.463 ns). The chip's flat timing, with its own tree in front of the
-clock pins, can read hold inside the block a few ps worse than the block alone, and every path keeps at least
-20 ps for that.
+The worst hold slack inside the block is +56 ps at the fast corner in both modes (a scan input of ``u_regs``), and the
+worst setup slack +0.280 ns at the slow corner (release 2.0: +42 ps and +0.463 ns). The chip's flat timing, with its own
+tree in front of the clock pins, can read hold inside the block a few ps worse than the block alone, and every path
+keeps at least 20 ps for that.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -768,24 +790,24 @@ Scan
      - pins
    * - 0 to 6
      - ``clk``
-     - 1,988 each
+     - 2,105 each
      - ``scan_in[0..6]``, ``scan_out[0..6]``
    * - 7
      - ``clk``
-     - 1,983
+     - 2,102
      - ``scan_in[7]``, ``scan_out[7]``
    * - 8
      - ``fab_clk``
      - 513
      - ``scan_in[8]``, ``scan_out[8]``
 
-Every one of the block's 16,412 functional flops is on a chain (``make scan-sim``), including the fabric reset level
+Every one of the block's 17,350 functional flops is on a chain (``make scan-sim``), including the fabric reset level
 and its synchronizer. The 48 spare registers are on no chain: their clock gate is closed in every mode that the
 timing models describe, so a chain through them could not be timed. Their scan input is tied with their data.
 
 In ``func`` ``scan_en`` and ``test_mode`` are 0. In ``shift`` ``test_mode`` is 1 and bypasses the core reset
 synchronizer, both clocks run at 25 MHz (40 ns), and ``scan_en`` is 1 to shift and 0 for the capture edge. Its
-tree is planned by location, 7 levels deep with a worst slew of 0.681 ns at the slow corner, and timed in that mode
+tree is planned by location, 7 levels deep with a worst slew of 0.408 ns at the slow corner, and timed in that mode
 (runs/, clock-2). No chain mixes domains, and each chain shifts on the rising edge of
 its clock. The chains are stitched in layout, so ``scan_out`` is 0 in the RTL and the netlist gives the order.
 

@@ -269,10 +269,10 @@ starts, with ``D = SPIKE_DEPTH``:
    * - table cleared and released to the next post pass
      - 561 + 4 D
 
-At ``D = 27`` the back end ends 669 cycles after P. The next post pass waits for the next shot's fit, which comes
-1,025 cycles after this one when shots arrive back to back (a header and 1,024 columns), so the back end leaves 356
+At ``D = 33`` the back end ends 693 cycles after P. The next post pass waits for the next shot's fit, which comes
+1,025 cycles after this one when shots arrive back to back (a header and 1,024 columns), so the back end leaves 332
 cycles spare. It fits the period up to ``D = 116``, and the depth sweep's largest depth, 64, takes 817 cycles. The
-records of shot s therefore leave during the spectrum of shot s+1, between its columns 560 and 670 at ``D = 27``,
+records of shot s therefore leave during the spectrum of shot s+1, between its columns 560 and 694 at ``D = 33``,
 so the framer must not wait for records before it takes bins.
 
 The divider takes no ready. ``sme_moments`` never issues two requests less than two cycles apart (a moment job
@@ -501,11 +501,12 @@ clock is sampling.
 - No port accepts a transfer while the logic behind it is in reset. ``in_ready``, ``spec_valid`` and ``rec_valid``
   are low during a core reset, and the AHB slave answers ERROR as above.
 - Release is synchronous in each domain. The core leaves reset on the second rising ``clk`` edge after ``rst_n``
-  rises, and the fabric side sees that within three ``fab_clk`` edges more, so an access whose address phase falls
-  in the first five ``fab_clk`` cycles after ``rst_n`` rises gets ERROR or completes normally, and changes
-  nothing when it gets ERROR. After a reset that empties the FIFO the same holds for the end of the handshake. The AHB slave leaves reset on the first rising ``fab_clk`` edge after ``fab_rst_n``
-  rises, and a transfer whose address phase is sampled on that edge completes like any other. ``ahb_hreadyout``
-  is high during a fabric reset, as AHB-Lite requires, and the slave samples no transfer then.
+  rises, and the fabric side sees that within three ``fab_clk`` edges more, so an access whose address phase falls in
+  the first five ``fab_clk`` cycles after ``rst_n`` rises gets ERROR or completes normally, and changes nothing when it
+  gets ERROR. After a reset that empties the FIFO the same holds for the end of the handshake. The AHB slave leaves
+  reset on the first rising ``fab_clk`` edge after ``fab_rst_n`` rises, and a transfer whose address phase is sampled on
+  that edge completes like any other. ``ahb_hreadyout`` is high during a fabric reset, as AHB-Lite requires, and the
+  slave samples no transfer then.
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and both clocks run
 at 25 MHz. Scan chains never mix domains: eight chains in the core domain and one in the fabric domain, stitched
@@ -515,11 +516,13 @@ Floorplan
 ---------
 
 The die is a rectangle of 1.6:1 with the long side east-west. The core is sized so that standard cells of the scan
-netlist (before tree and repair buffers) and the macros fill 62% of it. The first placement (commit 7200bc9) had
-2.148 mm2 of cells and 1.522 mm2 of macros, which gave a core of 3098.88 x 1916.46 um inside a die of
-3139.20 x 1961.82 um (6.159 mm2, aspect 1.6001, under the 7 mm2 limit). The outline was fixed at RTL freeze, and
-releases 2.0 and 2.1 keep it with release 1.1's pins. Release 2.1's scan netlist (1.823 mm2, spare cells included)
-starts at 56.32%.
+netlist (before tree and repair buffers) and the macros fill 62% of it. Release 3.0 sizes it again at its RTL
+freeze (below): 1.917 mm2 of scan-netlist cells and 1.522 mm2 of macros give a core of 2996.16 x 1852.20 um, 490
+rows of 6,242 sites, inside a die of 3036.48 x 1897.56 um (5.762 mm2, aspect 1.6002, under the 7 mm2 limit), which
+they fill to 61.97%. The core margin is 20 um, rounded up to whole sites and rows. The settings then hold the
+outline as rows and sites, and ``make check-floorplan`` holds the starting utilization at 62% within half a point.
+Releases 1.0 to 2.1 had a die of 3139.20 x 1961.82 um, sized for release 1.0's netlist, which release 2.1's
+smaller netlist filled to 56.32%.
 
 - The four calibration macros line the west half: two along the north edge (R0, pins facing south) and two along
   the south edge (MX, pins facing north). Macro m holds rows 2m and 2m+1, with m = 0 and 1 in the north pair. The
@@ -532,6 +535,10 @@ starts at 56.32%.
 - The two average macros form a stack at the south-east corner, facing north, with an 80 um channel over the lower
   one.
 - The AHB, clock, reset and scan pins share the south edge between the calibration pair and the average stack.
+- The pins keep release 2.1's edges and order. Each interface has the stretch of edge that these macros give it
+  (the west band between the calibration rows, the east edge above the average stack, the south edge between the
+  calibration pair and the average stack), and each pin keeps its relative place in that stretch as the outline
+  changes, at least two tracks from its neighbour.
 - Every macro has a 20 um halo for the hold buffers that its inputs need (hold into a macro is about 0.85 ns on
   ``A_ADDR`` and 1.05 ns on ``A_DIN`` at the slow corner).
 
@@ -550,9 +557,18 @@ routed at the flow's draw took more power too. Ending the regions part way throu
 (``region_release_overflow``) made both packed plans longer, since the placer's second start by itself costs about
 2% of the placement's wire (runs/, place-6). Release 2.1 is placed without regions, since a plan is kept only if it
 beats no regions on wire and power. The plans stay in ``flow/regions`` and the setting ``unit_regions`` picks one,
-so that the comparison can be run again.
+so that the comparison can be run again. Release 3.0 is placed without regions too: its placement showed no cause
+for them (runs/, place-7).
 
-The picture shows the placed standard cells of release 2.1 coloured by unit (``make unit-image``, from the
+The read data of the upper two projection macros leaves their pin channels by the east mouth and turns south round
+the corner of the lowest macro to the post pass. On the 3.0 outline the spike table packs to that corner, and the
+first placement overflowed eight gcell edges there. A strip 100 um wide along the stack's east side, from the upper
+channel down past the corner, and a box of 100 um under the corner's east end are held at half density in a second,
+incremental global placement that starts from the first (``mouth_step``). That keeps the placer's arrangement and
+leaves no gcell edge over capacity. The same strip held from the start turned the arrangement over, and a strip
+kept free only for legalization moved the overflow onto the macro's edge (runs/, place-7).
+
+The picture shows the placed standard cells of release 3.0 coloured by unit (``make unit-image``, from the
 placement database). Most synthesized gates carry no unit in their name, so each takes the unit of the registers
 that it feeds or is fed by, found by a walk through the netlist.
 
@@ -565,7 +581,7 @@ that it feeds or is fed by, found by a walk through the netlist.
   lies east of it, west of the projection stack.
 - The pager lies under the projection stack and the post pass south of it in the centre, with the fit beside it.
 - The segmenter and spike table fill the east third. The record and spectrum output logic lies between them, the
-  post pass and the east pins, and keeps the egress outputs 2.76 ns inside their 4.6 ns budget at placement.
+  post pass and the east pins, and keeps the egress outputs 2.96 ns inside their 4.6 ns budget at placement.
 - The fabric side lies behind the south pins, and the average logic along its stack.
 
 Spare cells
@@ -583,8 +599,9 @@ chain, because their gate stays closed in every mode the timer sees.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit a606149, after the first whole sign-off run (runs/, signoff-1) asked for no RTL
-change. The outline is frozen with it and the flow no longer sizes the die from the netlist:
+The RTL of release 3.0 is frozen at commit f361ecf, which sets ``SPIKE_DEPTH`` to 33 by the sizing rule (runs/,
+synth-depth-3). The outline is sized for that netlist and frozen with it, and the flow no longer sizes the die from
+the netlist:
 
 .. list-table::
    :header-rows: 1
@@ -592,11 +609,14 @@ change. The outline is frozen with it and the flow no longer sizes the die from 
    * - figure
      - value
    * - die
-     - 3139.20 x 1961.82 um (6.159 mm2, aspect 1.6001)
+     - 3036.48 x 1897.56 um (5.762 mm2, aspect 1.6002)
    * - core
-     - 3098.88 x 1916.46 um, lower left corner at (20.16, 22.68) um, 507 rows of 6,456 sites
+     - 2996.16 x 1852.20 um, lower left corner at (20.16, 22.68) um, 490 rows of 6,242 sites
    * - starting utilization
-     - 61.88% (2.153 mm2 of scan-netlist cells and 1.522 mm2 of macros)
+     - 61.97% (1.917 mm2 of scan-netlist cells, 104,997 of them, and 1.522 mm2 of macros)
+
+The first freeze was at commit a606149, after the first whole sign-off run (runs/, signoff-1) asked for no RTL
+change, with a die of 3139.20 x 1961.82 um, 507 rows of 6,456 sites, at 61.88%.
 
 A later RTL change needs a reason from a report, a review or a failing test. The first was the core-reset window
 of the fabric FIFO (review table, RR1), made as ECO 1 on the routed release 1.0. Release 1.1 is that ECO, and it
@@ -614,35 +634,48 @@ that the stall still holds every pipeline register within two cycles of the read
 the testbench and model are 2.0's, unchanged. Besides the gates, 2.1 adds one fabric-side flop (the clear of the
 response register's gate, so that ``fab_rst_n`` stays a reset only) and the spare cell groups.
 
+Release 3.0 reopens the RTL for two reasons in the review table. The divider's round-robin pointer was decoded in
+front of the 184-bit start select of each unit, which was 2.1's worst setup path (X2); each unit now loads from a
+register of its own, set from a one-hot turn on the edge that takes the request into the magnitude stage. The
+gating of 2.1 had taken the design below its planned size (X1), so the depth is set by the sizing rule again. The
+function is 2.1's at the new depth, and the testbench and the model are 2.0's, unchanged.
+
 Clocking
 ~~~~~~~~
 
 ``clk`` and ``fab_clk`` enter on the south edge and each gets its own tree, with at most eight loads per buffer
 (the library's fanout limit). Every register group of the pipeline sits behind a clock gate (``sme_clock_gate``,
 the kit's ``sg13g2_slgcp_1``, with ``scan_en`` as its test enable) that opens on the condition that loads the group,
-so that the tree behind a gate is quiet while its group holds. Release 2.1 has 156 such gates on ``clk`` and
-``fab_clk`` (2.0: 98), and only 103 ``clk`` registers and 29 ``fab_clk`` registers take a free-running clock.
+so that the tree behind a gate is quiet while its group holds. The RTL of release 3.0 has 162 such gates on ``clk``
+and ``fab_clk`` besides the 24 held gates of the spare cells, and only 103 ``clk`` registers and 29 ``fab_clk``
+registers take a free-running clock.
 
-The tree is built from the gate placement. After global placement each gate moves to the middle of the registers
-that it clocks and is legalized there, so that its own tree stays inside its group and the free-running clock ends
-at the gate. The tree builder then builds, in one call, the trunk from the clock pin's buffer at the south edge to
-the gates, the free registers and the SRAM clock pins, and the leaf clusters of at most eight registers under each
-gate. A second style, which builds the trees behind the gates first and the trunk over them after, is a setting of
-the flow (``clock_tree_style``) and was compared on the same placement (runs/, clock-2). It gave a longer trunk and
-more power, so the single call is kept.
+The tree is built from the gate placement. After global placement each gate moves to the middle of the registers that it
+clocks, so that its own tree stays inside its group and the free-running clock ends at the gate. Where that middle lies
+more than 50 um from every register of the group, or inside a macro's halo, the group lies in two clusters, such as the
+read registers of the north and south calibration pairs. The group is then split in two by nearest centre, and the
+second cluster gets a copy of the gate (same enable, test enable and clock) at its own middle: 65 groups in release 3.0,
+which then has 227 live gates on the two clocks. The gates are legalized there and held, since repair and the
+wire-length step after placement would pull them towards their enables' drivers. Three of the 227 end more than 50 um
+from the middle of their registers, the farthest 71 um (release 2.1: 19 of 156, the farthest 474 um; runs/, clock-3).
+The tree builder then builds, in one call, the trunk from the clock pin's buffer at the south edge to the gates, the
+free registers and the SRAM clock pins, and the leaf clusters of at most eight registers under each gate. A second
+style, which builds the trees behind the gates first and the trunk over them after, is a setting of the flow
+(``clock_tree_style``) and was compared on the same placement (runs/, clock-2). It gave a longer trunk and more power,
+so the single call is kept.
 
 The SRAM clock pins hang on the register tree, not on a separate macro tree, so the 1,024-word macros are not
 clocked early against their read-data registers, whose path leaves about 0.9 ns at the slow corner. They take the
-leaf net of a buffer placed at the pin while the tree is built, and end up ahead of the flops: 1.232 to 1.348 ns
-against 1.467 to 1.686 ns at the slow corner (``make report-clocks``). That skew gives the hold margin into the
+leaf net of a buffer placed at the pin while the tree is built, and end up ahead of the flops: 1.350 to 1.496 ns
+against 1.603 to 1.818 ns at the slow corner (``make report-clocks``). That skew gives the hold margin into the
 SRAMs' data and address pins. Port budgets count from the mean clock arrival at the registers.
 
-``scan_en`` reaches the scan enable of all 16,460 scan registers and 180 clock gates through a tree planned at
+``scan_en`` reaches the scan enable of all 17,398 scan registers and 251 clock gates through a tree planned at
 placement (``flow/scan_enable.tcl``): the loads are split by location into clusters of at most eight, a buffer
 goes to each cluster's middle, and so on up to the buffer at the pin, with each buffer sized from the Liberty's
 transition tables and repeaters on branches over 900 um. The tree is held from repair. It has 7 levels and
-2,401 buffers, with a worst slew of 0.681 ns at the slow corner after routing (release 2.0's repair-built tree:
-25 levels, 1.2 ns).
+2,541 buffers and inverters, with a worst slew of 0.408 ns at the slow corner after routing (release 2.1: 2,401 and
+0.681 ns; release 2.0's repair-built tree: 25 levels, 1.2 ns).
 
 Power grid
 ~~~~~~~~~~
@@ -656,7 +689,8 @@ Sizing
 
 The spike table depth ``SPIKE_DEPTH`` is a parameter of the top, with a range of 12 to 64. It is set to bring the
 whole design nearest 105,000 cells by the flow's own synthesis (slow corner, 9.259 ns, registers kept), and the
-schedule above holds at every depth of that range. ``make depth-sweep`` gave these counts for release 2.0:
+schedule above holds at every depth of that range. ``make depth-sweep`` gave these counts for release 3.0 (runs/,
+synth-depth-3, which lists every depth swept):
 
 .. list-table::
    :header-rows: 1
@@ -666,53 +700,56 @@ schedule above holds at every depth of that range. ``make depth-sweep`` gave the
      - cells without buffers and ties
      - registers
    * - 12
-     - 93,395
-     - 89,406
-     - 14,116
+     - 87,980
+     - 85,007
+     - 14,185
    * - 16
-     - 96,285
-     - 92,581
-     - 14,728
+     - 91,538
+     - 88,306
+     - 14,797
    * - 24
-     - 102,615
-     - 98,022
-     - 15,952
-   * - 26
-     - 104,029
-     - 99,563
-     - 16,258
+     - 97,398
+     - 93,578
+     - 16,021
    * - 27
-     - 105,121
-     - 100,624
-     - 16,411
-   * - 28
-     - 105,713
-     - 100,917
-     - 16,564
+     - 99,791
+     - 95,963
+     - 16,480
    * - 32
-     - 108,384
-     - 103,544
-     - 17,176
+     - 102,964
+     - 98,875
+     - 17,245
+   * - 33
+     - 104,997
+     - 100,573
+     - 17,398
+   * - 34
+     - 105,347
+     - 101,179
+     - 17,551
+   * - 40
+     - 110,191
+     - 105,579
+     - 18,469
    * - 48
-     - 121,015
-     - 115,460
-     - 19,624
+     - 115,722
+     - 110,651
+     - 19,693
    * - 64
-     - 133,376
-     - 126,345
-     - 22,072
+     - 128,368
+     - 121,788
+     - 22,141
 
-Depth 27 is nearest 105,000 cells, so ``SPIKE_DEPTH`` is 27. Each slot costs about 770 cells and 153 registers.
-The testbench and the model take the depth from the top's parameter.
+Depth 33 is nearest 105,000 cells, so ``SPIKE_DEPTH`` is 33. Each slot costs 153 registers and about 770 cells over
+the range. The counts include the 384 spare cells and the clock gates. The testbench and its model learn the depth
+from the first shot that fills the table, since no port shows it.
 
 Releases 1.0 and 1.1 had a divider of 47 stages that took a request every cycle. With it the design was 108,662
 cells at depth 12 and 148,237 at depth 64, so the smallest accepted depth was nearest the planned size. The divider
 of release 2.0 is sized to the schedule instead and saves about 16,500 cells, which buys 15 slots.
 
-Release 2.1 keeps depth 27 and 2.0's function. Its clock gates take the place of the load multiplexers of the
-groups they clock, and the flow's synthesis gives 99,559 cells at depth 27, spare cells included, against 2.0's
-105,121. The rule alone would now ask for a deeper table, but the depth is part of the function that 2.1 keeps, and
-the cell count stays within 6% of the planned size.
+Release 2.1 kept depth 27 and 2.0's function. Its clock gates took the place of the load multiplexers of the
+groups they clock, and its netlist came to 99,559 cells, 5.3% under the planned size, which release 3.0 restores.
 
 Microarchitecture
 -----------------
