@@ -344,7 +344,10 @@ test-assertions:
 # EQUIVALENCE
 # The check runs in the real folder behind the build link, which it needs, with its inputs one folder below. Any
 # other netlist can be given with EQUIV_NETLIST, and EQUIV_DIR keeps its run apart.
-# The reference is the RTL, whose synthesis guides the proof.
+# The reference is the RTL, whose synthesis guides the proof. The placement stage copies some clock gates, one for
+# each cluster of their registers, and the check finds no partner for a copy's latch. Each copy is therefore joined
+# back to its gate in a copy of the netlist first, once its clock, enable and test enable are seen to come from the
+# gate's own sources with the same polarity, and the joined netlist is compared.
 EQUIV_NETLIST := $(BUILD)/final/$(TOP).v
 EQUIV_SOURCE := .
 EQUIV_SYNTH := $(BUILD)/synth
@@ -357,7 +360,10 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/$(TOP).v
 	@$(EQUIV_REFERENCE) --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v \
 	    $(addprefix $(EQUIV_SOURCE)/,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1 || \
 	    { tail -20 $(EQUIV_DIR)/reference.log; echo "equiv: FAIL, no reference"; exit 1; }
-	@$(EQUIV_JOB) --netlist $(EQUIV_NETLIST) --dir $(EQUIV_DIR) --design design.json --hints $(EQUIV_SYNTH)/stages
+	@JOIN_INPUT=$(EQUIV_NETLIST) JOIN_OUTPUT=$(EQUIV_DIR)/joined.v $(PNR_RUN) -log $(EQUIV_DIR)/join.log \
+	    scripts/join_gate_copies.tcl > /dev/null 2>&1; \
+	    status=$$?; grep "^join:" $(EQUIV_DIR)/join.log || tail -5 $(EQUIV_DIR)/join.log; test $$status -eq 0
+	@$(EQUIV_JOB) --netlist $(EQUIV_DIR)/joined.v --dir $(EQUIV_DIR) --design design.json --hints $(EQUIV_SYNTH)/stages
 	@(cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml) > $(EQUIV_DIR)/run.log 2>&1; \
 	    $(EQUIV_VERDICT) --status $$? --report $(EQUIV_DIR)/report.json
 
