@@ -526,10 +526,11 @@ Findings
        wraps round the projection stack: a group in two clusters gets one gate between them.
      - low
      - A group whose middle lies more than 50 um from every register, or in a macro's halo, is split in two by
-       nearest centre and the second cluster gets a copy of the gate (65 groups). Gates are legalized at their
-       middles and held, since repair and the wire-length step pulled 96 of them away. Three of 227 live gates end
+       nearest centre and the second cluster gets a copy of the gate (65 groups). Gates are legalized at their middles
+       and held, since the repair, legalization and wire-length steps moved 96 of them away. Three of 227 live gates end
        more than 50 um away, the farthest 71 um.
-     - runs/clock-3.rst (``make report-clocks``)
+     - runs/clock-3.rst (``make report-clocks``); ``make equiv``, which joins each copy back to its gate after
+       checking that it is the gate's twin, and its case ``tests/cases/equiv_copy_enable.txt``
    * - X4
      - 3,530 tree cells behind the gates for about 16,280 gated sinks, where clusters of eight with their upper
        levels take about 2,400, and no record says where the rest come from.

@@ -655,8 +655,8 @@ clocks, so that its own tree stays inside its group and the free-running clock e
 more than 50 um from every register of the group, or inside a macro's halo, the group lies in two clusters, such as the
 read registers of the north and south calibration pairs. The group is then split in two by nearest centre, and the
 second cluster gets a copy of the gate (same enable, test enable and clock) at its own middle: 65 groups in release 3.0,
-which then has 227 live gates on the two clocks. The gates are legalized there and held, since repair and the
-wire-length step after placement would pull them towards their enables' drivers. Three of the 227 end more than 50 um
+which then has 227 live gates on the two clocks. The gates are legalized there and held, since the repair, legalization
+and wire-length steps after placement moved them otherwise. Three of the 227 end more than 50 um
 from the middle of their registers, the farthest 71 um (release 2.1: 19 of 156, the farthest 474 um; runs/, clock-3).
 The tree builder then builds, in one call, the trunk from the clock pin's buffer at the south edge to the gates, the
 free registers and the SRAM clock pins, and the leaf clusters of at most eight registers under each gate. A second

@@ -28,10 +28,19 @@ registers, the second part gets a copy of the gate, with the same enable, test e
 The second line is release 2.1's worst gate, whose 200 registers wrap round the projection stack.
 
 The first placement with the split still left 96 gates more than 50 um from their registers' middle at the end of
-the placement stage. The gates had been put at the middle but were left free, and the repair and wire-length steps
-after global placement pulled them towards their enables' drivers and the clock pin. The gates are now legalized
-where they were put and held (``FIRM``) for the rest of the flow. The equivalence check and the sign-off command's
-equivalence and structure checks prove the copies as clock gates of the RTL's enables.
+the placement stage. The gates had been put at the middle but were left free, and the repair, legalization and
+wire-length steps after global placement moved them. The gates are now legalized where they were put and held
+(``FIRM``) for the rest of the flow.
+
+The sign-off command's equivalence and structure checks pass with the copies in the netlist (signoff-9). The
+project's own equivalence check found no partner for a copy's latch and left 6 points of the column sum's product
+registers, whose gate was copied, undecided at the end of its 20 minutes. Runs with the registers paired and copies
+allowed ended undecided at once, and runs with the gates taken as enables, with the registers let settle and after a
+reset were stopped undecided after 10 to 16 minutes. ``make equiv`` therefore first joins each copy back to its
+gate in a copy of the netlist (``scripts/join_gate_copies.tcl``), once the copy is seen to be the gate's twin: the
+same cell, with clock, enable and test enable traced back through buffers, inverters and delay cells to the gate's
+own sources with the same polarity. The joined netlist then proves equal to the RTL in 1 minute 40 seconds, and the
+case ``tests/cases/equiv_copy_enable.txt`` (a copy's enable moved to ``scan_en``) makes the join fail.
 
 From the final database of release 3.0 (commit b8ac5c1), ``make report-clocks``, group table at the slow corner:
 
@@ -162,6 +171,28 @@ Latency and skew by group
      - 15
      - 16
      - the same
+
+Cells and power on the workload at the slow corner, by ``make power-table`` on each release's whole sign-off run
+(release 2.1: runs/, release-2.1; release 3.0: signoff-9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the trees of ``clk`` and ``fab_clk``
+     - release 2.1
+     - release 3.0
+   * - buffers and inverters ahead of the gates
+     - 182 cells, 2.12 mW
+     - 156 cells, 2.41 mW
+   * - clock gates
+     - 156 live and 24 held, 0.26 mW
+     - 227 live and 24 held, 0.35 mW
+   * - buffers and inverters behind the gates
+     - 3,530 cells, 2.59 mW
+     - 3,722 cells, 2.62 mW
+   * - flops
+     - 10.26 mW
+     - 10.49 mW
 
 The ``clk`` tree is about 0.12 ns later than 2.1's, one level deeper, since there are 71 more gates. The SRAM clock
 pins stay at the early end, ahead of the flops, which gives the hold margin into the macros.

@@ -96,8 +96,8 @@ than release 2.1's for 5.5% more cells, 33 table slots against 27 and 10% less c
 2.96 ns of their 4.6 ns budget, over the 1.8 ns asked.
 
 The clock gates are placed as in release 2.1, at the middle of their registers, and now also legalized there and
-held (runs/, clock-3). Before that change the repair and wire-length steps after global placement pulled 96 gates
-more than 50 um away from their registers' middle.
+held (runs/, clock-3). Before that change the repair, legalization and wire-length steps after global placement left
+96 gates more than 50 um away from their registers' middle.
 
 The worst setup path at placement is the calibration read, from ``u_calib.gen_macro[0].u_sram.u_macro`` to
 ``u_calib.read_data[36]``, at +0.425 ns, which the macro's clock-to-output sets. The worst path between registers
