@@ -615,13 +615,13 @@ TopMetal2 is free over the whole block. Where the chip's TopMetal2 lines are wid
 over 50 um, they must stay 5 um apart (the kit's rule TM2.bR), in straps and rings as well.
 
 The static drop inside the block is taken at the slow corner (1.08 V, 125 C), where the targets stand, fed at all
-its TopMetal1 pins with the workload's power there (21.7 mW, shots back to back with a full spike table). It is
-0.066% on VDD (0.71 mV) and 0.055% on VSS (0.60 mV). Of the 3% allowed on each rail, the chip's grid may therefore
-take 2.93% up to the block's pins. The figure takes every TopMetal1 stripe as an ideal supply along its whole
-length, so the drop along a stripe between the chip's TopMetal2 straps falls in the chip's share. Release 2.0 gave
-0.085% and 0.096% at 41.6 mW.
+its TopMetal1 pins with the workload's power there (22.3 mW, shots back to back with a full spike table). It is
+0.074% on VDD (0.80 mV) and 0.069% on VSS (0.75 mV). Of the 3% allowed on each rail, the chip's grid may therefore
+take 2.92% up to the block's pins. The figure takes every TopMetal1 stripe as an ideal supply along its whole
+length, so the drop along a stripe between the chip's TopMetal2 straps falls in the chip's share. Release 2.1 gave
+0.066% and 0.055% at 21.7 mW.
 
-The flow's own check at the end of routing reads 0.99% on VDD and 0.91% on VSS at the slow corner (1.01% and 0.94%
+The flow's own check at the end of the flow reads 1.09% on VDD and 0.58% on VSS at the slow corner (1.17% and 0.59%
 at the fast one). It is vectorless: every input toggles at a rate of 0.2 and the rate propagates through the logic,
 which gives many times the workload's power, and spreads the current evenly over all
 the logic, while the workload's activity follows the shots. It bounds the drop for activity far above the
@@ -700,10 +700,10 @@ pin driven by an ``sg13g2_buf_4``, which gives about 66 ps of transition at the 
 deliver at most 150 ps at each clock pin, and the insertion delay grows with that transition as the timing models
 give it. The two clocks are asynchronous inside the block, so the chip need not balance one against the other.
 
-The worst hold slack inside the block is +56 ps at the fast corner in both modes (a scan input of ``u_regs``), and the
-worst setup slack +0.280 ns at the slow corner (release 2.0: +42 ps and +0.463 ns). The chip's flat timing, with its own
-tree in front of the clock pins, can read hold inside the block a few ps worse than the block alone, and every path
-keeps at least 20 ps for that.
+The worst hold slack inside the block is +52 ps at the fast corner in both modes (a data pin of an average macro), and
+the worst setup slack +0.456 ns at the slow corner, on the calibration read (release 2.1: +56 ps and +0.280 ns). The
+chip's flat timing, with its own tree in front of the clock pins, can read hold inside the block a few ps worse than the
+block alone, and every path keeps at least 20 ps for that.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -139,6 +139,8 @@ from the dividend's top 54 bits, and truncates toward zero. The first step's quo
 quotient reaches 2^47, which saturates it to 2^47 - 1 with its sign (``FIT_SATURATED`` for the fit). A zero divisor
 gives 0 and the divide-by-zero flag. A shared magnitude stage feeds twelve units in turn, each doing two steps a
 cycle for 24 cycles, and a shared result stage applies the sign, so a quotient is ready 26 cycles after its request.
+The turn is a one-hot ring, and each unit's load is a register of its own, set on the edge that takes the request
+into the magnitude stage, so that no decode stands in front of a unit's start select.
 
 Spike table
 ~~~~~~~~~~~
