@@ -396,3 +396,13 @@ guide. Overflow is the global router's. Area is the standard-cell area of the pl
      - density only, 12 rules failed
      - 2.08
      - `Layer density of release 3.0 without fill <density-2.rst>`_
+   * - release-3.0
+     - 5238b0e
+     - make signoff from a clean checkout, release bars, SIGNOFF PASS, 24 own steps passed
+     - +0.456
+     - 0.000
+     - +0.052
+     - none at placement
+     - 0
+     - 2.08
+     - `Release 3.0 from a clean checkout <release-3.0.rst>`_
