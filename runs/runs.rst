@@ -3,9 +3,10 @@ Runs
 
 Every run that decided something, newest last. ``signoff.csv`` holds the main figures of the last recorded whole
 sign-off run of release 3.0's configuration, written by the sign-off command with ``--record``; the command's record
-check compares later runs with it. Earlier releases' figures stand in the file at their own commits. Slack is at the slow corner in ``func`` with 5% derates and 280 ps of
-setup uncertainty, hold at the fast corner. Before the clock tree, hold is timed with ideal clocks and is only a
-guide. Overflow is the global router's. Area is the standard-cell area of the placed design (design area less the 1.522 mm2 of macros).
+check compares later runs with it. Earlier releases' figures stand in the file at their own commits. Slack is at the
+slow corner in ``func`` with 5% derates and 280 ps of setup uncertainty, hold at the fast corner. Before the clock tree,
+hold is timed with ideal clocks and is only a guide. Overflow is the global router's. Area is the standard-cell area of
+the placed design (design area less the 1.522 mm2 of macros).
 
 .. list-table::
    :header-rows: 1
