@@ -773,8 +773,8 @@ function:
 	signoff run $(RELEASE_TOML) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 # Routed-layout checks of the sign-off command: legal macros, connected supplies, routed nets, router rules,
-# constraints that match, slack, the committed views against the ones just built, and ports, pins and outline
-# against release 1.1's.
+# constraints that match, slack, the committed views against the ones just built, and ports and pin order against
+# release 2.1's.
 layout-check: $(BUILD)/final/$(TOP).gds views $(RELEASE_PIN_DEF)
 	signoff run $(RELEASE_TOML) \
 	    --only placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions,rebuilt,frozen \
