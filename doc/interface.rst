@@ -621,7 +621,7 @@ take 2.92% up to the block's pins. The figure takes every TopMetal1 stripe as an
 length, so the drop along a stripe between the chip's TopMetal2 straps falls in the chip's share. Release 2.1 gave
 0.066% and 0.055% at 21.7 mW.
 
-The flow's own check at the end of the flow reads 1.09% on VDD and 0.58% on VSS at the slow corner (1.17% and 0.59%
+The flow's own check at the end of the flow reads 1.09% on VDD and 0.58% on VSS at the slow corner (1.17% and 0.60%
 at the fast one). It is vectorless: every input toggles at a rate of 0.2 and the rate propagates through the logic,
 which gives many times the workload's power, and spreads the current evenly over all
 the logic, while the workload's activity follows the shots. It bounds the drop for activity far above the
