@@ -636,11 +636,12 @@ that the stall still holds every pipeline register within two cycles of the read
 the testbench and model are 2.0's, unchanged. Besides the gates, 2.1 adds one fabric-side flop (the clear of the
 response register's gate, so that ``fab_rst_n`` stays a reset only) and the spare cell groups.
 
-Release 3.0 reopens the RTL for two reasons in the review table. The divider's round-robin pointer was decoded in
-front of the 184-bit start select of each unit, which was 2.1's worst setup path (X2); each unit now loads from a
-register of its own, set from a one-hot turn on the edge that takes the request into the magnitude stage. The
-gating of 2.1 had taken the design below its planned size (X1), so the depth is set by the sizing rule again. The
-function is 2.1's at the new depth, and the testbench and the model are 2.0's, unchanged.
+Release 3.0 reopens the RTL for two reasons in the review table. The divider's round-robin pointer was decoded in front
+of the 184-bit start select of each unit, which was 2.1's worst setup path (X2); each unit now loads from a register of
+its own, set from a one-hot turn on the edge that takes the request into the magnitude stage. The gating of 2.1 had
+taken the design below its planned size (X1), so the depth is set by the sizing rule again. The function is 2.1's at the
+new depth, and the testbench and the model are 2.0's, unchanged. After the freeze only a comment of ``sme_spare_cells``
+changed (review table, X5), and synthesis gives the same netlist.
 
 Clocking
 ~~~~~~~~
