@@ -140,8 +140,8 @@ Layout
 .. image:: images/route.png
    :width: 700
 
-What was not run
+Checks run apart
 ----------------
 
-The kit's extra DRC rules, which the sign-off command leaves out at this size, were not run on release 3.0's layout
-(release 2.1's ran apart in drc-extra-4). The density deck ran apart on it (density-2).
+The kit's extra DRC rules, which the sign-off command leaves out at this size, are not part of this run. They ran apart
+on the same layout with no marker (drc-extra-5), and so did the density deck (density-2).

@@ -407,3 +407,13 @@ the placed design (design area less the 1.522 mm2 of macros).
      - 0
      - 2.08
      - `Release 3.0 from a clean checkout <release-3.0.rst>`_
+   * - drc-extra-5
+     - 5238b0e layout (release 3.0)
+     - DRC with the kit's extra rules, no marker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2.08
+     - `DRC with the kit's extra rules on release 3.0 <drc-extra-5.rst>`_
