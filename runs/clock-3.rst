@@ -84,8 +84,8 @@ counted the 100 ``fab_clk`` cells too), so the excess per sink is the same in bo
 cells over the bound:
 
 - 451 are leaves. A buffer tree at the limit has 2,164 leaves. The tree builder's leaves drive 6.4 registers on
-  average, because they aim at a slew of 84 ps at the registers (the libraries' pace, message LPN-0154) and stop
-  short of eight where the registers are spread. The largest excess is in groups that lie in lines along the
+  average, because they aim at a slew of 84 ps at the registers (the libraries' pace, as the tree builder reports) and
+  stop short of eight where the registers are spread. The largest excess is in groups that lie in lines along the
   macros' pin edges: the projection read and write data registers (192 each, 69 and 68 cells against 27) and the
   calibration read and save registers.
 - 710 are in the levels above the leaves, against 305 in a buffer tree. 3,577 of the 3,630 cells are inverters,
