@@ -7,8 +7,12 @@ the south edge gives software access to the calibration memory, the running aver
 registers. The three streams run on ``clk`` and the AHB-Lite slave on ``fab_clk``. The two clocks are
 asynchronous to each other.
 
-The top has one parameter, ``SPIKE_DEPTH`` (12 to 64, 33 in release 3.0), the depth of the spike table. Its value
-is set at synthesis, and it bounds the length of a shot's records.
+The top has one parameter, ``SPIKE_DEPTH`` (12 to 64, 33 in releases 3.0 and 3.1), the depth of the spike table.
+Its value is set at synthesis, and it bounds the length of a shot's records. From release 3.1 the register
+``CONFIG`` gives it to software (``TABLE_DEPTH``).
+
+This document describes release 3.1, which is release 3.0 with ``CONFIG`` added by a metal-only change. Release
+3.0 answers ERROR at 0x28.
 
 Ports
 -----
@@ -248,6 +252,7 @@ Record words
 ~~~~~~~~~~~~
 
 Each shot gives ``5 + 2*KEPT`` record words, where ``KEPT`` is at most ``SPIKE_DEPTH`` (33), so at most 71 words.
+Software can size its record buffers from ``CONFIG`` (``5 + 2*TABLE_DEPTH`` words a shot).
 ``rec_last`` is high on the final word of the shot and low on every other word. The word layout and the flags are
 given in the saluda-sme specification, section "Records". The records of a shot leave in word order after its post
 pass. With shots back to back and a full table they leave between about 560 and 694 clk cycles after the next
@@ -353,9 +358,10 @@ ERROR
 ERROR is the usual two-cycle response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high). A
 transfer that ends in ERROR changes nothing. ERROR is given for:
 
-- an unmapped address (0x9000 to 0xEFFF, offsets 0x28 to 0xFF of the register block, and 0xF100 to 0xFFFF)
+- an unmapped address (0x9000 to 0xEFFF, offsets 0x2C to 0xFF of the register block, and 0xF100 to 0xFFFF); in
+  release 3.0 the offsets from 0x28
 - a write to the running average (0x8000 to 0x8FFF)
-- a write to a read-only register (``ID``, ``SHOTS``, ``RECORDS``, ``FRAMING``)
+- a write to a read-only register (``ID``, ``SHOTS``, ``RECORDS``, ``FRAMING``, ``CONFIG``)
 - every access while the fabric domain sees the core in reset or empties the write FIFO (see Resets). Such an
   access is answered without waiting for the core, and an access that was waiting for the core when ``rst_n``
   fell also ends in ERROR.
@@ -375,6 +381,9 @@ registers". Register offsets are from 0xF000. These access rules apply as well:
   not clear it, and only a core reset does.
 - All registers are in the core domain. A fabric reset alone leaves them unchanged, and a core reset sets them to
   their reset values.
+- ``CONFIG`` reads 0x00000121 in release 3.1: ``TABLE_DEPTH`` 33 in [6:0] and ``METAL_REVISION`` 1 in [11:8]. It
+  is a constant, but it is read through the core like the other registers, so it gets ERROR while the core is in
+  reset and in the first cycles after a reset, as they do.
 
 Calibration words read back as written. Their contents are unknown at power-up, so software writes all 8,192
 words before the first shot. The running average is unknown until the first post pass after power-up.

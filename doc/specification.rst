@@ -430,9 +430,20 @@ empty, so it never overtakes a queued write.
      - ``FRAMING``
      - read only, dropped beats [15:0], truncated shots [31:16], each saturating
      - 0
+   * - 0x28
+     - ``CONFIG``
+     - read only, ``TABLE_DEPTH`` [6:0] (``SPIKE_DEPTH``, 33), ``METAL_REVISION`` [11:8] (1)
+     - 0x00000121
 
 Register writes use the whole word whatever ``ahb_hsize`` says. An access to an unmapped address, a write to the
 average or to a read-only register, and every access while the core is in reset, get a two-cycle ERROR response.
+Offsets 0x2C to 0xFF are unmapped.
+
+``CONFIG`` lets software size its record buffers (``5 + 2*TABLE_DEPTH`` words a shot) without knowing the release.
+It is a constant in the core's register read path, so it follows the rules of the other read-only registers.
+``METAL_REVISION`` counts metal-only changes of the block: it is 1 in release 3.1, and a later metal-only change
+raises it by moving the tie cells that drive its bits. Release 3.1 is release 3.0 with ``CONFIG`` added by such a
+change. Release 3.0 has no ``CONFIG`` and answers ERROR at 0x28, as at every unmapped offset.
 
 Clocks, resets and modes
 ------------------------
@@ -642,6 +653,11 @@ its own, set from a one-hot turn on the edge that takes the request into the mag
 taken the design below its planned size (X1), so the depth is set by the sizing rule again. The function is 2.1's at the
 new depth, and the testbench and the model are 2.0's, unchanged. After the freeze only a comment of ``sme_spare_cells``
 changed (review table, X5), and synthesis gives the same netlist.
+
+Release 3.1 adds ``CONFIG`` (review table, Y1) by a metal-only change to the routed database of 3.0, which make still
+rebuilds from the frozen sources. The change to the RTL and to the testbench is a patch that the build applies to a
+copy of them. The patched testbench reads ``CONFIG`` and fails on the RTL of 3.0, whose decode answers ERROR at 0x28,
+and that failing run (runs/, eco-2) is the reason for the change after the freeze.
 
 Clocking
 ~~~~~~~~
