@@ -5,9 +5,9 @@ set scan_delay 2.3   ;# scan ports are static in functional mode, a quarter peri
 source constraints/saluda_sme.sdc
 
 # MODE
-# Functional mode: scan shifting and the reset bypass are off.
+# Functional mode: scan shifting is off.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: scan shifting and the reset bypass are off.
+# The reset bypass of the core reset synchronizer is off.
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/ports.sdc
