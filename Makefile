@@ -5,8 +5,12 @@ BUILD := build
 
 # RELEASE
 # The stages below build release 3.0. Its pins keep the edges and the order of release 2.1's, read from that
-# release's floorplan, which make rebuilds from its commit (section RELEASES BEFORE).
-RELEASE_TOML := signoff/$(TOP).toml
+# release's floorplan, which make rebuilds from its commit (section RELEASES BEFORE). Release 3.1 is a metal-only
+# change on release 3.0's final database (section RELEASE 3.1), and the checks, reports, views and sign-off take
+# its layout and its patched sources.
+RELEASE_TOML := signoff/$(TOP)_eco2.toml
+BASE_TOML := signoff/$(TOP).toml
+ECO := $(BUILD)/eco
 RELEASE_BEFORE := 29ced36
 BEFORE := $(BUILD)/release-2.1
 RELEASE_PIN_DEF := $(BEFORE)/build/floorplan/$(TOP).def
@@ -192,7 +196,7 @@ KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, sg13g2_stdcell/veril
 
 # SCAN SHIFT SIMULATION
 # Any stage's netlist can be flushed, for example with SCAN_NETLIST=$(BUILD)/route/$(TOP).v.
-SCAN_NETLIST := $(BUILD)/final/$(TOP).v
+SCAN_NETLIST := $(ECO)/final/$(TOP).v
 SCAN_DIR = $(BUILD)/scan-sim/$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
 
 scan-sim: $(SCAN_NETLIST)
@@ -233,10 +237,10 @@ test-scan-sim: $(BUILD)/place/$(TOP).v
 
 # RESET X CHECK
 # XCHECK_SOURCE is the folder that holds the RTL, so that a case can run on a patched copy.
-XCHECK_SOURCE := .
+XCHECK_SOURCE := $(ECO)/src
 XCHECK_DIR := $(BUILD)/xcheck
 
-xcheck:
+xcheck: $(ECO)/src/design.json
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' $(KIT_MODELS) $(addprefix $(XCHECK_SOURCE)/,$(RTL_FILES)) tests/xcheck/reset_xcheck_tb.sv \
 	    > $(XCHECK_DIR)/files.f
@@ -348,9 +352,9 @@ test-assertions:
 # each cluster of their registers, and the check finds no partner for a copy's latch. Each copy is therefore joined
 # back to its gate in a copy of the netlist first, once its clock, enable and test enable are seen to come from the
 # gate's own sources with the same polarity, and the joined netlist is compared.
-EQUIV_NETLIST := $(BUILD)/final/$(TOP).v
-EQUIV_SOURCE := .
-EQUIV_SYNTH := $(BUILD)/synth
+EQUIV_NETLIST := $(ECO)/final/$(TOP).v
+EQUIV_SOURCE := $(ECO)/src
+EQUIV_SYNTH := $(ECO)/synth
 EQUIV_DIR := $(BUILD)/equiv
 
 .PHONY: equiv test-equiv
@@ -391,18 +395,18 @@ test-equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/$(TOP).v
 	done
 
 early: $(BUILD)/place/$(TOP).def
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
+	signoff run $(BASE_TOML) --early $(BUILD)/place/$(TOP).def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/hold $(BUILD)/reroute $(BUILD)/final $(BUILD)/views $(BEFORE) $(BEFORE_1_1)
+	    $(BUILD)/hold $(BUILD)/reroute $(BUILD)/final $(BUILD)/views $(BUILD)/views-3.0 $(ECO) $(BEFORE) $(BEFORE_1_1)
 
 # BLOCK VIEWS
 # The chip's views of the block, from the final database: abstract, timing models, netlists, parasitics and
 # constraints. VIEWS_DB names another database folder, such as a copy of an earlier run. The database is read as it
 # stands: the rules follow the DEF that the final stage writes beside it, so that make never reruns the flow for
 # them.
-VIEWS_DB := $(BUILD)/final
+VIEWS_DB := $(ECO)/final
 VIEWS_DIR := $(BUILD)/views
 VIEWS_LAYOUT := $(VIEWS_DB)/$(TOP).def
 VIEW_CORNERS := slow fast
@@ -524,8 +528,8 @@ test-check-views: views $(VIEW_TIMERS) $(VIEWS_LAYOUT)
 # REPORTS
 # The clock and scan enable reports read a final database with its SPEF as it stands, and write their logs and
 # tables beside it. They take four threads so that they can run beside the flow.
-REPORT_DB := $(BUILD)/final
-SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)
+REPORT_DB := $(ECO)/final
+SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)_eco2
 UNIT_DEF := $(BUILD)/place/$(TOP).def
 UNIT_IMAGE := runs/images/place_units.png
 UNIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, sg13g2_tech.lef sg13g2_stdcell.lef \
@@ -623,7 +627,7 @@ test-worst-paths:
 # POWER TABLE
 # Power by kind, unit, clock gate and register group, from the per-instance power and activity of the sign-off
 # command's last whole run. Each case breaks one input and must fail.
-POWER_RUN := $(BUILD)/signoff/$(TOP)
+POWER_RUN := $(BUILD)/signoff/$(TOP)_eco2
 POWER_DIR := $(BUILD)/power
 POWER_TABLE_CASES := $(wildcard tests/cases/power_table_*)
 
@@ -698,7 +702,7 @@ $(REGION_DIR)/%/summary.txt: $(BUILD)/pdn/$(TOP).odb
 	@ln -sfn $(abspath $(BEFORE_1_1)) $(@D)/release-1.1
 	UNIT_REGIONS=$* $(MAKE) --no-print-directory BUILD=$(@D) PNR_THREADS=4 finish > $(@D)/flow.log 2>&1 || \
 	    { tail -20 $(@D)/flow.log; exit 1; }
-	signoff run $(RELEASE_TOML) --only power -D synth=$(@D)/synth -D final=$(@D)/final --out $(@D)/signoff-power -j 2 \
+	signoff run $(BASE_TOML) --only power -D synth=$(@D)/synth -D final=$(@D)/final --out $(@D)/signoff-power -j 2 \
 	    > $(@D)/power.log 2>&1 || { tail -20 $(@D)/power.log; exit 1; }
 	@{ echo "plan $*"; \
 	    grep -h "Final HPWL  " $(@D)/place/log.txt; \
@@ -753,7 +757,7 @@ $(CLOCK_DIR)/%/summary.txt: $(BUILD)/place/$(TOP).odb
 	CLOCK_TREE=$* $(MAKE) --no-print-directory BUILD=$(@D) PNR_THREADS=4 finish > $(@D)/flow.log 2>&1 || \
 	    { tail -20 $(@D)/flow.log; exit 1; }
 	$(MAKE) --no-print-directory BUILD=$(@D) report-clocks >> $(@D)/flow.log 2>&1 || { tail -20 $(@D)/flow.log; exit 1; }
-	signoff run $(RELEASE_TOML) --only power -D synth=$(@D)/synth -D final=$(@D)/final --out $(@D)/signoff-power -j 2 \
+	signoff run $(BASE_TOML) --only power -D synth=$(@D)/synth -D final=$(@D)/final --out $(@D)/signoff-power -j 2 \
 	    > $(@D)/power.log 2>&1 || { tail -20 $(@D)/power.log; exit 1; }
 	$(PYTHON) scripts/power_table.py --run $(@D)/signoff-power --output $(@D)/power-tables.rst
 	@{ echo "clock tree $*"; \
@@ -763,19 +767,20 @@ $(CLOCK_DIR)/%/summary.txt: $(BUILD)/place/$(TOP).odb
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := function finish check-floorplan test-check-floorplan early views layout-check cut-write test-cut-write \
-    scan-sim test-scan-sim xcheck test-xcheck test-assertions equiv test-equiv check-views test-check-views \
-    report-clocks test-report-clocks report-scan-enable test-report-scan-enable ci-worst-paths test-ci-worst-paths \
-    test-connections test-density
+CI_STEPS := function test-eco-bench finish eco check-floorplan test-check-floorplan eco-check-floorplan eco-layers \
+    test-eco-layers early views layout-check cut-write test-cut-write scan-sim test-scan-sim xcheck test-xcheck \
+    test-assertions equiv test-equiv check-views test-check-views report-clocks test-report-clocks \
+    report-scan-enable test-report-scan-enable ci-worst-paths test-ci-worst-paths eco-paths test-connections \
+    test-density
 
 .PHONY: ci function layout-check
-function:
+function: $(ECO)/src/design.json
 	signoff run $(RELEASE_TOML) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
-# Routed-layout checks of the sign-off command: legal macros, connected supplies, routed nets, router rules,
-# constraints that match, slack, the committed views against the ones just built, and ports and pin order against
-# release 2.1's.
-layout-check: $(BUILD)/final/$(TOP).gds views $(RELEASE_PIN_DEF)
+# Routed-layout checks of the sign-off command on the change's layout: legal macros, connected supplies, routed nets,
+# router rules, constraints that match, slack, the committed views against the ones just built, and the ports,
+# pins, outline, placement, base layers, clock tree and upper layers against release 3.0's final layout.
+layout-check: $(ECO)/final/$(TOP).gds views
 	signoff run $(RELEASE_TOML) \
 	    --only placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions,rebuilt,frozen \
 	    --out $(BUILD)/signoff-layout
@@ -817,6 +822,132 @@ depth-sweep:
 	    echo "depth $$depth $$(tr '\n' ' ' < $$folder/synth/cell_counts.txt)"; \
 	done | tee $(DEPTH_DIR)/counts.txt
 
+# RELEASE 3.1
+# Release 3.1 adds CONFIG to release 3.0 by a metal-only change on its final database. The patches in eco/ change a
+# copy of the RTL, the testbench and their list under $(ECO)/src, whose synthesis is the reference of the change's
+# equivalence. Each step below reads the database of the step before it and writes its own, and the final step of
+# the flow writes the netlists, parasitics and GDS of the result.
+ECO_PATCHES := eco/config_rtl.patch eco/config_bench.patch
+ECO_SOURCES := $(RTL_FILES) $(BENCH_FILES) design.json
+ECO_RTL_FILES := $(addprefix $(ECO)/src/,$(RTL_FILES))
+ECO_SCRIPTS := flow/eco_config/settings.tcl $(SETTINGS) tools/tools.mk
+ECO_ENV = BUILD_DIR=$(ECO) NETLIST=$(ECO)/synth/$(TOP).v ECO_START=$(BUILD)/final/$(TOP).odb
+
+ECO_INPUTS_src := $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py
+ECO_INPUTS_synth := $(ECO_RTL_FILES) $(CONSTRAINTS) $(TOOL_INPUTS)
+ECO_INPUTS_edit := $(BUILD)/final/$(TOP).odb flow/eco_config/edit.tcl $(ECO_SCRIPTS)
+ECO_INPUTS_reroute := $(ECO)/edit/$(TOP).odb flow/eco_config/route.tcl flow/report_timing.tcl $(ECO_SCRIPTS) \
+    $(CONSTRAINTS)
+ECO_INPUTS_final := $(ECO)/reroute/$(TOP).odb flow/finish.tcl $(SETTINGS) tools/tools.mk
+
+$(ECO)/%/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco $*: inputs changed"; fi
+
+$(ECO)/synth/inputs.sha: $(ECO)/src/design.json
+$(ECO)/edit/inputs.sha: $(BUILD)/final/$(TOP).odb
+$(ECO)/reroute/inputs.sha: $(ECO)/edit/$(TOP).odb
+$(ECO)/final/inputs.sha: $(ECO)/reroute/$(TOP).odb
+
+.PHONY: eco eco-src eco-synth eco-layers test-eco-layers eco-check-floorplan eco-paths test-eco-bench views-3.0
+
+eco-paths: PNR_THREADS = 4
+
+eco-src: $(ECO)/src/design.json
+eco-synth: $(ECO)/synth/$(TOP).v
+eco: $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).png
+
+# The copy is made afresh, and the list of files names the copy, so that sign-off reads the patched sources.
+$(ECO)/src/design.json: $(ECO)/src/inputs.sha
+	rm -rf $(ECO)/src/rtl $(ECO)/src/tb $(ECO)/src/model $(ECO)/src/design.json
+	cp --parents $(ECO_SOURCES) $(ECO)/src/
+	for patch in $(ECO_PATCHES); do \
+	    patch --batch --forward --silent --no-backup-if-mismatch -p1 -d $(ECO)/src < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py $(ECO)/src/design.json $(ECO)/src $(ECO)/design.json
+
+$(ECO)/synth/$(TOP).v: $(ECO)/synth/inputs.sha
+	$(SYNTH_RUN) $(ECO)/synth $(ECO_RTL_FILES) > $(ECO)/synth/log.txt 2>&1 || { tail -20 $(ECO)/synth/log.txt; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(ECO)/synth/log.txt
+
+$(ECO)/edit/$(TOP).odb: $(ECO)/edit/inputs.sha
+	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/edit/log.txt flow/eco_config/edit.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(ECO)/edit/log.txt; exit 1; }
+	@grep -E "^eco:" $(ECO)/edit/log.txt
+
+$(ECO)/reroute/$(TOP).odb: $(ECO)/reroute/inputs.sha
+	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/reroute/log.txt flow/eco_config/route.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(ECO)/reroute/log.txt; exit 1; }
+	@for mode in $(TIMING_MODES); do \
+	    $(ECO_ENV) TIMING_STAGE=reroute TIMING_MODE=$$mode $(PNR_RUN) -log $(ECO)/reroute/timing_$$mode.txt \
+	        flow/report_timing.tcl > /dev/null 2>&1 || { tail -20 $(ECO)/reroute/timing_$$mode.txt; exit 1; }; \
+	done
+	@grep -hE "^eco:|DRT-0199|ANT-000[12]|^timing" $(ECO)/reroute/log.txt $(ECO)/reroute/timing_*.txt | tail -12
+
+$(ECO)/final/$(TOP).odb: $(ECO)/final/inputs.sha
+	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/final/log.txt flow/finish.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(ECO)/final/log.txt; exit 1; }
+	@grep -E "^(Net|Corner|Percentage drop)" $(ECO)/final/log.txt | paste - - - || true
+
+$(ECO)/final/$(TOP).v $(ECO)/final/$(TOP).def $(ECO)/final/$(TOP).spef: $(ECO)/final/$(TOP).odb
+
+$(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).odb flow/gds.py
+	$(PYTHON) flow/gds.py $(ECO)/final/$(TOP).def $@ > $(ECO)/final/gds.log 2>&1 || \
+	    { tail -20 $(ECO)/final/gds.log; exit 1; }
+	@cat $(ECO)/final/gds.log
+
+$(ECO)/final/$(TOP).png: $(ECO)/final/$(TOP).odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO)/final/$(TOP).def IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -no_splash \
+	    flow/image.tcl > $(ECO)/final/image.log 2>&1 || { tail -20 $(ECO)/final/image.log; exit 1; }
+
+# The reason for the change after the freeze: the patched testbench on release 3.0's RTL, where 0x28 answers ERROR.
+# The workload run must fail on the first read of CONFIG.
+ECO_BASE := $(ECO)/base
+
+test-eco-bench:
+	@rm -rf $(ECO_BASE) && mkdir -p $(ECO_BASE)
+	@cp --parents $(ECO_SOURCES) $(ECO_BASE)/
+	@patch --batch --forward --silent --no-backup-if-mismatch -p1 -d $(ECO_BASE) < eco/config_bench.patch
+	@printf '%s\n' $(KIT_MODELS) $(addprefix $(ECO_BASE)/,$(RTL_FILES) $(BENCH_FILES)) > $(ECO_BASE)/files.f
+	@if $(call sim_check,saluda_sme_tb,$(ECO_BASE)/files.f) +test=workload > $(ECO_BASE)/log.txt 2>&1; then \
+	    echo "test-eco-bench: the patched testbench passes on release 3.0's RTL, but must fail"; exit 1; fi
+	@grep -m 2 -E "AHB read f028 size 2: ERROR, expected OKAY|CONFIG read at the start" $(ECO_BASE)/log.txt
+	@grep -q "AHB read f028 size 2: ERROR, expected OKAY" $(ECO_BASE)/log.txt || \
+	    { tail -5 $(ECO_BASE)/log.txt; echo "test-eco-bench: failed for another reason"; exit 1; }
+	@echo "test-eco-bench: the patched testbench fails on release 3.0's RTL, as it must"
+
+# The nets whose wires differ from release 3.0's final layout, and the layers on which they differ, for the run
+# record. The case is a DEF without nets, on which the script must stop.
+eco-layers: $(ECO)/final/$(TOP).def $(BUILD)/final/$(TOP).def
+	$(PYTHON) scripts/eco_layers.py $(BUILD)/final/$(TOP).def $(ECO)/final/$(TOP).def --nets $(ECO)/final/nets_changed.tsv
+
+test-eco-layers: $(BUILD)/final/$(TOP).def
+	@if $(PYTHON) scripts/eco_layers.py $(BUILD)/final/$(TOP).def tests/cases/eco_layers_no_nets.def \
+	    > $(ECO)/layers-case.log 2>&1; then echo "test-eco-layers: passed on a DEF without nets, but must fail"; exit 1; fi
+	@grep -q "has no NETS section" $(ECO)/layers-case.log || \
+	    { cat $(ECO)/layers-case.log; echo "test-eco-layers: failed for another reason"; exit 1; }
+	@echo "test-eco-layers: stops on a DEF without nets, as it must"
+
+# The floorplan and scan targets on the change's final layout, whose cells are release 3.0's, in their places.
+eco-check-floorplan: $(ECO)/final/$(TOP).def
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO)/final/$(TOP).def --scan-def $(BUILD)/scan/$(TOP).def \
+	    --settings $(SETTINGS)
+
+# The paths that the change touched, timed in release 3.0's final layout and in the change's, each on its flow's
+# extraction, for the run record.
+eco-paths: $(BUILD)/final/$(TOP).odb $(ECO)/final/$(TOP).odb
+	@for folder in $(BUILD)/final $(ECO)/final; do \
+	    PATHS_DB=$$folder/$(TOP).odb PATHS_SPEF_SLOW=$$folder/$(TOP).spef PATHS_SPEF_FAST=$$folder/$(TOP).spef \
+	        $(ECO_ENV) $(PNR_RUN) -log $$folder/paths.log flow/eco_config/report_paths.tcl > /dev/null 2>&1 || \
+	        { tail -20 $$folder/paths.log; exit 1; }; \
+	    echo "== $$folder"; grep "^paths" $$folder/paths.log | sed 's/ from [^,]*//g'; \
+	done
+
+# Release 3.0's own views, which its configuration compares with the copies kept under views/release-3.0.
+views-3.0: $(BUILD)/final/$(TOP).gds
+	$(MAKE) --no-print-directory views VIEWS_DB=$(BUILD)/final VIEWS_DIR=$(BUILD)/views-3.0
+
 # RELEASES BEFORE
 # Release 2.1 is rebuilt from its commit in a folder of its own, with its own Makefile, up to its floorplan, where
 # its ports, pins and pin order are set. Its own pins come from release 1.1, which is rebuilt the same way from its
@@ -842,22 +973,24 @@ $(RELEASE_1_1_DEF):
 # SIGN-OFF
 # Rebuilds every stage from the committed files, runs the whole sign-off command and then the project's own
 # checks. Each step runs even when an earlier one failed, and the last line counts them.
-SIGNOFF_STEPS := signoff-run check-floorplan test-check-floorplan cut-write test-cut-write scan-sim test-scan-sim xcheck \
-    test-xcheck test-assertions equiv test-equiv check-views test-check-views report-clocks test-report-clocks \
-    report-scan-enable test-report-scan-enable worst-paths test-worst-paths power-table test-power-table \
-    connections test-connections
+SIGNOFF_STEPS := signoff-run test-eco-bench check-floorplan test-check-floorplan eco-check-floorplan eco-layers \
+    test-eco-layers cut-write test-cut-write scan-sim test-scan-sim xcheck test-xcheck test-assertions equiv \
+    test-equiv check-views test-check-views report-clocks test-report-clocks report-scan-enable \
+    test-report-scan-enable worst-paths test-worst-paths eco-paths power-table test-power-table connections \
+    test-connections
 
 .PHONY: signoff signoff-run
 # The whole run holds the release bars, so that nothing may stay open. Eight cores keep its memory within the
 # machine's beside a flow run.
 SIGNOFF_CORES := 8
 
-signoff-run: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png views $(RELEASE_PIN_DEF)
+signoff-run: $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).png views
 	signoff run $(RELEASE_TOML) --release -j $(SIGNOFF_CORES)
 
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
@@ -870,11 +1003,11 @@ signoff:
 # PICTURES FOR THE RECORDS
 # runs/images holds small pictures of the placed and routed layout, made here from the stage databases.
 .PHONY: runs-images
-runs-images: $(BUILD)/place/$(TOP).def $(BUILD)/final/$(TOP).odb
+runs-images: $(BUILD)/place/$(TOP).def $(ECO)/final/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(BUILD)/place/$(TOP).def IMAGE_FILE=runs/images/place.png \
 	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/place/image_small.log 2>&1
-	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_FILE=runs/images/route.png \
-	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/final/image_small.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(ECO)/final/$(TOP).def IMAGE_FILE=runs/images/route.png \
+	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(ECO)/final/image_small.log 2>&1
 
 # DENSITY
 # The kit's density deck alone on the final GDS (four threads, 22 to 26 minutes), for the integration notes. The
@@ -882,7 +1015,7 @@ runs-images: $(BUILD)/place/$(TOP).def $(BUILD)/final/$(TOP).odb
 # to its table of ten layers (exit 0 or 1), keeps the table and the rules that failed, and fails on any other end
 # (make test-density: an empty GDS, on which the deck also ends with 1).
 DENSITY_DIR := $(BUILD)/density
-DENSITY_GDS := $(BUILD)/final/$(TOP).gds
+DENSITY_GDS := $(ECO)/final/$(TOP).gds
 DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
 .PHONY: density test-density
