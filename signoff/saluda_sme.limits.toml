@@ -82,6 +82,20 @@ value = "die_area_um2"
 min = 5450000
 max = 5950000
 
+# The outline frozen at the RTL freeze of release 3.0 (3036.48 x 1897.56 um), which later changes of that release
+# keep.
+[[goal]]
+figure = "frozen_die_width_um"
+value = "die_width_um"
+min = 3036.38
+max = 3036.58
+
+[[goal]]
+figure = "frozen_die_height_um"
+value = "die_height_um"
+min = 1897.46
+max = 1897.66
+
 [[goal]]
 figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
