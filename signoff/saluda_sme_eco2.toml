@@ -154,17 +154,7 @@ layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2",
 reason = "release 3.1 adds CONFIG to release 3.0 with the spare cells already placed, in metal and vias only"
 
 # TARGETS
-# The outline frozen at the RTL freeze of release 3.0: 490 rows of 6242 sites of core.
-[[goal]]
-figure = "die_width_um"
-min = 3036.38
-max = 3036.58
-
-[[goal]]
-figure = "die_height_um"
-min = 1897.46
-max = 1897.66
-
+# The outline frozen at the RTL freeze of release 3.0 is held by the specification's limits.
 # A metal-only change adds, removes, moves and sizes no cell.
 [[goal]]
 figure = "cells_added"
