@@ -132,14 +132,15 @@ names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ and NONSEQ transfers alike, so only ahb_htrans[1] (a transfer or not) is read"
 
 # HAND-OFF VIEWS
-# make views writes them from the final database, and a layout change shows as a difference.
+# Release 3.0's views are kept under views/release-3.0, apart from release 3.1's under views/, and make views-3.0
+# writes them again from release 3.0's final database, so that each configuration compares its own.
 [[rebuilt]]
-committed = "views/*.lef"
-built = "build/views/*.lef"
+committed = "views/release-3.0/*.lef"
+built = "build/views-3.0/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
+committed = "views/release-3.0/*.lib"
+built = "build/views-3.0/*.lib"
 
 # PINS OF RELEASE 2.1
 # Release 3.0 has a smaller outline, sized again at its RTL freeze, so its pins move with the edges. The chip keeps
