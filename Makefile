@@ -850,7 +850,8 @@ $(ECO)/edit/inputs.sha: $(BUILD)/final/$(TOP).odb
 $(ECO)/reroute/inputs.sha: $(ECO)/edit/$(TOP).odb
 $(ECO)/final/inputs.sha: $(ECO)/reroute/$(TOP).odb
 
-.PHONY: eco eco-src eco-synth eco-layers test-eco-layers eco-check-floorplan eco-paths test-eco-bench views-3.0
+.PHONY: eco eco-src eco-synth eco-layers test-eco-layers eco-check-floorplan eco-paths test-eco-bench views-3.0 \
+    eco-model-changes
 
 eco-paths: PNR_THREADS = 4
 
@@ -943,6 +944,14 @@ eco-paths: $(BUILD)/final/$(TOP).odb $(ECO)/final/$(TOP).odb
 	        { tail -20 $$folder/paths.log; exit 1; }; \
 	    echo "== $$folder"; grep "^paths" $$folder/paths.log | sed 's/ from [^,]*//g'; \
 	done
+
+# The timer's figures of each timing model of release 3.0 and of the change, port by port, for the integration notes.
+eco-model-changes:
+	@$(MAKE) --no-print-directory check-views
+	@$(MAKE) --no-print-directory check-views VIEWS_DB=$(BUILD)/final VIEWS_DIR=$(BUILD)/views-3.0
+	$(PYTHON) scripts/compare_timers.py \
+	    --before $(foreach stem,$(VIEW_STEMS),$(stem)=$(BUILD)/views-3.0/timer_$(stem).txt) \
+	    --after $(foreach stem,$(VIEW_STEMS),$(stem)=$(VIEWS_DIR)/timer_$(stem).txt)
 
 # Release 3.0's own views, which its configuration compares with the copies kept under views/release-3.0.
 views-3.0: $(BUILD)/final/$(TOP).gds
