@@ -15,7 +15,8 @@ were read before they were built by a reader who had not written them, with fail
 gave RD1 to RD3. A review of release 2.0, which ran ``make signoff`` once and read the per-instance power of its
 power check, gave W1 to W5, the reasons for release 2.1. A review of release 2.1, which ran ``make signoff`` once and
 read the release, power, clock and place records, the floorplan check and the divider's load path, gave X1 to X5,
-the reasons for release 3.0.
+the reasons for release 3.0. A review of release 3.0, which ran ``make signoff`` once and read the register map and
+its decode, the constraints and the README, gave Y1 to Y3, which release 3.1 answers by a metal-only ECO.
 
 The table gives each finding with its severity, the fix as the saluda-sme specification now states it, and the
 testbench run or layout run that covers it. Testbench runs are named by test and seed. Layout runs are recorded
@@ -496,9 +497,10 @@ Findings
    * - W5
      - The bench learns the table depth from the first full table, so a design at another depth would pass.
      - low
-     - Not fixed: the bench and the model are locked as released in 2.0 for releases 2.1 and 3.0. Listed in the README.
-       A later bench change can take the depth from the bench's defines in design.json.
-     - none; listed
+     - Not fixed for releases 2.1 and 3.0, whose bench and model are locked as released in 2.0. Listed in the
+       README. Release 3.1's patched bench takes the depth from ``CONFIG`` (Y1) from the first shot and checks every
+       full table's ``KEPT`` against it.
+     - release 3.1: the patched bench, every run (``eco/config_bench.patch``); none for 3.0
    * - X1
      - Release 2.1's gating took about 5,900 cells out, so ``SPIKE_DEPTH`` 27 gave 99,559 cells where about 105,000
        are asked, and that netlist filled the outline sized for release 1.0 to 56.32% where the outline is sized at
@@ -553,3 +555,26 @@ Findings
        tied scan input in shift and is not tested by any pattern. The README lists it.
      - doc/interface.rst, section "Spare cells"; the placement stage's stitch report (48 spare registers left off
        the chains)
+   * - Y1
+     - A shot gives ``5 + 2*KEPT`` record words with ``KEPT`` up to ``SPIKE_DEPTH``, a synthesis parameter that has
+       been 12, 27 and 33; no register or port shows it, so software sizes its record buffers from the document of
+       the right release, and the bench learns it from the first full table (W5).
+     - medium
+     - A read-only ``CONFIG`` at 0x28 gives ``TABLE_DEPTH`` [6:0] and ``METAL_REVISION`` [11:8] (1), added as a
+       metal-only change on release 3.0's spare cells: 18 spare gates, the touched nets routed on Metal2 and Metal3,
+       no cell added, removed, moved or sized. The patch is in ``eco/``, applied to a copy of the frozen sources.
+     - the patched bench (every run reads ``CONFIG``; ``settings`` and ``resets_alone`` check its ERROR cases),
+       which fails on release 3.0's RTL (``make test-eco-bench``) and passes on 3.1's; ``make equiv`` of the
+       change's netlist against the patched RTL; runs/eco-2.rst; release-3.1
+   * - Y2
+     - The ``test_mode`` case analysis in the ``func`` constraints repeats the ``scan_en`` comment, so the reset
+       bypass is not named where it is turned off.
+     - low
+     - The comment names the reset bypass. Release 3.0's final layout rebuilds byte for byte after it.
+     - ``constraints/func.sdc``; ``make finish`` (the final DEF's hash before and after)
+   * - Y3
+     - The README says that the commits after 5238b0e change documents and records only, but 995e4a4 changes the CI
+       script.
+     - low
+     - The README names what each later commit changes.
+     - README, section "Release 3.1"

@@ -499,6 +499,23 @@ Release 1.1 emptied the FIFO only when each domain, through its own synchronizer
 resets had to overlap by at least eight ``fab_clk`` cycles or lie at least eight apart, and a core reset within
 about a nanosecond of the edge that starts a fabric access could write one other calibration word.
 
+Changes from release 3.0
+------------------------
+
+Release 3.1 is release 3.0 with ``CONFIG`` added by a metal-only change, so it takes 3.0's place on the chip with the
+same outline, pins, abstract and supply. What the chip must know (runs/, eco-2 and release-3.1):
+
+- Offset 0x28 of the register block is now ``CONFIG`` (0x00000121), read only. Release 3.0 answers ERROR there.
+- The change is drawn on Metal2 and Metal3 and Via1 and Via2, with the landing pads of the new Via1 on Metal1. Every
+  other layer, the cells and their places, the pins, the outline and the LEF abstract are release 3.0's, byte for
+  byte in the LEF. A chip that takes 3.1 after 3.0 changes those five masks of the block.
+- The timing models are new. At the AHB pins, the setup of ``ahb_haddr[2]`` and ``ahb_haddr[3]`` against
+  ``fab_clk`` grows by 0.84 ns at the slow corner (to 2.27 ns) and by 0.28 ns at the fast one, and their hold falls by
+  0.24 ns and 0.07 ns, since the register range's decode now takes haddr[2] through a spare gate. Every other check
+  moves by at most 25 ps, every output by at most 7 ps, and the clock insertion delays by at most 0.2 ps (``make
+  eco-model-changes``). The AHB budget of 9 ns is unchanged and met.
+- 18 spare gates in three groups are used (see Spare cells).
+
 Changes from release 2.1
 ------------------------
 
@@ -554,7 +571,8 @@ Integration notes
 -----------------
 
 These notes give what the chip needs to place, connect and time the block. Figures are from the layout of release
-3.0 (runs/, signoff-9 and release-3.0) unless another run is named.
+3.0 (runs/, signoff-9 and release-3.0), which release 3.1 keeps but for the changes above, unless another run is
+named.
 
 Placement and views
 ~~~~~~~~~~~~~~~~~~~
@@ -851,8 +869,32 @@ outside the macros and their halos. Each group (``gen_spare[g].u_spare``) holds:
    * - ``u_tie_gates``, ``u_tie_complex``, ``u_tie_registers``, ``u_tie_high``
      - ``sg13g2_tielo`` (three), ``sg13g2_tiehi``
 
-Every input is tied and every output is open. The 384 cells count in the block's cells, area and power (leakage
-only, since the spare gates stay closed). A spare register is connected as follows, and a metal-only change that
+As delivered in release 3.0, every input is tied and every output is open. The 384 cells count in the block's
+cells, area and power. Release 3.1 uses 18 of the 216 spare gates, in three groups, and two tie-high cells for the
+bits of ``CONFIG`` at 1 (runs/, eco-2). What is left for a later change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - used in release 3.1
+     - left
+   * - 3 (next to the core's fabric registers)
+     - ``u_nand_0``, ``u_nand_1``, ``u_nor_0``, ``u_inv_0`` (the ``CONFIG`` select), ``u_mux`` (the address decode)
+     - ``u_nor_1``, ``u_inv_1``, ``u_aoi``, ``u_buffer``, both registers
+   * - 2 (west of the response register)
+     - ``u_nand_0``, ``u_mux`` (bit 8), ``u_aoi``, ``u_inv_0`` (bit 0), ``u_nor_0``, ``u_nor_1``, ``u_inv_1`` (bit 10)
+     - ``u_nand_1``, ``u_buffer``, both registers
+   * - 8 (north of the response register)
+     - ``u_mux`` (bit 5), ``u_aoi``, ``u_inv_0`` (bit 9), ``u_nor_0``, ``u_nor_1``, ``u_inv_1`` (bit 11)
+     - ``u_nand_0``, ``u_nand_1``, ``u_buffer``, both registers
+   * - the other 21
+     - none
+     - all
+
+A later change of ``METAL_REVISION`` moves ties only: bit 8 takes its value on ``u_nand_0`` B of group 2, bit 9 on
+``u_aoi`` A2 of group 8, bit 10 on ``u_nor_0`` B of group 2 (the complement) and bit 11 on ``u_nor_0`` B of group 8
+(the complement). A spare register is connected as follows, and a metal-only change that
 brings one into use must rewire what the second column gives:
 
 .. list-table::

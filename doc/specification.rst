@@ -607,7 +607,8 @@ of any point. A group (``sme_spare_cells``) holds two ``nand2``, two ``nor2``, t
 tie-high cell, 16 cells in all and 384 in the block. Every input is tied and every output is open. The cells are
 kept from optimization in synthesis and held from repair in the flow, and they count in the cells, the
 utilization and the power. The spare registers take their scan input from their own tied data and sit on no
-chain, because their gate stays closed in every mode the timer sees.
+chain, because their gate stays closed in every mode the timer sees. Release 3.1 uses 18 of the spare gates, in
+groups 2, 3 and 8, to add ``CONFIG`` (runs/, eco-2).
 
 RTL freeze
 ~~~~~~~~~~
