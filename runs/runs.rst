@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run that decided something, newest last. ``signoff.csv`` holds the main figures of the last recorded whole
-sign-off run of release 3.0's configuration, written by the sign-off command with ``--record``; the command's record
-check compares later runs with it. Earlier releases' figures stand in the file at their own commits. Slack is at the
+sign-off run of each configuration (release 3.0's, signoff-9, and release 3.1's, signoff-10), written by the sign-off
+command with ``--record``; the command's record check compares later runs with it. Earlier releases' figures stand in the file at their own commits. Slack is at the
 slow corner in ``func`` with 5% derates and 280 ps of setup uncertainty, hold at the fast corner. Before the clock tree,
 hold is timed with ideal clocks and is only a guide. Overflow is the global router's. Area is the standard-cell area of
 the placed design (design area less the 1.522 mm2 of macros).
@@ -417,3 +417,23 @@ the placed design (design area less the 1.522 mm2 of macros).
      - 0
      - 2.08
      - `DRC with the kit's extra rules on release 3.0 <drc-extra-5.rst>`_
+   * - eco-2
+     - ec048bf
+     - release 3.1: the metal-only change on release 3.0's final database, routed, equivalence passed
+     - +0.495 (flow)
+     - 0.000
+     - +0.078 (flow)
+     - n/a
+     - 0
+     - 2.08
+     - `ECO 2: CONFIG on release 3.0's spare cells <eco-2.rst>`_
+   * - signoff-10
+     - ff2c69a
+     - whole sign-off run of release 3.1, SIGNOFF PASS, recorded
+     - +0.456
+     - 0.000
+     - +0.052
+     - none at placement
+     - 0
+     - 2.08
+     - `Whole sign-off run of release 3.1 <signoff-10.rst>`_
