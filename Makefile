@@ -780,7 +780,7 @@ function: $(ECO)/src/design.json
 # Routed-layout checks of the sign-off command on the change's layout: legal macros, connected supplies, routed nets,
 # router rules, constraints that match, slack, the committed views against the ones just built, and the ports,
 # pins, outline, placement, base layers, clock tree and upper layers against release 3.0's final layout.
-layout-check: $(ECO)/final/$(TOP).gds views
+layout-check: $(ECO)/final/$(TOP).gds views $(ECO)/src/design.json $(ECO)/synth/$(TOP).v
 	signoff run $(RELEASE_TOML) \
 	    --only placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions,rebuilt,frozen \
 	    --out $(BUILD)/signoff-layout
@@ -993,7 +993,7 @@ SIGNOFF_STEPS := signoff-run test-eco-bench check-floorplan test-check-floorplan
 # machine's beside a flow run.
 SIGNOFF_CORES := 8
 
-signoff-run: $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).png views
+signoff-run: $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).png views $(ECO)/src/design.json $(ECO)/synth/$(TOP).v
 	signoff run $(RELEASE_TOML) --release -j $(SIGNOFF_CORES)
 
 signoff:
