@@ -172,6 +172,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Recorded without a bound: the nets whose wires the change redrew.
+[[goal]]
+figure = "nets_rerouted"
+
 [[goal]]
 figure = "eco_setup_func_slow_ns"
 value = "setup_slack_func_slow_1p08V_125C_ns"
