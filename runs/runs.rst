@@ -428,7 +428,7 @@ the placed design (design area less the 1.522 mm2 of macros).
      - 2.08
      - `ECO 2: CONFIG on release 3.0's spare cells <eco-2.rst>`_
    * - signoff-10
-     - ff2c69a
+     - 6439962
      - whole sign-off run of release 3.1, SIGNOFF PASS, recorded
      - +0.456
      - 0.000

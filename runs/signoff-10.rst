@@ -1,7 +1,8 @@
 Whole sign-off run of release 3.1
 =================================
 
-Run signoff-10 was ``signoff run signoff/saluda_sme_eco2.toml -j 8 --record`` on commit ff2c69a, with release 3.0's
+Run signoff-10 was ``signoff run signoff/saluda_sme_eco2.toml -j 8 --record`` on commit 6439962 with the goal that
+records ``nets_rerouted`` (committed after it), with release 3.0's
 final layout built by ``make finish``, the change built on it by ``make eco``, the patched sources and their
 synthesis under ``build/eco``, and the views of the change's layout. It took 19 minutes and wrote the rows of
 ``saluda_sme_eco2`` in ``runs/signoff.csv``, which the command's record check compares with later runs of this
@@ -14,13 +15,15 @@ configuration. The verdict::
     PASS  mutants      2 of 2 items passed
     SIGNOFF PASS saluda_sme_eco2: 31 passed; not applicable: levels, faults, record
 
-A first whole run of the same configuration, before it, failed three checks and passed the other 29: ``lock``,
-since the specification's limits had gained the frozen die width and height of release 3.0 (copied in after it);
-``rebuilt``, since the committed models were still release 3.0's; and ``record``, since ``runs/signoff.csv`` had no
-row for this configuration.
+Two whole runs of the same configuration came before it. The first failed three checks and passed the other 29:
+``lock``, since the specification's limits had gained the frozen die width and height of release 3.0 (copied in
+after it); ``rebuilt``, since the committed models were still release 3.0's; and ``record``, since
+``runs/signoff.csv`` had no row for this configuration. The second, on commit ff2c69a, passed 31 checks and wrote
+the rows with the same figures as this one; the goal without a bound that records ``nets_rerouted`` came after it.
 
 The goals of the change (some lines)::
 
+    nets_rerouted = 39, with no bound
     cells_added                 0 (at most 0)
     cells_removed               0 (at most 0)
     cells_resized               0 (at most 0)
