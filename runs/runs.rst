@@ -437,3 +437,14 @@ the placed design (design area less the 1.522 mm2 of macros).
      - 0
      - 2.08
      - `Whole sign-off run of release 3.1 <signoff-10.rst>`_
+   * - release-3.1
+     - 077742f
+     - make signoff from a clean checkout, release bars on release 3.1's configuration, SIGNOFF PASS, 29 own steps
+       passed
+     - +0.456
+     - 0.000
+     - +0.052
+     - none at placement
+     - 0
+     - 2.08
+     - `Release 3.1 from a clean checkout <release-3.1.rst>`_
