@@ -107,8 +107,9 @@ From the slack check of this run, the same as release 3.0's::
     output_setup/func/slow  2.4154 ns    u_record_out.output_entry[56]$_DFF_PP0_/Q to rec_data[56]
     removal/func/fast       0.16271 ns   fab_rst_n to u_fabric_cdc.request$_DFFE_PN0P_/RESET_B
 
-Not run here: the kit's extra DRC rules, which the sign-off command leaves out on a design of this size (run apart,
-drc-extra-6), and the density deck (the block carries no fill; density-2 measured release 3.0).
+Not run here: the kit's extra DRC rules, which the sign-off command leaves out on a design of this size (run apart
+on the same layout, drc-extra-6: 862 rules, no marker), and the density deck (the block carries no fill; density-2
+measured release 3.0).
 
 Layout
 ------

@@ -448,3 +448,13 @@ the placed design (design area less the 1.522 mm2 of macros).
      - 0
      - 2.08
      - `Release 3.1 from a clean checkout <release-3.1.rst>`_
+   * - drc-extra-6
+     - 077742f layout (release 3.1)
+     - DRC with the kit's extra rules, no marker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2.08
+     - `DRC with the kit's extra rules on release 3.1 <drc-extra-6.rst>`_
