@@ -255,9 +255,9 @@ Each shot gives ``5 + 2*KEPT`` record words, where ``KEPT`` is at most ``SPIKE_D
 Software can size its record buffers from ``CONFIG`` (``5 + 2*TABLE_DEPTH`` words a shot).
 ``rec_last`` is high on the final word of the shot and low on every other word. The word layout and the flags are
 given in the saluda-sme specification, section "Records". The records of a shot leave in word order after its post
-pass. With shots back to back and a full table they leave between about 560 and 694 clk cycles after the next
-shot's header, while the spectrum of the next shot is being sent, so the framer must not wait for records before
-it takes bins. ``rec_valid`` can be low between the words of one shot.
+pass. With shots back to back and a full table the first word leaves about 576 and the last about 744 clk cycles
+after the next shot's header (about 868 at depth 64), while the spectrum of the next shot is being sent, so the
+framer must not wait for records before it takes bins. ``rec_valid`` can be low between the words of one shot.
 
 Timing
 ------
@@ -276,7 +276,8 @@ off by ``in_ready`` at a header, and no beat is lost, but no rate above one shot
 - while the engine holds for back-pressure (see below)
 - while the ingress pads a shot that was cut short (see Framing)
 - while a header waits for a free projection page, which cannot happen at the rated shot rate
-- during a core reset and for a few cycles after ``rst_n`` rises.
+- during a core reset. It rises on the third rising ``clk`` edge after ``rst_n`` rises (the first in
+  ``test_mode``).
 
 Back-pressure
 -------------
@@ -315,6 +316,9 @@ The ingress frames a shot by ``in_first`` and its column count. The bins always 
   ``FRAMING`` bits [31:16] count it. A header that follows another header with no column between them gives a
   shot of 1,024 padded bins.
 
+A dropped beat and a cut shot are counted on the first ``clk`` edge after the beat's transfer at which the engine
+is not held.
+
 Padded bins take part in the fit, the post pass and the running average as bins of 0.
 
 Fabric port
@@ -343,11 +347,17 @@ writes, calibration and average reads) first waits until the FIFO is empty, then
 request and acknowledge handshake, and ends when the core has served it. The waits seen on
 ``ahb_hreadyout`` are:
 
-- a few cycles for the clock-domain crossing on every access that crosses into the core
-- for calibration accesses while a shot is streaming at the full rate, up to about 1,024 clk cycles (about
-  9.5 us), because the lanes read the calibration memory in every cycle from the header to column 1023 and the
-  port is free in the 16 cycles between shots. A register read behind queued calibration writes waits the same
-  time.
+- the clock-domain crossing on every access that crosses into the core. With the memories free and the FIFO
+  empty, a register access takes 5 to 9 wait states and a calibration read about 7. Each calibration write queued
+  ahead of the access adds about 2.5 ``fab_clk`` cycles, so a read behind eight queued writes takes about 19.
+- for calibration accesses while a shot is streaming at the full rate, up to about 1,040 clk cycles (about
+  9.6 us) with the FIFO empty, because the lanes read the calibration memory in every cycle from the header to
+  column 1023 and the port is free in the 16 cycles between shots.
+- behind n queued calibration writes while shots stream at the full rate, until the FIFO is empty. Each write
+  takes five clk cycles and starts only in a cycle without a lane read, so the 16 free cycles between two shots
+  write three or four of them. A register access then waits up to about 1,040 * ceil(n/3) clk cycles (about
+  3,100 cycles or 29 us behind a full FIFO of eight), and a calibration access up to one shot more, about
+  1,040 * (ceil(n/3) + 1) cycles (about 4,200 cycles or 39 us).
 - for average reads during a post pass, up to 512 clk cycles (about 4.8 us).
 
 Outside a shot and outside a post pass, and during a hold, the memories are free for the fabric in every cycle.
@@ -356,7 +366,8 @@ ERROR
 ~~~~~
 
 ERROR is the usual two-cycle response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high). A
-transfer that ends in ERROR changes nothing. ERROR is given for:
+transfer that ends in ERROR changes nothing. ERROR is answered at once, without waiting for the write FIFO or the
+core, also with calibration writes queued. It is given for:
 
 - an unmapped address (0x9000 to 0xEFFF, offsets 0x2C to 0xFF of the register block, and 0xF100 to 0xFFFF); in
   release 3.0 the offsets from 0x28
@@ -374,7 +385,8 @@ registers". Register offsets are from 0xF000. These access rules apply as well:
 
 - Unused register bits read as 0, and written values in them are ignored.
 - ``PIXEL_THRESHOLD``, ``SPIKE_THRESHOLD``, ``AVG_SHIFT``, ``WINDOW_A`` and ``WINDOW_B`` read back the written
-  value at once, but a shot uses the values held when its header is accepted.
+  value at once, but a shot uses the values held when its header is accepted (saluda-sme specification, section
+  "Per-shot settings").
 - Writing 1 to ``CONTROL`` bit 0 requests an average restart. The bit reads 1 until a header takes the request,
   and the shot of that header carries ``AVERAGE_RESTARTED``. Writing 0 has no effect.
 - ``SHOTS`` and ``RECORDS`` count modulo 2^32. The two ``FRAMING`` counts stop at 0xFFFF. Reading a counter does
@@ -403,8 +415,9 @@ either outcome is correct and a test must accept both.
    * - calibration memory
      - The lanes' reads always win, and a fabric write from the FIFO or a fabric read takes a cycle with no lane
        read. A write to a column that a shot in flight has not yet read may or may not be seen by that shot
-       (order free), so software writes calibration between shots. A fabric read returns the last write that
-       preceded it on the bus, because reads wait for the FIFO to drain.
+       (order free), so software writes calibration between shots. During a hold, the column taken on the last
+       edge before it has not been read yet. A fabric read returns the last write that preceded it on the bus,
+       because reads wait for the FIFO to drain.
    * - running average
      - The post pass's read-modify-write uses the port in each of its 512 cycles and always wins. A fabric read
        of bin b during a post pass returns the value before or after that shot's update of bin b (order free).
@@ -735,7 +748,9 @@ block alone, and every path keeps at least 20 ps for that.
 Port budgets
 ~~~~~~~~~~~~
 
-Budgets count from the mean clock arrival at the block's registers. Each input is timed as driven by an
+The ``func`` column gives the input and output delays that the block was signed off with, which is the time that
+the chip may take outside the block. The block takes the rest of the period, less the uncertainty. Budgets count
+from the mean clock arrival at the block's registers. Each input is timed as driven by an
 ``sg13g2_buf_4`` and each output with a load of 20 fF. Every port has a buffer at its pin, which the table does not
 count.
 
@@ -745,7 +760,7 @@ count.
    * - pins
      - side
      - clock
-     - ``func``: the block may take
+     - ``func``: delay outside the block
      - ``shift``
      - inside the block
    * - ``in_valid``, ``in_first``, ``in_data``, ``in_ready``

@@ -221,7 +221,10 @@ The ingress frames a shot by ``in_first`` and its column count. It expects a hea
 Per-shot settings
 -----------------
 
-Every setting that a shot uses is taken when its header is accepted:
+Every setting that a shot uses is taken when its header is accepted. A header is accepted on the first ``clk``
+edge after its transfer at which the engine is not held, or, for a header that cuts a shot, when the padding ends.
+``SHOTS`` counts the header on that edge, and a register write or a restart request that reaches the core before
+it, during a hold as well, is taken by that header's shot. A shot takes:
 
 - the normalization and shot ID from the header beat
 - ``PIXEL_THRESHOLD``, ``SPIKE_THRESHOLD``, ``AVG_SHIFT``, both fit windows and a pending average restart from the
@@ -273,9 +276,11 @@ starts, with ``D = SPIKE_DEPTH``:
 
 At ``D = 33`` the back end ends 693 cycles after P. The next post pass waits for the next shot's fit, which comes
 1,025 cycles after this one when shots arrive back to back (a header and 1,024 columns), so the back end leaves 332
-cycles spare. It fits the period up to ``D = 116``, and the depth sweep's largest depth, 64, takes 817 cycles. The
-records of shot s therefore leave during the spectrum of shot s+1, between its columns 560 and 694 at ``D = 33``,
-so the framer must not wait for records before it takes bins.
+cycles spare. It fits the period up to ``D = 116``, and the depth sweep's largest depth, 64, takes 817 cycles.
+With shots back to back, P comes about 52 cycles after the header of shot s+1, since the last bin of shot s is
+written about 15 cycles after its column 1023 and the fit takes 37. The records of shot s therefore leave during
+the spectrum of shot s+1, the first word about 576 and the last about 744 cycles after its header at ``D = 33``
+(868 at ``D = 64``), so the framer must not wait for records before it takes bins.
 
 The divider takes no ready. ``sme_moments`` never issues two requests less than two cycles apart (a moment job
 issues on its second and fourth products, a fit job on its fourth and sixth, and jobs follow each other without a
@@ -344,10 +349,13 @@ Each macro has one port, so each memory has one arbiter, and the pipeline always
 cycle in which the pipeline does not access that memory.
 
 - The calibration read for column c is issued once, on the first edge after column c-1 (or the header, for column
-  0) has been accepted. Its read-data register waits at the macro pins until column c arrives. The port is free in
-  every other cycle, which is at least 16 cycles a shot at the full rate and every cycle while the ingress is idle.
-  While a shot streams at the full rate, a fabric calibration access can therefore wait about 1,024 cycles
-  (about 9.5 us).
+  0) has been accepted, at which no stall is requested. Its read-data register waits at the macro pins until
+  column c arrives. The port is free in every other cycle, which is at least 16 cycles a shot at the full rate and
+  every cycle while the ingress is idle. While a shot streams at the full rate, a fabric calibration access with
+  the write FIFO empty can therefore wait up to about 1,040 cycles (9.6 us). A queued calibration write takes five
+  cycles and starts only in a free cycle, so the free cycles between two shots write three or four of them. With n
+  writes queued ahead of it, a calibration access waits up to about 1,040 * (ceil(n/3) + 1) cycles, about 4,200
+  cycles (39 us) behind a full FIFO of eight.
 - The projection write waits in a one-word buffer when the post pass reads in the same cycle.
 - The average memory's read-modify-write uses its port in every cycle of the 512-cycle post pass, so a fabric read
   of the average can wait about 4.8 us. Outside the post pass, and during a hold, the port is free.
@@ -424,7 +432,8 @@ empty, so it never overtakes a queued write.
      - 0
    * - 0x20
      - ``RECORDS``
-     - read only, shots whose last record word has left
+     - read only, shots whose last record word has entered the record port's queue (output register and skid
+       entries), which can be before that word is taken
      - 0
    * - 0x24
      - ``FRAMING``
@@ -467,11 +476,18 @@ Clocks, resets and modes
      - 40 ns
      - AHB-Lite slave, write side of the FIFO, request side of the handshake
 
-The clocks are asynchronous to each other. Each reset is asserted asynchronously. The core reset is released
-through a two-flop synchronizer on ``clk``, which ``test_mode`` bypasses during scan. The fabric reset has no
-synchronizer. The chip releases ``fab_rst_n`` on a rising ``fab_clk`` edge, within the fabric input budget (0 to
-9 ns after the edge), and the release is timed at the pin as recovery and removal against ``fab_clk``. The fabric
-side then leaves reset on one edge, like the bus master beside it.
+Only the periods in the table are specified, and every cycle count in this specification and in the interface
+is for them. The clocks are asynchronous to each other.
+
+``fab_clk`` may stop while the core runs shots, between transfers (``ahb_hreadyout`` high and no transfer in its
+address phase) and with both resets high. The core drains queued calibration writes and ends its side of the
+handshakes on ``clk`` alone. ``fab_clk`` must run again before either reset falls.
+
+Each reset is asserted asynchronously. The core reset is released through a two-flop synchronizer on ``clk``,
+which ``test_mode`` bypasses during scan. The fabric reset has no synchronizer. The chip releases ``fab_rst_n`` on
+a rising ``fab_clk`` edge, within the fabric input budget (0 to 9 ns after the edge), and the release is timed at
+the pin as recovery and removal against ``fab_clk``. The fabric side then leaves reset on one edge, like the bus
+master beside it.
 
 Each end of a crossing is reset only within its own domain, so neither reset can clear a register that the other
 clock is sampling.
