@@ -1,16 +1,14 @@
-include tools/tools.mk tools/equiv.mk
+include tools/tools.mk tools/equiv.mk tools/sim.mk
 
 TOP := saluda_sme
 BUILD := build
 
 # RELEASE
-# The stages below build release 3.0. Its pins keep the edges and the order of release 2.1's, read from that
-# release's floorplan, which make rebuilds from its commit (section RELEASES BEFORE). Release 3.1 is a metal-only
-# change on release 3.0's final database (section RELEASE 3.1), and the checks, reports, views and sign-off take
-# its layout and its patched sources.
-RELEASE_TOML := signoff/$(TOP)_eco2.toml
-BASE_TOML := signoff/$(TOP).toml
-ECO := $(BUILD)/eco
+# The stages below build release 3.2. Its pins keep the edges and the order of release 2.1's, read from that
+# release's floorplan, which make rebuilds from its commit (section RELEASES BEFORE). Sign-off reads the RTL and the
+# model with the testbench patched in a copy (section TESTBENCH PATCHES).
+RELEASE_TOML := signoff/$(TOP).toml
+SRC := $(BUILD)/src
 RELEASE_BEFORE := 29ced36
 BEFORE := $(BUILD)/release-2.1
 RELEASE_PIN_DEF := $(BEFORE)/build/floorplan/$(TOP).def
@@ -26,6 +24,7 @@ OPENROAD := openroad
 PYTHON := python3
 
 RTL_FILES := $(shell if [ -f design.json ]; then $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
@@ -196,7 +195,7 @@ KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, sg13g2_stdcell/veril
 
 # SCAN SHIFT SIMULATION
 # Any stage's netlist can be flushed, for example with SCAN_NETLIST=$(BUILD)/route/$(TOP).v.
-SCAN_NETLIST := $(ECO)/final/$(TOP).v
+SCAN_NETLIST := $(BUILD)/final/$(TOP).v
 SCAN_DIR = $(BUILD)/scan-sim/$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
 
 scan-sim: $(SCAN_NETLIST)
@@ -237,10 +236,10 @@ test-scan-sim: $(BUILD)/place/$(TOP).v
 
 # RESET X CHECK
 # XCHECK_SOURCE is the folder that holds the RTL, so that a case can run on a patched copy.
-XCHECK_SOURCE := $(ECO)/src
+XCHECK_SOURCE := .
 XCHECK_DIR := $(BUILD)/xcheck
 
-xcheck: $(ECO)/src/design.json
+xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' $(KIT_MODELS) $(addprefix $(XCHECK_SOURCE)/,$(RTL_FILES)) tests/xcheck/reset_xcheck_tb.sv \
 	    > $(XCHECK_DIR)/files.f
@@ -316,11 +315,10 @@ test-cut-write:
 # '# expect:' comments give.
 ASSERTION_CASES := $(wildcard tests/cases/assert_*.patch)
 ASSERTION_DIR := $(BUILD)/assertions
-BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 .PHONY: test-assertions
 
-test-assertions:
+test-assertions: $(SRC)/design.json
 	@test -n "$(ASSERTION_CASES)" || { echo "no assertion cases in tests/cases"; exit 1; }
 	@test -n "$(BENCH_FILES)" || { echo "no bench files in design.json"; exit 1; }
 	@for case in $(ASSERTION_CASES); do \
@@ -331,7 +329,8 @@ test-assertions:
 	    patch --batch --forward --silent -p1 -d $$copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
 	    run=$$(sed -n 's/^# run: //p' $$case); \
 	    test -n "$$run" || { echo "$$case: no '# run:' line"; exit 1; }; \
-	    printf '%s\n' $(KIT_MODELS) $(addprefix $$copy/,$(RTL_FILES)) $(BENCH_FILES) > $$copy/files.f; \
+	    printf '%s\n' $(KIT_MODELS) $(addprefix $$copy/,$(RTL_FILES)) $(addprefix $(SRC)/,$(BENCH_FILES)) \
+	        > $$copy/files.f; \
 	    log=$$copy.log; \
 	    if $(call sim_check,saluda_sme_tb,$$copy/files.f) $$run > $$log 2>&1; then \
 	        echo "$$case: passed, but must fail"; exit 1; \
@@ -352,9 +351,9 @@ test-assertions:
 # each cluster of their registers, and the check finds no partner for a copy's latch. Each copy is therefore joined
 # back to its gate in a copy of the netlist first, once its clock, enable and test enable are seen to come from the
 # gate's own sources with the same polarity, and the joined netlist is compared.
-EQUIV_NETLIST := $(ECO)/final/$(TOP).v
-EQUIV_SOURCE := $(ECO)/src
-EQUIV_SYNTH := $(ECO)/synth
+EQUIV_NETLIST := $(BUILD)/final/$(TOP).v
+EQUIV_SOURCE := .
+EQUIV_SYNTH := $(BUILD)/synth
 EQUIV_DIR := $(BUILD)/equiv
 
 .PHONY: equiv test-equiv
@@ -395,18 +394,18 @@ test-equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/$(TOP).v
 	done
 
 early: $(BUILD)/place/$(TOP).def
-	signoff run $(BASE_TOML) --early $(BUILD)/place/$(TOP).def
+	signoff run $(RELEASE_TOML) --early $(BUILD)/place/$(TOP).def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/hold $(BUILD)/reroute $(BUILD)/final $(BUILD)/views $(BUILD)/views-3.0 $(ECO) $(BEFORE) $(BEFORE_1_1)
+	    $(BUILD)/hold $(BUILD)/reroute $(BUILD)/final $(BUILD)/views $(SRC) $(BEFORE) $(BEFORE_1_1)
 
 # BLOCK VIEWS
 # The chip's views of the block, from the final database: abstract, timing models, netlists, parasitics and
 # constraints. VIEWS_DB names another database folder, such as a copy of an earlier run. The database is read as it
 # stands: the rules follow the DEF that the final stage writes beside it, so that make never reruns the flow for
 # them.
-VIEWS_DB := $(ECO)/final
+VIEWS_DB := $(BUILD)/final
 VIEWS_DIR := $(BUILD)/views
 VIEWS_LAYOUT := $(VIEWS_DB)/$(TOP).def
 VIEW_CORNERS := slow fast
@@ -528,8 +527,8 @@ test-check-views: views $(VIEW_TIMERS) $(VIEWS_LAYOUT)
 # REPORTS
 # The clock and scan enable reports read a final database with its SPEF as it stands, and write their logs and
 # tables beside it. They take four threads so that they can run beside the flow.
-REPORT_DB := $(ECO)/final
-SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)_eco2
+REPORT_DB := $(BUILD)/final
+SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)
 UNIT_DEF := $(BUILD)/place/$(TOP).def
 UNIT_IMAGE := runs/images/place_units.png
 UNIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, sg13g2_tech.lef sg13g2_stdcell.lef \
@@ -627,7 +626,7 @@ test-worst-paths:
 # POWER TABLE
 # Power by kind, unit, clock gate and register group, from the per-instance power and activity of the sign-off
 # command's last whole run. Each case breaks one input and must fail.
-POWER_RUN := $(BUILD)/signoff/$(TOP)_eco2
+POWER_RUN := $(BUILD)/signoff/$(TOP)
 POWER_DIR := $(BUILD)/power
 POWER_TABLE_CASES := $(wildcard tests/cases/power_table_*)
 
@@ -702,7 +701,7 @@ $(REGION_DIR)/%/summary.txt: $(BUILD)/pdn/$(TOP).odb
 	@ln -sfn $(abspath $(BEFORE_1_1)) $(@D)/release-1.1
 	UNIT_REGIONS=$* $(MAKE) --no-print-directory BUILD=$(@D) PNR_THREADS=4 finish > $(@D)/flow.log 2>&1 || \
 	    { tail -20 $(@D)/flow.log; exit 1; }
-	signoff run $(BASE_TOML) --only power -D synth=$(@D)/synth -D final=$(@D)/final --out $(@D)/signoff-power -j 2 \
+	signoff run $(RELEASE_TOML) --only power -D synth=$(@D)/synth -D final=$(@D)/final --out $(@D)/signoff-power -j 2 \
 	    > $(@D)/power.log 2>&1 || { tail -20 $(@D)/power.log; exit 1; }
 	@{ echo "plan $*"; \
 	    grep -h "Final HPWL  " $(@D)/place/log.txt; \
@@ -757,7 +756,7 @@ $(CLOCK_DIR)/%/summary.txt: $(BUILD)/place/$(TOP).odb
 	CLOCK_TREE=$* $(MAKE) --no-print-directory BUILD=$(@D) PNR_THREADS=4 finish > $(@D)/flow.log 2>&1 || \
 	    { tail -20 $(@D)/flow.log; exit 1; }
 	$(MAKE) --no-print-directory BUILD=$(@D) report-clocks >> $(@D)/flow.log 2>&1 || { tail -20 $(@D)/flow.log; exit 1; }
-	signoff run $(BASE_TOML) --only power -D synth=$(@D)/synth -D final=$(@D)/final --out $(@D)/signoff-power -j 2 \
+	signoff run $(RELEASE_TOML) --only power -D synth=$(@D)/synth -D final=$(@D)/final --out $(@D)/signoff-power -j 2 \
 	    > $(@D)/power.log 2>&1 || { tail -20 $(@D)/power.log; exit 1; }
 	$(PYTHON) scripts/power_table.py --run $(@D)/signoff-power --output $(@D)/power-tables.rst
 	@{ echo "clock tree $*"; \
@@ -767,20 +766,20 @@ $(CLOCK_DIR)/%/summary.txt: $(BUILD)/place/$(TOP).odb
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := function test-eco-bench finish eco check-floorplan test-check-floorplan eco-check-floorplan eco-layers \
-    test-eco-layers early views layout-check cut-write test-cut-write scan-sim test-scan-sim xcheck test-xcheck \
+CI_STEPS := function resets-apart test-resets-apart shift-assertions test-shift-assertions finish check-floorplan \
+    test-check-floorplan early views layout-check cut-write test-cut-write scan-sim test-scan-sim xcheck test-xcheck \
     test-assertions equiv test-equiv check-views test-check-views report-clocks test-report-clocks \
-    report-scan-enable test-report-scan-enable ci-worst-paths test-ci-worst-paths eco-paths test-connections \
+    report-scan-enable test-report-scan-enable ci-worst-paths test-ci-worst-paths test-connections \
     test-density
 
 .PHONY: ci function layout-check
-function: $(ECO)/src/design.json
+function: $(SRC)/design.json
 	signoff run $(RELEASE_TOML) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
-# Routed-layout checks of the sign-off command on the change's layout: legal macros, connected supplies, routed nets,
-# router rules, constraints that match, slack, the committed views against the ones just built, and the ports,
-# pins, outline, placement, base layers, clock tree and upper layers against release 3.0's final layout.
-layout-check: $(ECO)/final/$(TOP).gds views $(ECO)/src/design.json $(ECO)/synth/$(TOP).v
+# Routed-layout checks of the sign-off command on the final layout: legal macros, connected supplies, routed nets,
+# router rules, constraints that match, slack, the committed views against the ones just built, and the ports and
+# pin order against release 2.1's floorplan.
+layout-check: $(BUILD)/final/$(TOP).gds views $(SRC)/design.json $(BUILD)/synth/$(TOP).v
 	signoff run $(RELEASE_TOML) \
 	    --only placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions,rebuilt,frozen \
 	    --out $(BUILD)/signoff-layout
@@ -822,140 +821,83 @@ depth-sweep:
 	    echo "depth $$depth $$(tr '\n' ' ' < $$folder/synth/cell_counts.txt)"; \
 	done | tee $(DEPTH_DIR)/counts.txt
 
-# RELEASE 3.1
-# Release 3.1 adds CONFIG to release 3.0 by a metal-only change on its final database. The patches in eco/ change a
-# copy of the RTL, the testbench and their list under $(ECO)/src, whose synthesis is the reference of the change's
-# equivalence. Each step below reads the database of the step before it and writes its own, and the final step of
-# the flow writes the netlists, parasitics and GDS of the result.
-ECO_PATCHES := eco/config_rtl.patch eco/config_bench.patch
-ECO_SOURCES := $(RTL_FILES) $(BENCH_FILES) design.json
-ECO_RTL_FILES := $(addprefix $(ECO)/src/,$(RTL_FILES))
-ECO_SCRIPTS := flow/eco_config/settings.tcl $(SETTINGS) tools/tools.mk
-ECO_ENV = BUILD_DIR=$(ECO) NETLIST=$(ECO)/synth/$(TOP).v ECO_START=$(BUILD)/final/$(TOP).odb
+# TESTBENCH PATCHES
+# The testbench stays as released in 2.0, and what was added to it since is kept as patches, which make applies to
+# a copy under $(SRC) beside copies of the RTL and the model. The copy's list of files names the copy, so that
+# sign-off and the runs below read the patched testbench.
+BENCH_PATCHES := tb/config.patch tb/resets_apart.patch tb/shift_assertions.patch
+INPUTS_src := $(RTL_FILES) $(BENCH_FILES) design.json $(BENCH_PATCHES) scripts/patched_design.py
 
-ECO_INPUTS_src := $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py
-ECO_INPUTS_synth := $(ECO_RTL_FILES) $(CONSTRAINTS) $(TOOL_INPUTS)
-ECO_INPUTS_edit := $(BUILD)/final/$(TOP).odb flow/eco_config/edit.tcl $(ECO_SCRIPTS)
-ECO_INPUTS_reroute := $(ECO)/edit/$(TOP).odb flow/eco_config/route.tcl flow/report_timing.tcl $(ECO_SCRIPTS) \
-    $(CONSTRAINTS)
-ECO_INPUTS_final := $(ECO)/reroute/$(TOP).odb flow/finish.tcl $(SETTINGS) tools/tools.mk
+$(SRC)/design.json: $(SRC)/inputs.sha
+	rm -rf $(SRC)/rtl $(SRC)/tb $(SRC)/model $@
+	cp --parents $(RTL_FILES) $(BENCH_FILES) $(SRC)/
+	for patch in $(BENCH_PATCHES); do \
+	    patch --batch --forward --silent --no-backup-if-mismatch -p1 -d $(SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/patched_design.py design.json $(SRC) $@
 
-$(ECO)/%/inputs.sha: FORCE
+# RUNS OUTSIDE THE SIGN-OFF LIST
+# The sign-off command takes at most twelve runs of the testbench, and these two need a start state or clock periods
+# of their own. resets-apart powers the design up from random start states and resets each domain alone, apart, in
+# both orders, then reads ID, loads calibration and runs a shot, four starts at a time. shift-assertions shifts the
+# chains with every assertion of the RTL in force. Each test- target runs the same on the RTL with a case patch
+# that undoes the mend, and must fail with every line that the case's '# expect:' comments give.
+POWER_UP_STARTS := $(shell seq 1 32)
+BENCH_JOBS := 4
+BENCH_RUN_DIR := $(BUILD)/bench-runs
+BENCH_RTL := .
+BENCH_CASE := release
+BENCH_CASE_DIR = $(BENCH_RUN_DIR)/$(BENCH_CASE)
+
+.PHONY: resets-apart test-resets-apart shift-assertions test-shift-assertions
+
+# The list names the kit's models, the RTL in BENCH_RTL and the patched testbench.
+$(BENCH_RUN_DIR)/%/files.f: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco $*: inputs changed"; fi
+	@printf '%s\n' $(KIT_MODELS) $(addprefix $(BENCH_RTL)/,$(RTL_FILES)) $(addprefix $(SRC)/,$(BENCH_FILES)) > $@
 
-$(ECO)/synth/inputs.sha: $(ECO)/src/design.json
-$(ECO)/edit/inputs.sha: $(BUILD)/final/$(TOP).odb
-$(ECO)/reroute/inputs.sha: $(ECO)/edit/$(TOP).odb
-$(ECO)/final/inputs.sha: $(ECO)/reroute/$(TOP).odb
+resets-apart: $(SRC)/design.json $(BENCH_CASE_DIR)/files.f
+	@rm -f $(BENCH_CASE_DIR)/resets_apart_*
+	@printf '%s\n' $(POWER_UP_STARTS) | xargs -P $(BENCH_JOBS) -I START sh -c \
+	    '$(call sim_check,saluda_sme_tb,$(BENCH_CASE_DIR)/files.f) $(call sim_random_start,START,$(TOP)) \
+	    +test=resets_apart +seed=START > $(BENCH_CASE_DIR)/resets_apart_START.log 2>&1; \
+	    echo $$? > $(BENCH_CASE_DIR)/resets_apart_START.status'
+	@failed=0; \
+	for start in $(POWER_UP_STARTS); do \
+	    log=$(BENCH_CASE_DIR)/resets_apart_$$start.log; \
+	    if [ "$$(cat $(BENCH_CASE_DIR)/resets_apart_$$start.status 2>/dev/null)" = 0 ] && \
+	        [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "resets apart, start $$start: PASS"; \
+	    else \
+	        failed=$$((failed + 1)); echo "resets apart, start $$start: FAIL"; grep -m 4 -E "^ERROR|BENCH FAIL" $$log; \
+	    fi; \
+	done; \
+	echo "resets apart: $$failed of $(words $(POWER_UP_STARTS)) starts failed"; \
+	test $$failed -eq 0
 
-.PHONY: eco eco-src eco-synth eco-layers test-eco-layers eco-check-floorplan eco-paths test-eco-bench views-3.0 \
-    eco-model-changes
+shift-assertions: $(SRC)/design.json $(BENCH_CASE_DIR)/files.f
+	@log=$(BENCH_CASE_DIR)/shift.log; \
+	$(call sim_check,saluda_sme_tb,$(BENCH_CASE_DIR)/files.f) +test=shift > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "shift with assertions: PASS"; \
+	else echo "shift with assertions: FAIL (exit $$status)"; grep -m 5 -E "ERROR|FAIL" $$log; exit 1; fi
 
-eco-paths: PNR_THREADS = 4
+# $(call unmended_run,TARGET,CASE) runs the target on a copy of the RTL with the case patch applied.
+unmended_run = \
+    copy=$(BENCH_RUN_DIR)/$$(basename $(2) .patch)-rtl; \
+    rm -rf $$copy; mkdir -p $$copy; \
+    cp --parents $(RTL_FILES) $$copy/; \
+    patch --batch --forward --silent -p1 -d $$copy < $(2) || { echo "$(2): does not apply"; exit 1; }; \
+    log=$(BENCH_RUN_DIR)/$$(basename $(2) .patch).log; \
+    if $(MAKE) --no-print-directory $(1) BENCH_RTL=$$copy BENCH_CASE=$$(basename $(2) .patch) > $$log 2>&1; then \
+        echo "$(2): passed, but must fail"; exit 1; \
+    fi; \
+    $(call expect_failure,$(2),$$log)
 
-eco-src: $(ECO)/src/design.json
-eco-synth: $(ECO)/synth/$(TOP).v
-eco: $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).png
+test-resets-apart: $(SRC)/design.json
+	@$(call unmended_run,resets-apart,tests/cases/bench_unmended_crossing.patch)
 
-# The copy is made afresh, and the list of files names the copy, so that sign-off reads the patched sources.
-$(ECO)/src/design.json: $(ECO)/src/inputs.sha
-	rm -rf $(ECO)/src/rtl $(ECO)/src/tb $(ECO)/src/model $(ECO)/src/design.json
-	cp --parents $(ECO_SOURCES) $(ECO)/src/
-	for patch in $(ECO_PATCHES); do \
-	    patch --batch --forward --silent --no-backup-if-mismatch -p1 -d $(ECO)/src < $$patch || exit 1; \
-	done
-	$(PYTHON) scripts/eco_design.py $(ECO)/src/design.json $(ECO)/src $(ECO)/design.json
-
-$(ECO)/synth/$(TOP).v: $(ECO)/synth/inputs.sha
-	$(SYNTH_RUN) $(ECO)/synth $(ECO_RTL_FILES) > $(ECO)/synth/log.txt 2>&1 || { tail -20 $(ECO)/synth/log.txt; exit 1; }
-	@grep -E "^(cells|registers|area|worst slack)" $(ECO)/synth/log.txt
-
-$(ECO)/edit/$(TOP).odb: $(ECO)/edit/inputs.sha
-	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/edit/log.txt flow/eco_config/edit.tcl > /dev/null 2>&1 || \
-	    { tail -20 $(ECO)/edit/log.txt; exit 1; }
-	@grep -E "^eco:" $(ECO)/edit/log.txt
-
-$(ECO)/reroute/$(TOP).odb: $(ECO)/reroute/inputs.sha
-	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/reroute/log.txt flow/eco_config/route.tcl > /dev/null 2>&1 || \
-	    { tail -20 $(ECO)/reroute/log.txt; exit 1; }
-	@for mode in $(TIMING_MODES); do \
-	    $(ECO_ENV) TIMING_STAGE=reroute TIMING_MODE=$$mode $(PNR_RUN) -log $(ECO)/reroute/timing_$$mode.txt \
-	        flow/report_timing.tcl > /dev/null 2>&1 || { tail -20 $(ECO)/reroute/timing_$$mode.txt; exit 1; }; \
-	done
-	@grep -hE "^eco:|DRT-0199|ANT-000[12]|^timing" $(ECO)/reroute/log.txt $(ECO)/reroute/timing_*.txt | tail -12
-
-$(ECO)/final/$(TOP).odb: $(ECO)/final/inputs.sha
-	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/final/log.txt flow/finish.tcl > /dev/null 2>&1 || \
-	    { tail -20 $(ECO)/final/log.txt; exit 1; }
-	@grep -E "^(Net|Corner|Percentage drop)" $(ECO)/final/log.txt | paste - - - || true
-
-$(ECO)/final/$(TOP).v $(ECO)/final/$(TOP).def $(ECO)/final/$(TOP).spef: $(ECO)/final/$(TOP).odb
-
-$(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).odb flow/gds.py
-	$(PYTHON) flow/gds.py $(ECO)/final/$(TOP).def $@ > $(ECO)/final/gds.log 2>&1 || \
-	    { tail -20 $(ECO)/final/gds.log; exit 1; }
-	@cat $(ECO)/final/gds.log
-
-$(ECO)/final/$(TOP).png: $(ECO)/final/$(TOP).odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO)/final/$(TOP).def IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -no_splash \
-	    flow/image.tcl > $(ECO)/final/image.log 2>&1 || { tail -20 $(ECO)/final/image.log; exit 1; }
-
-# The reason for the change after the freeze: the patched testbench on release 3.0's RTL, where 0x28 answers ERROR.
-# The workload run must fail on the first read of CONFIG.
-ECO_BASE := $(ECO)/base
-
-test-eco-bench:
-	@rm -rf $(ECO_BASE) && mkdir -p $(ECO_BASE)
-	@cp --parents $(ECO_SOURCES) $(ECO_BASE)/
-	@patch --batch --forward --silent --no-backup-if-mismatch -p1 -d $(ECO_BASE) < eco/config_bench.patch
-	@printf '%s\n' $(KIT_MODELS) $(addprefix $(ECO_BASE)/,$(RTL_FILES) $(BENCH_FILES)) > $(ECO_BASE)/files.f
-	@if $(call sim_check,saluda_sme_tb,$(ECO_BASE)/files.f) +test=workload > $(ECO_BASE)/log.txt 2>&1; then \
-	    echo "test-eco-bench: the patched testbench passes on release 3.0's RTL, but must fail"; exit 1; fi
-	@grep -m 2 -E "AHB read f028 size 2: ERROR, expected OKAY|CONFIG read at the start" $(ECO_BASE)/log.txt
-	@grep -q "AHB read f028 size 2: ERROR, expected OKAY" $(ECO_BASE)/log.txt || \
-	    { tail -5 $(ECO_BASE)/log.txt; echo "test-eco-bench: failed for another reason"; exit 1; }
-	@echo "test-eco-bench: the patched testbench fails on release 3.0's RTL, as it must"
-
-# The nets whose wires differ from release 3.0's final layout, and the layers on which they differ, for the run
-# record. The case is a DEF without nets, on which the script must stop.
-eco-layers: $(ECO)/final/$(TOP).def $(BUILD)/final/$(TOP).def
-	$(PYTHON) scripts/eco_layers.py $(BUILD)/final/$(TOP).def $(ECO)/final/$(TOP).def --nets $(ECO)/final/nets_changed.tsv
-
-test-eco-layers: $(BUILD)/final/$(TOP).def
-	@if $(PYTHON) scripts/eco_layers.py $(BUILD)/final/$(TOP).def tests/cases/eco_layers_no_nets.def \
-	    > $(ECO)/layers-case.log 2>&1; then echo "test-eco-layers: passed on a DEF without nets, but must fail"; exit 1; fi
-	@grep -q "has no NETS section" $(ECO)/layers-case.log || \
-	    { cat $(ECO)/layers-case.log; echo "test-eco-layers: failed for another reason"; exit 1; }
-	@echo "test-eco-layers: stops on a DEF without nets, as it must"
-
-# The floorplan and scan targets on the change's final layout, whose cells are release 3.0's, in their places.
-eco-check-floorplan: $(ECO)/final/$(TOP).def
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO)/final/$(TOP).def --scan-def $(BUILD)/scan/$(TOP).def \
-	    --settings $(SETTINGS)
-
-# The paths that the change touched, timed in release 3.0's final layout and in the change's, each on its flow's
-# extraction, for the run record.
-eco-paths: $(BUILD)/final/$(TOP).odb $(ECO)/final/$(TOP).odb
-	@for folder in $(BUILD)/final $(ECO)/final; do \
-	    PATHS_DB=$$folder/$(TOP).odb PATHS_SPEF_SLOW=$$folder/$(TOP).spef PATHS_SPEF_FAST=$$folder/$(TOP).spef \
-	        $(ECO_ENV) $(PNR_RUN) -log $$folder/paths.log flow/eco_config/report_paths.tcl > /dev/null 2>&1 || \
-	        { tail -20 $$folder/paths.log; exit 1; }; \
-	    echo "== $$folder"; grep "^paths" $$folder/paths.log | sed 's/ from [^,]*//g'; \
-	done
-
-# The timer's figures of each timing model of release 3.0 and of the change, port by port, for the integration notes.
-eco-model-changes:
-	@$(MAKE) --no-print-directory check-views
-	@$(MAKE) --no-print-directory check-views VIEWS_DB=$(BUILD)/final VIEWS_DIR=$(BUILD)/views-3.0
-	$(PYTHON) scripts/compare_timers.py \
-	    --before $(foreach stem,$(VIEW_STEMS),$(stem)=$(BUILD)/views-3.0/timer_$(stem).txt) \
-	    --after $(foreach stem,$(VIEW_STEMS),$(stem)=$(VIEWS_DIR)/timer_$(stem).txt)
-
-# Release 3.0's own views, which its configuration compares with the copies kept under views/release-3.0.
-views-3.0: $(BUILD)/final/$(TOP).gds
-	$(MAKE) --no-print-directory views VIEWS_DB=$(BUILD)/final VIEWS_DIR=$(BUILD)/views-3.0
+test-shift-assertions: $(SRC)/design.json
+	@$(call unmended_run,shift-assertions,tests/cases/bench_assertions_in_shift.patch)
 
 # RELEASES BEFORE
 # Release 2.1 is rebuilt from its commit in a folder of its own, with its own Makefile, up to its floorplan, where
@@ -982,10 +924,10 @@ $(RELEASE_1_1_DEF):
 # SIGN-OFF
 # Rebuilds every stage from the committed files, runs the whole sign-off command and then the project's own
 # checks. Each step runs even when an earlier one failed, and the last line counts them.
-SIGNOFF_STEPS := signoff-run test-eco-bench check-floorplan test-check-floorplan eco-check-floorplan eco-layers \
-    test-eco-layers cut-write test-cut-write scan-sim test-scan-sim xcheck test-xcheck test-assertions equiv \
+SIGNOFF_STEPS := signoff-run resets-apart test-resets-apart shift-assertions test-shift-assertions check-floorplan \
+    test-check-floorplan cut-write test-cut-write scan-sim test-scan-sim xcheck test-xcheck test-assertions equiv \
     test-equiv check-views test-check-views report-clocks test-report-clocks report-scan-enable \
-    test-report-scan-enable worst-paths test-worst-paths eco-paths power-table test-power-table connections \
+    test-report-scan-enable worst-paths test-worst-paths power-table test-power-table connections \
     test-connections
 
 .PHONY: signoff signoff-run
@@ -993,13 +935,12 @@ SIGNOFF_STEPS := signoff-run test-eco-bench check-floorplan test-check-floorplan
 # machine's beside a flow run.
 SIGNOFF_CORES := 8
 
-signoff-run: $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).png views $(ECO)/src/design.json $(ECO)/synth/$(TOP).v
+signoff-run: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png views $(SRC)/design.json $(BUILD)/synth/$(TOP).v
 	signoff run $(RELEASE_TOML) --release -j $(SIGNOFF_CORES)
 
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory eco
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
@@ -1012,11 +953,11 @@ signoff:
 # PICTURES FOR THE RECORDS
 # runs/images holds small pictures of the placed and routed layout, made here from the stage databases.
 .PHONY: runs-images
-runs-images: $(BUILD)/place/$(TOP).def $(ECO)/final/$(TOP).odb
+runs-images: $(BUILD)/place/$(TOP).def $(BUILD)/final/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(BUILD)/place/$(TOP).def IMAGE_FILE=runs/images/place.png \
 	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/place/image_small.log 2>&1
-	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(ECO)/final/$(TOP).def IMAGE_FILE=runs/images/route.png \
-	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(ECO)/final/image_small.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_FILE=runs/images/route.png \
+	    $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/final/image_small.log 2>&1
 
 # DENSITY
 # The kit's density deck alone on the final GDS (four threads, 22 to 26 minutes), for the integration notes. The
@@ -1024,7 +965,7 @@ runs-images: $(BUILD)/place/$(TOP).def $(ECO)/final/$(TOP).odb
 # to its table of ten layers (exit 0 or 1), keeps the table and the rules that failed, and fails on any other end
 # (make test-density: an empty GDS, on which the deck also ends with 1).
 DENSITY_DIR := $(BUILD)/density
-DENSITY_GDS := $(ECO)/final/$(TOP).gds
+DENSITY_GDS := $(BUILD)/final/$(TOP).gds
 DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
 .PHONY: density test-density

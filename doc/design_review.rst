@@ -16,7 +16,10 @@ gave RD1 to RD3. A review of release 2.0, which ran ``make signoff`` once and re
 power check, gave W1 to W5, the reasons for release 2.1. A review of release 2.1, which ran ``make signoff`` once and
 read the release, power, clock and place records, the floorplan check and the divider's load path, gave X1 to X5,
 the reasons for release 3.0. A review of release 3.0, which ran ``make signoff`` once and read the register map and
-its decode, the constraints and the README, gave Y1 to Y3, which release 3.1 answers by a metal-only ECO.
+its decode, the constraints and the README, gave Y1 to Y3, which release 3.1 answers by a metal-only ECO. Two
+faults of release 3.1, found by runs from random start states and in scan shift, are Z1 and Z2, the reasons for
+release 3.2. Their mend was read before it was built into a layout by a reader who had not written it, who ran
+its own bench around the crossing from random start states, and that reading gave ZR1 to ZR3.
 
 The table gives each finding with its severity, the fix as the saluda-sme specification now states it, and the
 testbench run or layout run that covers it. Testbench runs are named by test and seed. Layout runs are recorded
@@ -578,3 +581,45 @@ Findings
      - low
      - The README names what each later commit changes.
      - README, section "Release 3.1"
+   * - Z1
+     - Both clocks run from power-up with every input idle. ``rst_n`` alone is low for eight ``fab_clk`` cycles,
+       ``fab_rst_n`` alone eight cycles later, and a read of ``ID`` follows. From some start states
+       ``awaiting_zero`` stays 1 with no clear request and the pointers apart, so the core never pops, the FIFO
+       never empties, and the read waits for good. The other order fails the same way, and pointers that power up
+       more than eight apart let a push wrap the count to empty.
+     - high
+     - ``awaiting_zero`` takes the core reset, and the fabric side counts the FIFO as full from eight entries up,
+       so stale entries are written to the calibration memory before every write answered OKAY (specification,
+       "Clocks, resets and modes").
+     - ``make resets-apart`` (the testbench's ``resets_apart`` run from 32 random start states, both orders, gaps
+       of 4 to 23 cycles), which fails on 3.1's crossing (``make test-resets-apart``); runs/resets-3.rst
+   * - Z2
+     - After a reset of both domains, ``test_mode`` and ``scan_en`` rise and both clocks run at 40 ns. The open
+       clock gates load the crossing's request and response registers on every edge, and
+       ``command_behind_request`` and ``response_behind_ack`` fail in the first cycles of shift.
+     - medium
+     - Every assertion of the RTL is off while ``scan_en`` is high.
+     - ``make shift-assertions`` (the testbench's ``shift`` run), which fails with the crossing's assertions as
+       released (``make test-shift-assertions``); runs/resets-3.rst
+   * - ZR1
+     - The two checks of ``sme_segmenter`` were immediate assertions on a gated clock with no disable, so they were
+       left on in shift and fail there from some start states.
+     - low
+     - Both are concurrent assertions, off while ``rst_n`` is low or ``scan_en`` is high, with a message each.
+     - ``make test-assertions`` (a planted fault for each); ``make shift-assertions``
+   * - ZR2
+     - Pointers that power up eleven apart leave eleven stale entries. Pushes resume at seven, so a write is
+       answered OKAY while up to seven stale entries are still ahead of it, where the mend's first text said that
+       they drain before any write is answered.
+     - low
+     - The memory order is kept (the stale entries are written before every write answered OKAY), and the
+       specification and the interface now say so.
+     - the reading's own bench (100 starts in each order and gap, no stale write after an OKAY write in memory
+       order); ``make resets-apart``
+   * - ZR3
+     - From a random start the RTL's assertions fire before their domain's first reset, on a state that nothing
+       specifies, so a run from random start states fails on a correct design.
+     - low
+     - The ``resets_apart`` run turns the assertions off from time 0 and on again once both resets of its first
+       trial have ended. The domain reset first is then checked only at its ports until the second reset ends.
+     - ``make resets-apart``

@@ -393,8 +393,8 @@ registers". Register offsets are from 0xF000. These access rules apply as well:
   not clear it, and only a core reset does.
 - All registers are in the core domain. A fabric reset alone leaves them unchanged, and a core reset sets them to
   their reset values.
-- ``CONFIG`` reads 0x00000121 in release 3.1: ``TABLE_DEPTH`` 33 in [6:0] and ``METAL_REVISION`` 1 in [11:8]. It
-  is a constant, but it is read through the core like the other registers, so it gets ERROR while the core is in
+- ``CONFIG`` reads 0x00000021 in release 3.2: ``TABLE_DEPTH`` 33 in [6:0] and ``METAL_REVISION`` 0 in [11:8]
+  (release 3.1 reads 0x00000121). It is a constant, but it is read through the core like the other registers, so it gets ERROR while the core is in
   reset and in the first cycles after a reset, as they do.
 
 Calibration words read back as written. Their contents are unknown at power-up, so software writes all 8,192
@@ -482,7 +482,14 @@ other.
    * - both
      - Both of the above, and the FIFO is emptied if the fabric side sees the two resets together (below).
        Calibration writes answered OKAY and not yet written are then dropped. The core leaves reset with its
-       registers at their reset values and an empty FIFO, as at power-up.
+       registers at their reset values, and with an empty FIFO when it was emptied.
+   * - power-up
+     - The registers, the FIFO's pointers and its storage hold any values until a reset. Once each reset has been
+       low for its minimum length, in any order and at any distance or together, the block drains the FIFO and
+       answers every access. Pointers that powered up apart leave up to 15 stale entries, which the core writes
+       to the calibration memory when it first runs. A write answered OKAY can queue behind them, but it reaches
+       the memory after all of them. Software loads the calibration after the resets in any case, since its
+       contents are unknown at power-up.
 
 Only the fabric side decides whether the FIFO is emptied. It does so on a ``fab_clk`` edge at which
 ``fab_rst_n`` is low, or which is the first edge after ``fab_rst_n`` rises, and the core reset is seen through
@@ -812,8 +819,9 @@ Resets
   ``fab_clk`` edge, like the bus master's own reset. The slave takes a transfer from the first ``fab_clk`` edge
   after ``fab_rst_n`` rises.
 - Each reset is held low for at least eight ``fab_clk`` cycles (160 ns) with both clocks running. The two resets
-  need no fixed overlap or gap. A power-on or chip reset that holds both low together for at least two
-  ``fab_clk`` cycles always empties the write FIFO.
+  need no fixed overlap or gap, also at power-up. A power-on or chip reset that holds both low together for at
+  least two ``fab_clk`` cycles always empties the write FIFO. Resets apart leave it to drain any stale entries
+  into the calibration memory (see Resets above).
 - After a core reset alone, accesses can get ERROR for five ``fab_clk`` cycles after ``rst_n`` rises. After a
   reset that empties the FIFO, they can get ERROR for eleven ``fab_clk`` cycles after ``rst_n`` rises or after
   the decision (see Resets). An access that gets ERROR changes nothing.

@@ -441,8 +441,8 @@ empty, so it never overtakes a queued write.
      - 0
    * - 0x28
      - ``CONFIG``
-     - read only, ``TABLE_DEPTH`` [6:0] (``SPIKE_DEPTH``, 33), ``METAL_REVISION`` [11:8] (1)
-     - 0x00000121
+     - read only, ``TABLE_DEPTH`` [6:0] (``SPIKE_DEPTH``, 33), ``METAL_REVISION`` [11:8] (0)
+     - 0x00000021
 
 Register writes use the whole word whatever ``ahb_hsize`` says. An access to an unmapped address, a write to the
 average or to a read-only register, and every access while the core is in reset, get a two-cycle ERROR response.
@@ -450,9 +450,10 @@ Offsets 0x2C to 0xFF are unmapped.
 
 ``CONFIG`` lets software size its record buffers (``5 + 2*TABLE_DEPTH`` words a shot) without knowing the release.
 It is a constant in the core's register read path, so it follows the rules of the other read-only registers.
-``METAL_REVISION`` counts metal-only changes of the block: it is 1 in release 3.1, and a later metal-only change
-raises it by moving the tie cells that drive its bits. Release 3.1 is release 3.0 with ``CONFIG`` added by such a
-change. Release 3.0 has no ``CONFIG`` and answers ERROR at 0x28, as at every unmapped offset.
+``METAL_REVISION`` counts the metal-only changes made since the base layers were last drawn. It is 0 in release
+3.2, whose layout is drawn anew, and a metal-only change of 3.2 would raise it with spare cells. Release 3.1, which
+added ``CONFIG`` to release 3.0 by such a change, reads 0x00000121 (``METAL_REVISION`` 1), and release 3.0 has no
+``CONFIG`` and answers ERROR at 0x28, as at every unmapped offset.
 
 Clocks, resets and modes
 ------------------------
@@ -511,9 +512,22 @@ clock is sampling.
   drops ``clear_ack``, and compares the pointers again only after it has seen the cleared write pointer
   (``awaiting_zero``). From the decision until ``clear_ack`` is seen low again, the AHB slave answers ERROR as
   during a core reset, so no push can meet the clearing edge.
-- ``clear_ack`` is the only register of the handshake with a reset, the core reset. A core reset in the handshake
-  therefore makes the core clear its pointer again on every edge until it leaves reset, and then acknowledge
-  again. A reset that falls in the setup window of an edge can disturb the read pointer for that edge only.
+- ``clear_ack`` and ``awaiting_zero`` are the only registers of the handshake with a reset, the core reset. A
+  core reset in the handshake therefore makes the core clear its pointer again on every edge until it leaves
+  reset, and then acknowledge again and wait for the cleared write pointer again. A core reset also ends a wait
+  that no handshake is left to end. That is safe because the write pointer's synchronizer follows the fabric side
+  throughout the reset, which lasts at least eight ``fab_clk`` cycles, so the core never compares against a write
+  pointer from before the clear. A reset that falls in the setup window of an edge can disturb the read pointer
+  for that edge only.
+- At power-up the pointers, the clear request and the FIFO's storage can hold any values, and no reset of one
+  domain alone moves them. The fabric side counts the FIFO as full from eight entries up (the top bit of the
+  write pointer less the synchronized read pointer), so pointers that power up apart are drained by the core,
+  which writes the stale entries between them into the calibration memory when it first runs, and no push can
+  overwrite an unread entry or wrap the count to empty. A write answered OKAY can queue behind up to seven stale
+  entries, but it reaches the memory after all of them. A clear request that powers up set runs the handshake
+  once and empties the FIFO. So once each reset has been low for its minimum
+  length, in either order and at any distance, the FIFO drains and every access is answered. The calibration
+  contents are unknown at power-up in any case, and software loads them after the resets.
 - Both pins low together for at least two ``fab_clk`` cycles always empty the FIFO. ``fab_rst_n`` rising before
   ``rst_n`` falls, or falling four ``fab_clk`` cycles or more after ``rst_n`` rises, never does. In between the
   FIFO may or may not be emptied, and both domains follow the one decision, so the calibration memory always
@@ -623,8 +637,8 @@ of any point. A group (``sme_spare_cells``) holds two ``nand2``, two ``nor2``, t
 tie-high cell, 16 cells in all and 384 in the block. Every input is tied and every output is open. The cells are
 kept from optimization in synthesis and held from repair in the flow, and they count in the cells, the
 utilization and the power. The spare registers take their scan input from their own tied data and sit on no
-chain, because their gate stays closed in every mode the timer sees. Release 3.1 uses 18 of the spare gates, in
-groups 2, 3 and 8, to add ``CONFIG`` (runs/, eco-2).
+chain, because their gate stays closed in every mode the timer sees. Release 3.2 uses none of them. Release 3.1
+used 18 of the spare gates, in groups 2, 3 and 8, to add ``CONFIG`` (runs/, eco-2).
 
 RTL freeze
 ~~~~~~~~~~
@@ -675,6 +689,15 @@ Release 3.1 adds ``CONFIG`` (review table, Y1) by a metal-only change to the rou
 rebuilds from the frozen sources. The change to the RTL and to the testbench is a patch that the build applies to a
 copy of them. The patched testbench reads ``CONFIG`` and fails on the RTL of 3.0, whose decode answers ERROR at 0x28,
 and that failing run (runs/, eco-2) is the reason for the change after the freeze.
+
+Release 3.2 reopens the RTL for two faults of release 3.1 in the review table. After a power-up with the two
+resets apart, the write FIFO could stay undrained and the AHB slave could hold the bus for good (Z1), so
+``awaiting_zero`` now takes the core reset and the fabric side counts the FIFO as full from eight entries up. The
+RTL's assertions fired in scan shift (Z2), so each is now off while ``scan_en`` is high. Each fault has a run of
+the patched testbench that fails on 3.1's RTL (runs/, resets-3). The ``CONFIG`` patch of 3.1 is folded into the
+sources, with ``METAL_REVISION`` 0. Release 3.2 is a new run from synthesis on the outline frozen at 3.0's freeze,
+with the same ports, pins and pin order, and its spare cells are all unused again. The testbench and the model stay
+as released in 2.0, and what was added to the testbench since is kept as patches that the build applies to a copy.
 
 Clocking
 ~~~~~~~~

@@ -740,7 +740,9 @@ module saluda_sme #(
     .command_rdata     (command_rdata)
   );
 
-  sme_regs u_regs (
+  sme_regs #(
+    .TABLE_DEPTH (SPIKE_DEPTH)
+  ) u_regs (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),

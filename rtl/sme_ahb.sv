@@ -41,7 +41,7 @@ module sme_ahb (
   assign access         = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign in_calibration = ~ahb_haddr[15];
   assign in_average     = ahb_haddr[15:12] == 4'h8;
-  assign in_registers   = ahb_haddr[15:8] == 8'hF0 && ahb_haddr[7:2] <= 6'h09;
+  assign in_registers   = ahb_haddr[15:8] == 8'hF0 && ahb_haddr[7:2] <= 6'h0A;
 
   // CONTROL, PIXEL_THRESHOLD, SPIKE_THRESHOLD, AVG_SHIFT, WINDOW_A, WINDOW_B
   assign register_writable = ahb_haddr[7:2] >= 6'h01 && ahb_haddr[7:2] <= 6'h06;

@@ -271,13 +271,13 @@ module sme_average (
   // ASSERTIONS
   // The restart flag changes only when a post pass starts, which never falls between a word's second pair and
   // its write.
-  restart_stable_until_write: assert property (@(posedge clk) disable iff (!rst_n)
+  restart_stable_until_write: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       write_wait || write_due |-> $stable(update_restart))
     else $error("average restart flag changed between a word's second pair and its write");
 
   // The core's command response samples avg_rdata on the edge after its load, so a load on any other edge would
   // reach no output. The data must still change only with a fabric read.
-  fabric_data_with_read: assert property (@(posedge clk) disable iff (!rst_n)
+  fabric_data_with_read: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       !fabric_fresh |=> $stable(avg_rdata))
     else $error("average fabric read data changed on an edge that takes no fabric read");
 

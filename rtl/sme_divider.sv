@@ -235,13 +235,13 @@ module sme_divider (
 
   // ASSERTIONS
   // The divider has no ready, so the unit whose turn it is must have finished its last job.
-  unit_free_on_load: assert property (@(posedge clk) disable iff (!rst_n) (unit_load & unit_busy) == '0)
+  unit_free_on_load: assert property (@(posedge clk) disable iff (!rst_n || scan_en) (unit_load & unit_busy) == '0)
     else $error("divider unit loaded while busy, units %b", $sampled(unit_load & unit_busy));
 
-  turn_one_hot: assert property (@(posedge clk) disable iff (!rst_n) $onehot(turn))
+  turn_one_hot: assert property (@(posedge clk) disable iff (!rst_n || scan_en) $onehot(turn))
     else $error("divider turn is not one-hot: %b", $sampled(turn));
 
-  unit_load_follows_load: assert property (@(posedge clk) disable iff (!rst_n) (unit_load != '0) == load)
+  unit_load_follows_load: assert property (@(posedge clk) disable iff (!rst_n || scan_en) (unit_load != '0) == load)
     else $error("divider unit load %b against load %b", $sampled(unit_load), $sampled(load));
 
 endmodule

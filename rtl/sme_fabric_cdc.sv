@@ -85,12 +85,15 @@ module sme_fabric_cdc (
   // the memory, including one taken before the fabric side has seen the core reset. The pointer is kept in Gray
   // code only, so a push cut by the asynchronous fabric reset can leave it only at its old or its new value. The
   // free slot at the pointer is written on every edge for the same reason, and the core reads a slot only after
-  // the pointer has passed it.
+  // the pointer has passed it. The pointers power up anywhere, so the FIFO counts as full from eight entries up:
+  // the core then drains the stale entries, and no push can overwrite one or wrap the count to empty.
   logic [7:0][ENTRY_WIDTH-1:0] storage;
   logic [3:0]                  write_pointer_gray;
   logic [3:0]                  write_pointer;
   logic [3:0]                  write_pointer_next;
   logic [3:0]                  read_pointer_seen;
+  logic [3:0]                  read_pointer_seen_binary;
+  logic [3:0]                  fill_level;
   logic [3:0]                  read_pointer_gray;
 
   assign write_pointer[3] = write_pointer_gray[3];
@@ -132,7 +135,13 @@ module sme_fabric_cdc (
     .q     (read_pointer_seen)
   );
 
-  assign write_full  = write_pointer_gray == {~read_pointer_seen[3:2], read_pointer_seen[1:0]};
+  assign read_pointer_seen_binary[3] = read_pointer_seen[3];
+  assign read_pointer_seen_binary[2] = read_pointer_seen_binary[3] ^ read_pointer_seen[2];
+  assign read_pointer_seen_binary[1] = read_pointer_seen_binary[2] ^ read_pointer_seen[1];
+  assign read_pointer_seen_binary[0] = read_pointer_seen_binary[1] ^ read_pointer_seen[0];
+  assign fill_level = write_pointer - read_pointer_seen_binary;
+
+  assign write_full  = fill_level[3];
   assign write_empty = write_pointer_gray == read_pointer_seen;
 
   // FIFO READ SIDE
@@ -185,9 +194,12 @@ module sme_fabric_cdc (
   end
 
   // The core compares the pointers again only once it has seen the cleared write pointer, so it never takes a
-  // stale or half-changed one
-  always_ff @(posedge clk) begin
-    if (clear_take) begin
+  // stale or half-changed one. The core reset ends the wait, because the synchronizer follows the write pointer
+  // throughout the reset, and a clear still in progress sets it again through clear_take.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awaiting_zero <= 1'b0;
+    end else if (clear_take) begin
       awaiting_zero <= 1'b1;
     end else if (!clear_request_seen && write_pointer_seen == 4'd0) begin
       awaiting_zero <= 1'b0;
@@ -346,16 +358,16 @@ module sme_fabric_cdc (
   // ASSERTIONS
   // A register that the other clock samples changes only while the handshake keeps that side away from it, and
   // a register that samples one loads only behind the synchronized level. A load on another edge could take a
-  // value while it changes.
-  request_held_for_core: assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
+  // value while it changes. The checks are off while scan_en is high, since every clock gate is then open.
+  request_held_for_core: assert property (@(posedge fab_clk) disable iff (!fab_rst_n || scan_en)
       !request_idle |=> $stable({request_write_q, request_address_q, request_wdata_q}))
     else $error("fabric request fields changed while the core may sample them");
 
-  command_behind_request: assert property (@(posedge clk) disable iff (!rst_n)
+  command_behind_request: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       !(request_seen && !busy) |=> $stable({command_write, command_address, command_wdata}))
     else $error("core command fields loaded without a newly seen request");
 
-  response_behind_ack: assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
+  response_behind_ack: assert property (@(posedge fab_clk) disable iff (!fab_rst_n || scan_en)
       !request_done |=> $stable(response_rdata))
     else $error("fabric response loaded without a seen acknowledge");
 

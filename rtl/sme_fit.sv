@@ -148,16 +148,16 @@ module sme_fit (
   // The multiplier is busy only with moment jobs, which end about 800 edges after a shot's last column, so it is
   // free whenever the next fit job is offered. Bins stay below 2^19, which keeps both fit quotients far inside the
   // 48-bit clamp.
-  fit_job_never_waits: assert property (@(posedge clk) disable iff (!rst_n)
+  fit_job_never_waits: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       fit_job_valid && !hold |-> fit_job_ready)
     else $error("fit job offered while the shared multiplier is busy");
 
-  fit_never_saturates: assert property (@(posedge clk) disable iff (!rst_n)
+  fit_never_saturates: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       fit_result_valid |-> !fit_saturated)
     else $error("fit quotient clamped to 48 bits, FIT_SATURATED set");
 
   // No bench run offers a fit result on a held edge, so the result gate's hold term is checked here instead.
-  fit_result_still_when_held: assert property (@(posedge clk) disable iff (!rst_n)
+  fit_result_still_when_held: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       hold |=> {result_slope, result_intercept, result_degenerate, result_saturated} ===
                $past({result_slope, result_intercept, result_degenerate, result_saturated}))
     else $error("fit result changed on a held edge");

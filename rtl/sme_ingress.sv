@@ -344,7 +344,7 @@ module sme_ingress (
   // ASSERTIONS
   // The header of shot s+2 comes at least 2,050 moving edges after that of shot s, and page s is released about
   // 1,600 edges after its header, so the interlock never holds a header.
-  page_interlock_never_waits: assert property (@(posedge clk) disable iff (!rst_n)
+  page_interlock_never_waits: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       header_present && !in_shot |-> !page_busy[next_page])
     else $error("page interlock: header waits for projection page %0d", next_page);
 

@@ -1,5 +1,7 @@
 // Control and status registers and the core end of every fabric access.
-module sme_regs (
+module sme_regs #(
+  parameter int TABLE_DEPTH = 33
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -42,6 +44,7 @@ module sme_regs (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h534D_4501;
+  localparam logic [3:0]  METAL_REVISION = 4'd0;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -259,6 +262,7 @@ module sme_regs (
       4'h7:    register_rdata = shots;
       4'h8:    register_rdata = records;
       4'h9:    register_rdata = {truncated, dropped};
+      4'hA:    register_rdata = {20'd0, METAL_REVISION, 1'b0, 7'(TABLE_DEPTH)};
       default: register_rdata = 32'd0;
     endcase
   end

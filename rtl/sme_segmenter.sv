@@ -298,13 +298,13 @@ module sme_segmenter (
 
   // CHECKS
   // The schedule starts the next shot only after the table is released, so a new spike never meets a held one.
-  always_ff @(posedge control_clk) begin
-    if (post_valid) begin
-      assert (!post_bin[0]);
-    end
-    if (held_valid) begin
-      assert (!(emit_before || emit_after));
-    end
-  end
+  // Both checks are off while scan_en is high, since every clock gate is then open.
+  post_pair_even: assert property (@(posedge control_clk) disable iff (!rst_n || scan_en)
+      post_valid |-> !post_bin[0])
+    else $error("post pass pair starts on odd bin %0d", post_bin);
+
+  held_spike_alone: assert property (@(posedge control_clk) disable iff (!rst_n || scan_en)
+      held_valid |-> !(emit_before || emit_after))
+    else $error("segmenter closed a spike while another was held");
 
 endmodule

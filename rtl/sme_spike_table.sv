@@ -185,7 +185,7 @@ module sme_spike_table #(
 
   // ASSERTIONS
   // A read asked for while the table is free would find the read word's gate shut.
-  read_while_held: assert property (@(posedge clk) disable iff (!rst_n) $changed(table_read_index) |-> !table_free)
+  read_while_held: assert property (@(posedge clk) disable iff (!rst_n || scan_en) $changed(table_read_index) |-> !table_free)
     else $error("spike table read index moved while the table is free, index %0d", table_read_index);
 
 endmodule

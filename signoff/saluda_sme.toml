@@ -1,8 +1,9 @@
 include = "signoff/saluda_sme.limits.toml"
-design = "design.json"
+design = "build/src/design.json"
 patience = 4
 
-# Release 3.0. make builds what this file names, and release 2.1's floorplan from that release's commit.
+# Release 3.2. make builds what this file names, the copy of the sources with the patched testbench, and release
+# 2.1's floorplan from that release's commit.
 [vars]
 release = "build/release-2.1/build/floorplan"
 synth = "build/synth"
@@ -132,27 +133,26 @@ names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ and NONSEQ transfers alike, so only ahb_htrans[1] (a transfer or not) is read"
 
 # HAND-OFF VIEWS
-# Release 3.0's views are kept under views/release-3.0, apart from release 3.1's under views/, and make views-3.0
-# writes them again from release 3.0's final database, so that each configuration compares its own.
+# make views writes them from the final database, and a layout change shows as a difference.
 [[rebuilt]]
-committed = "views/release-3.0/*.lef"
-built = "build/views-3.0/*.lef"
+committed = "views/*.lef"
+built = "build/views/*.lef"
 
 [[rebuilt]]
-committed = "views/release-3.0/*.lib"
-built = "build/views-3.0/*.lib"
+committed = "views/*.lib"
+built = "build/views/*.lib"
 
 # PINS OF RELEASE 2.1
-# Release 3.0 has a smaller outline, sized again at its RTL freeze, so its pins move with the edges. The chip keeps
-# its wiring to the block in order: the ports, and the edge and order of every pin, stay as release 2.1 has them.
-# The start is release 2.1's floorplan, rebuilt by make from that release's commit.
+# The outline of release 3.0, sized again at its RTL freeze, is smaller than release 2.1's, so the pins move with
+# the edges. The chip keeps its wiring to the block in order: the ports, and the edge and order of every pin, stay
+# as release 2.1 has them. The start is release 2.1's floorplan, rebuilt by make from that release's commit.
 [frozen]
 start = "$release/saluda_sme.def"
 keep = ["ports", "pin_order"]
-reason = "release 3.0 keeps release 2.1's ports and the edge and order of its pins; the outline and the pin positions change with the outline sized at 62% at the RTL freeze of release 3.0"
+reason = "releases 3.0 and 3.2 keep release 2.1's ports and the edge and order of its pins; the outline and the pin positions change with the outline sized at 62% at the RTL freeze of release 3.0"
 
 # TARGETS
-# The outline frozen at the RTL freeze of release 3.0: 490 rows of 6242 sites of core.
+# The outline frozen at the RTL freeze of release 3.0 (490 rows of 6242 sites of core), which release 3.2 keeps.
 [[goal]]
 figure = "die_width_um"
 min = 3036.38
@@ -162,6 +162,12 @@ max = 3036.58
 figure = "die_height_um"
 min = 1897.46
 max = 1897.66
+
+# As in release 3.1's configuration, setup in func keeps at least 0.20 ns, so that a new run gives up no margin.
+[[goal]]
+figure = "setup_func_slow_margin_ns"
+value = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.20
 
 # The chip's own clock tree can read hold inside the block a few ps worse than the block alone.
 [[goal]]

@@ -13,7 +13,7 @@ with open(source) as handle:
 def moved(path):
     moved_path = os.path.join(folder, path)
     if not os.path.exists(moved_path):
-        sys.exit(f"eco_design: {moved_path} is missing")
+        sys.exit(f"patched_design: {moved_path} is missing")
     return moved_path
 
 
