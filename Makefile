@@ -149,9 +149,16 @@ $(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).def flow/image.tcl
 	    > $(BUILD)/place/image.log 2>&1 || { tail -20 $(BUILD)/place/image.log; exit 1; }
 
 # CHECKS
-check-floorplan: $(BUILD)/place/$(TOP).def
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --scan-def $(BUILD)/scan/$(TOP).def \
-	    --settings $(SETTINGS)
+# The placed layout and the final one, after the tree, repair and the ECO stage, are both held to the targets.
+check-floorplan: $(BUILD)/place/$(TOP).def $(BUILD)/final/$(TOP).def
+	@for stage in place final; do \
+	    log=$(BUILD)/$$stage/check_floorplan.log; \
+	    $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/$$stage/$(TOP).def --scan-def $(BUILD)/scan/$(TOP).def \
+	        --settings $(SETTINGS) > $$log 2>&1; \
+	    status=$$?; \
+	    echo "== $$stage"; grep -v "^pass:" $$log; \
+	    test $$status -eq 0 || exit 1; \
+	done
 
 # Each case must fail with the line that its '# expect:' comment gives. A case marked '# role: scan' stands for the
 # scan netlist as well as for the placed layout.

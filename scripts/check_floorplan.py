@@ -320,21 +320,28 @@ def main():
             for connection in net["connections"]:
                 net_of[connection] = net_name
 
+        # Repair also buffers with pairs of inverters, so an even number of them may stand on the way.
         def reaches(name, pin, forward):
             net_name = net_of.get(("PIN", name))
+            inverted = False
             for _ in range(64):
                 if net_name is None:
                     return False
                 connections = layout["nets"][net_name]["connections"]
                 if any(inst in scan_flops and term == pin for inst, term in connections):
-                    return True
-                buffers = [inst for inst, term in connections
-                           if inst in components
-                           and components[inst]["master"].startswith(("sg13g2_buf_", "sg13g2_dlygate"))
-                           and term == ("A" if forward else "X")]
-                if len(buffers) != 1:
+                    return not inverted
+                stages = []
+                for inst, term in connections:
+                    master = components[inst]["master"] if inst in components else ""
+                    if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and term == ("A" if forward else "X"):
+                        stages.append((inst, "X" if forward else "A", False))
+                    if master.startswith("sg13g2_inv_") and term == ("A" if forward else "Y"):
+                        stages.append((inst, "Y" if forward else "A", True))
+                if len(stages) != 1:
                     return False
-                net_name = net_of.get((buffers[0], "X" if forward else "A"))
+                inst, term, inverts = stages[0]
+                inverted ^= inverts
+                net_name = net_of.get((inst, term))
             return False
 
         for chain in range(9):
