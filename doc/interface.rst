@@ -7,12 +7,12 @@ the south edge gives software access to the calibration memory, the running aver
 registers. The three streams run on ``clk`` and the AHB-Lite slave on ``fab_clk``. The two clocks are
 asynchronous to each other.
 
-The top has one parameter, ``SPIKE_DEPTH`` (12 to 64, 33 in releases 3.0 and 3.1), the depth of the spike table.
+The top has one parameter, ``SPIKE_DEPTH`` (12 to 64, 33 from release 3.0), the depth of the spike table.
 Its value is set at synthesis, and it bounds the length of a shot's records. From release 3.1 the register
 ``CONFIG`` gives it to software (``TABLE_DEPTH``).
 
-This document describes release 3.1, which is release 3.0 with ``CONFIG`` added by a metal-only change. Release
-3.0 answers ERROR at 0x28.
+This document describes release 3.2, which mends two faults of release 3.1 in a new layout on the same outline
+and pins (see Changes from release 3.1). Release 3.0 answers ERROR at 0x28.
 
 Ports
 -----
@@ -394,8 +394,8 @@ registers". Register offsets are from 0xF000. These access rules apply as well:
 - All registers are in the core domain. A fabric reset alone leaves them unchanged, and a core reset sets them to
   their reset values.
 - ``CONFIG`` reads 0x00000021 in release 3.2: ``TABLE_DEPTH`` 33 in [6:0] and ``METAL_REVISION`` 0 in [11:8]
-  (release 3.1 reads 0x00000121). It is a constant, but it is read through the core like the other registers, so it gets ERROR while the core is in
-  reset and in the first cycles after a reset, as they do.
+  (release 3.1 reads 0x00000121). It is a constant, but it is read through the core like the other registers, so
+  it gets ERROR while the core is in reset and in the first cycles after a reset, as they do.
 
 Calibration words read back as written. Their contents are unknown at power-up, so software writes all 8,192
 words before the first shot. The running average is unknown until the first post pass after power-up.
@@ -519,6 +519,27 @@ Release 1.1 emptied the FIFO only when each domain, through its own synchronizer
 resets had to overlap by at least eight ``fab_clk`` cycles or lie at least eight apart, and a core reset within
 about a nanosecond of the edge that starts a fabric access could write one other calibration word.
 
+Changes from release 3.1
+------------------------
+
+Release 3.2 mends two faults of release 3.1 and is drawn anew from synthesis, so the chip must take all its masks
+and views. The outline, the ports, the pins and their order, the supply pins, the clocks, the modes and the timing
+budgets are release 3.1's (runs/, resets-3, signoff-11 and release-3.2):
+
+- After a power-up with the two resets apart, in either order, the block now drains its write FIFO and answers
+  every access (see Resets). Release 3.1 could hold ``ahb_hreadyout`` low for good after such a power-up. The
+  chip's reset sequence needs no overlap of the two resets.
+- The RTL's assertions are off while ``scan_en`` is high, which changes nothing in the silicon.
+- ``CONFIG`` reads 0x00000021 (``METAL_REVISION`` 0), since the base layers are new. No spare cell is used.
+- The timing models are new. At the slow corner the clock-to-output of ``ahb_hreadyout`` grows by 1.05 ns (to
+  3.45 ns, 0.44 ns more at the fast corner), since the FIFO's full test now subtracts the pointers, and that of
+  ``scan_out[7]`` by 1.14 to 1.30 ns (to 4.94 ns, in ``shift``) with the new placement of its chain. The setup of
+  ``ahb_haddr[3]`` falls by 0.89 ns, as the decode no longer passes a spare gate. Every other check figure moves
+  by at most 0.9 ns, every other output by at most 0.71 ns, and the clock insertion delays by at most 62 ps, all
+  within the budgets (``scripts/compare_timers.py`` on the timer figures of both layouts).
+- The block takes 23.2 mW on the workload at the slow corner, against 22.3 mW, since the new placement's clock tree
+  has more cells ahead of the clock gates (see Clocks).
+
 Changes from release 3.0
 ------------------------
 
@@ -591,8 +612,7 @@ Integration notes
 -----------------
 
 These notes give what the chip needs to place, connect and time the block. Figures are from the layout of release
-3.0 (runs/, signoff-9 and release-3.0), which release 3.1 keeps but for the changes above, unless another run is
-named.
+3.2 (runs/, signoff-11 and release-3.2), unless another run is named.
 
 Placement and views
 ~~~~~~~~~~~~~~~~~~~
@@ -662,13 +682,13 @@ TopMetal2 is free over the whole block. Where the chip's TopMetal2 lines are wid
 over 50 um, they must stay 5 um apart (the kit's rule TM2.bR), in straps and rings as well.
 
 The static drop inside the block is taken at the slow corner (1.08 V, 125 C), where the targets stand, fed at all
-its TopMetal1 pins with the workload's power there (22.3 mW, shots back to back with a full spike table). It is
-0.074% on VDD (0.80 mV) and 0.069% on VSS (0.75 mV). Of the 3% allowed on each rail, the chip's grid may therefore
+its TopMetal1 pins with the workload's power there (23.2 mW, shots back to back with a full spike table). It is
+0.075% on VDD (0.81 mV) and 0.063% on VSS (0.68 mV). Of the 3% allowed on each rail, the chip's grid may therefore
 take 2.92% up to the block's pins. The figure takes every TopMetal1 stripe as an ideal supply along its whole
-length, so the drop along a stripe between the chip's TopMetal2 straps falls in the chip's share. Release 2.1 gave
-0.066% and 0.055% at 21.7 mW.
+length, so the drop along a stripe between the chip's TopMetal2 straps falls in the chip's share. Release 3.1 gave
+0.074% and 0.069% at 22.3 mW.
 
-The flow's own check at the end of the flow reads 1.09% on VDD and 0.58% on VSS at the slow corner (1.17% and 0.60%
+The flow's own check at the end of the flow reads 0.86% on VDD and 0.93% on VSS at the slow corner (0.92% and 0.96%
 at the fast one). It is vectorless: every input toggles at a rate of 0.2 and the rate propagates through the logic,
 which gives many times the workload's power, and spreads the current evenly over all
 the logic, while the workload's activity follows the shots. It bounds the drop for activity far above the
@@ -684,7 +704,7 @@ block's shapes. Fill next to the block's signal wires adds coupling capacitance 
 was not measured, and the chip's timing after fill should read the block with parasitics extracted with the fill.
 
 Without fill, the kit's density deck reads these densities over the block's die, the SRAMs' layout included (run
-density-2, ``make density``):
+density-3, ``make density``):
 
 .. list-table::
    :header-rows: 1
@@ -699,16 +719,16 @@ density-2, ``make density``):
      - 20.71%
      - at least 15%
    * - Metal1
-     - 28.51%
+     - 28.50%
      - 35 to 60%
    * - Metal2
-     - 15.64%
+     - 15.68%
      - 35 to 60%
    * - Metal3
-     - 19.01%
+     - 19.11%
      - 35 to 60%
    * - Metal4
-     - 18.95%
+     - 19.18%
      - 35 to 60%
    * - Metal5
      - 13.01%
@@ -735,20 +755,24 @@ Insertion delay from the clock pin to the registers, from the timing models, at 
      - slow, min to max
      - fast, min to max
    * - ``clk``
-     - 1.374 to 1.859 ns (2.1: 1.228 to 1.712 ns)
-     - 0.542 to 0.725 ns (2.1: 0.509 to 0.688 ns)
+     - 1.377 to 1.801 ns (3.1: 1.374 to 1.859 ns)
+     - 0.566 to 0.728 ns (3.1: 0.542 to 0.725 ns)
    * - ``fab_clk``
-     - 0.601 to 0.645 ns (2.1: 0.600 to 0.629 ns)
-     - 0.247 to 0.266 ns (2.1: 0.254 to 0.269 ns)
+     - 0.593 to 0.635 ns (3.1: 0.601 to 0.645 ns)
+     - 0.249 to 0.271 ns (3.1: 0.247 to 0.266 ns)
 
-The SRAM clock pins are at the early end of the ``clk`` range (``make report-clocks``: 1.350 to 1.496 ns at the slow
-corner, against 1.603 to 1.818 ns for the flops behind clock gates). The block was timed with each clock
+The SRAM clock pins are at the early end of the ``clk`` range (``make report-clocks``: 1.366 to 1.512 ns at the slow
+corner, against 1.543 to 1.767 ns for the flops behind clock gates). The two trees have 310 cells ahead of the
+clock gates and 3,746 behind them, where 3.1 had 156 and 3,722. The placement of 3.2 split 39 gates by cluster of
+their registers, against 65 in 3.1, so there are 225 gates against 251, and the tree ahead of them, which toggles
+on every edge, takes 3.18 mW against 2.41 mW. The block was timed with each clock
 pin driven by an ``sg13g2_buf_4``, which gives about 66 ps of transition at the slow corner. The chip's tree should
 deliver at most 150 ps at each clock pin, and the insertion delay grows with that transition as the timing models
 give it. The two clocks are asynchronous inside the block, so the chip need not balance one against the other.
 
-The worst hold slack inside the block is +52 ps at the fast corner in both modes (a data pin of an average macro), and
-the worst setup slack +0.456 ns at the slow corner, on the calibration read (release 2.1: +56 ps and +0.280 ns). The
+The worst hold slack inside the block is +34 ps at the fast corner in both modes (a data pin of a calibration macro),
+and the worst setup slack +0.288 ns at the slow corner, on a divider step from the divisor register (release 3.1:
++52 ps and +0.456 ns). The
 chip's flat timing, with its own tree in front of the clock pins, can read hold inside the block a few ps worse than the
 block alone, and every path keeps at least 20 ps for that.
 
@@ -809,7 +833,8 @@ count.
      - ``clk`` (chains 0 to 7), ``fab_clk`` (chain 8)
      - static, 2.3 ns kept outside
      - 9.0 ns of 40 ns
-     - ``scan_out`` comes straight from the last flop of its chain.
+     - ``scan_out`` comes straight from the last flop of its chain, on chain 6 through a pair of inverters that
+       timing repair put on the flop's functional net.
 
 Resets
 ~~~~~~
@@ -892,33 +917,11 @@ outside the macros and their halos. Each group (``gen_spare[g].u_spare``) holds:
    * - ``u_tie_gates``, ``u_tie_complex``, ``u_tie_registers``, ``u_tie_high``
      - ``sg13g2_tielo`` (three), ``sg13g2_tiehi``
 
-As delivered in release 3.0, every input is tied and every output is open. The 384 cells count in the block's
-cells, area and power. Release 3.1 uses 18 of the 216 spare gates, in three groups, and two tie-high cells for the
-bits of ``CONFIG`` at 1 (runs/, eco-2). What is left for a later change:
-
-.. list-table::
-   :header-rows: 1
-
-   * - groups
-     - used in release 3.1
-     - left
-   * - 3 (next to the core's fabric registers)
-     - ``u_nand_0``, ``u_nand_1``, ``u_nor_0``, ``u_inv_0`` (the ``CONFIG`` select), ``u_mux`` (the address decode)
-     - ``u_nor_1``, ``u_inv_1``, ``u_aoi``, ``u_buffer``, both registers
-   * - 2 (west of the response register)
-     - ``u_nand_0``, ``u_mux`` (bit 8), ``u_aoi``, ``u_inv_0`` (bit 0), ``u_nor_0``, ``u_nor_1``, ``u_inv_1`` (bit 10)
-     - ``u_nand_1``, ``u_buffer``, both registers
-   * - 8 (north of the response register)
-     - ``u_mux`` (bit 5), ``u_aoi``, ``u_inv_0`` (bit 9), ``u_nor_0``, ``u_nor_1``, ``u_inv_1`` (bit 11)
-     - ``u_nand_0``, ``u_nand_1``, ``u_buffer``, both registers
-   * - the other 21
-     - none
-     - all
-
-A later change of ``METAL_REVISION`` moves ties only: bit 8 takes its value on ``u_nand_0`` B of group 2, bit 9 on
-``u_aoi`` A2 of group 8, bit 10 on ``u_nor_0`` B of group 2 (the complement) and bit 11 on ``u_nor_0`` B of group 8
-(the complement). A spare register is connected as follows, and a metal-only change that
-brings one into use must rewire what the second column gives:
+In release 3.2 every input is tied and every output is open, and no spare cell is used. The 384 cells count in
+the block's cells, area and power. ``CONFIG`` is synthesized logic in 3.2, so a later change of
+``METAL_REVISION`` takes spare gates near the register block's read path. Release 3.1 had used 18 of the spare
+gates of groups 2, 3 and 8 for ``CONFIG`` (runs/, eco-2). A spare register is connected as follows, and a metal-only
+change that brings one into use must rewire what the second column gives:
 
 .. list-table::
    :header-rows: 1

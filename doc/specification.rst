@@ -600,8 +600,8 @@ routed at the flow's draw took more power too. Ending the regions part way throu
 (``region_release_overflow``) made both packed plans longer, since the placer's second start by itself costs about
 2% of the placement's wire (runs/, place-6). Release 2.1 is placed without regions, since a plan is kept only if it
 beats no regions on wire and power. The plans stay in ``flow/regions`` and the setting ``unit_regions`` picks one,
-so that the comparison can be run again. Release 3.0 is placed without regions too: its placement showed no cause
-for them (runs/, place-7).
+so that the comparison can be run again. Releases 3.0 and 3.2 are placed without regions too: the placement of
+3.0 showed no cause for them (runs/, place-7).
 
 The read data of the upper two projection macros leaves their pin channels by the east mouth and turns south round
 the corner of the lowest macro to the post pass. On the 3.0 outline the spike table packs to that corner, and the
@@ -611,7 +611,7 @@ incremental global placement that starts from the first (``mouth_step``). That k
 leaves no gcell edge over capacity. The same strip held from the start turned the arrangement over, and a strip
 kept free only for legalization moved the overflow onto the macro's edge (runs/, place-7).
 
-The picture shows the placed standard cells of release 3.0 coloured by unit (``make unit-image``, from the
+The picture shows the placed standard cells of release 3.2 coloured by unit (``make unit-image``, from the
 placement database). Most synthesized gates carry no unit in their name, so each takes the unit of the registers
 that it feeds or is fed by, found by a walk through the netlist.
 
@@ -624,7 +624,8 @@ that it feeds or is fed by, found by a walk through the netlist.
   lies east of it, west of the projection stack.
 - The pager lies under the projection stack and the post pass south of it in the centre, with the fit beside it.
 - The segmenter and spike table fill the east third. The record and spectrum output logic lies between them, the
-  post pass and the east pins, and keeps the egress outputs 2.96 ns inside their 4.6 ns budget at placement.
+  post pass and the east pins, and keeps the egress outputs 2.66 ns inside their 4.6 ns budget at placement
+  (release 3.0: 2.96 ns).
 - The fabric side lies behind the south pins, and the average logic along its stack.
 
 Spare cells
@@ -696,7 +697,8 @@ resets apart, the write FIFO could stay undrained and the AHB slave could hold t
 RTL's assertions fired in scan shift (Z2), so each is now off while ``scan_en`` is high. Each fault has a run of
 the patched testbench that fails on 3.1's RTL (runs/, resets-3). The ``CONFIG`` patch of 3.1 is folded into the
 sources, with ``METAL_REVISION`` 0. Release 3.2 is a new run from synthesis on the outline frozen at 3.0's freeze,
-with the same ports, pins and pin order, and its spare cells are all unused again. The testbench and the model stay
+with the same ports, pins and pin order, and its spare cells are all unused again. Its netlist of 105,056 cells
+fills that outline to 61.95% (``make check-floorplan``). The testbench and the model stay
 as released in 2.0, and what was added to the testbench since is kept as patches that the build applies to a copy.
 
 Clocking
@@ -713,10 +715,11 @@ The tree is built from the gate placement. After global placement each gate move
 clocks, so that its own tree stays inside its group and the free-running clock ends at the gate. Where that middle lies
 more than 50 um from every register of the group, or inside a macro's halo, the group lies in two clusters, such as the
 read registers of the north and south calibration pairs. The group is then split in two by nearest centre, and the
-second cluster gets a copy of the gate (same enable, test enable and clock) at its own middle: 65 groups in release 3.0,
-which then has 227 live gates on the two clocks. The gates are legalized there and held, since the repair, legalization
-and wire-length steps after placement moved them otherwise. Three of the 227 end more than 50 um
-from the middle of their registers, the farthest 71 um (release 2.1: 19 of 156, the farthest 474 um; runs/, clock-3).
+second cluster gets a copy of the gate (same enable, test enable and clock) at its own middle: 39 groups in release 3.2,
+which then has 201 live gates on the two clocks (65 and 227 in release 3.0). The gates are legalized there and held,
+since the repair, legalization and wire-length steps after placement moved them otherwise. Two of the 201 end more than
+50 um from the middle of their registers, the farthest 74 um (release 3.0: three of 227, the farthest 71 um; release
+2.1: 19 of 156, the farthest 474 um; runs/, clock-3).
 The tree builder then builds, in one call, the trunk from the clock pin's buffer at the south edge to the gates, the
 free registers and the SRAM clock pins, and the leaf clusters of at most eight registers under each gate. A second
 style, which builds the trees behind the gates first and the trunk over them after, is a setting of the flow
@@ -725,16 +728,16 @@ so the single call is kept.
 
 The SRAM clock pins hang on the register tree, not on a separate macro tree, so the 1,024-word macros are not
 clocked early against their read-data registers, whose path leaves about 0.9 ns at the slow corner. They take the
-leaf net of a buffer placed at the pin while the tree is built, and end up ahead of the flops: 1.350 to 1.496 ns
-against 1.603 to 1.818 ns at the slow corner (``make report-clocks``). That skew gives the hold margin into the
-SRAMs' data and address pins. Port budgets count from the mean clock arrival at the registers.
+leaf net of a buffer placed at the pin while the tree is built, and end up ahead of the flops: 1.366 to 1.512 ns
+against 1.543 to 1.767 ns at the slow corner in release 3.2 (``make report-clocks``). That skew gives the hold
+margin into the SRAMs' data and address pins. Port budgets count from the mean clock arrival at the registers.
 
-``scan_en`` reaches the scan enable of all 17,398 scan registers and 251 clock gates through a tree planned at
+``scan_en`` reaches the scan enable of all 17,398 scan registers and 225 clock gates through a tree planned at
 placement (``flow/scan_enable.tcl``): the loads are split by location into clusters of at most eight, a buffer
 goes to each cluster's middle, and so on up to the buffer at the pin, with each buffer sized from the Liberty's
-transition tables and repeaters on branches over 900 um. The tree is held from repair. It has 7 levels and
-2,541 buffers and inverters, with a worst slew of 0.408 ns at the slow corner after routing (release 2.1: 2,401 and
-0.681 ns; release 2.0's repair-built tree: 25 levels, 1.2 ns).
+transition tables and repeaters on branches over 900 um. The tree is held from repair. In release 3.2 it has 7
+levels and 2,540 buffers and inverters, with a worst slew of 0.445 ns at the slow corner after routing (release
+3.0: 2,541 and 0.408 ns; release 2.1: 2,401 and 0.681 ns; release 2.0's repair-built tree: 25 levels, 1.2 ns).
 
 Power grid
 ~~~~~~~~~~

@@ -13,24 +13,31 @@ idle, and with no reset. Each of four trials resets one domain alone and then th
 ``fab_clk`` cycles long, 4 to 23 cycles apart, with ``fab_rst_n`` released 1 to 9 ns after an edge, in both orders.
 Then it reads ``ID``, loads calibration, sets the registers and runs a shot, checked bit-exact. Only the first trial
 starts from the power-up state. A read whose ``ahb_hreadyout`` stays low for more than 64 ``fab_clk`` cycles fails
-the run as a held bus. ``make resets-apart`` runs it from 24 start states, each register and memory bit of the
-design drawn at random by the simulator, four at a time.
+the run as a held bus. ``make resets-apart`` runs it from 32 start states, each register and memory bit of the
+design drawn at random by the simulator, four at a time (about four minutes).
 
 On 3.1's crossing (``make test-resets-apart``, which applies ``tests/cases/bench_unmended_crossing.patch`` to a copy
-of the RTL) start 7 fails in trial 0::
+of the RTL) starts 7, 28 and 31 hold the bus in trial 0, in both orders::
 
     resets apart, start 7: FAIL
     AHB read f000 waited more than 64 fabric cycles
     trial 0 (core reset first, gap 23 fab_clk cycles, fab_rst_n released 7.2 ns after the edge, rst_n low 14.1 to
     174.1 ns, fab_rst_n low 651.2 to 811.2 ns): ahb_hreadyout low for more than 64 fab_clk cycles in a data phase,
     taken as a held bus
-    resets apart: 1 of 24 starts failed
+    resets apart, start 28: FAIL
+    trial 0 (fabric reset first, gap 4 fab_clk cycles, fab_rst_n released 2.8 ns after the edge, rst_n low 271.1 to
+    431.1 ns, fab_rst_n low 11.3 to 171.3 ns): ...
+    resets apart, start 31: FAIL
+    trial 0 (core reset first, gap 4 fab_clk cycles, ...)
+    resets apart: 3 of 32 starts failed
 
 An earlier form of the run, with a bus limit of 32 cycles and the assertions on from time 0, held the bus from 8
-of 48 start states on 3.1's RTL (7, 28, 31, 38, 39, 42, 43 and 45) and from none on 3.2's. Cause: ``clear_request``, both pointers and ``awaiting_zero`` had no reset, and only the
-clear handshake that follows an overlapping reset of both domains set them. From a start with ``awaiting_zero`` at
-1, no clear request and the pointers apart, the core never popped, the FIFO never emptied, and a read, which waits
-for an empty FIFO, never started. Pointers that power up more than eight apart had a second fault: the fabric side
+of 48 start states on 3.1's RTL (7, 28, 31, 38, 39, 42, 43 and 45) and from none on 3.2's.
+
+Cause: ``clear_request``, both pointers and ``awaiting_zero`` had no reset, and only the clear handshake that
+follows an overlapping reset of both domains set them. From a start with ``awaiting_zero`` at 1, no clear request
+and the pointers apart, the core never popped, the FIFO never emptied, and a read, which waits for an empty FIFO,
+never started. Pointers that power up more than eight apart had a second fault: the fabric side
 saw the FIFO full only at exactly eight entries, so pushes could overwrite unread entries and wrap the count to
 empty, losing writes answered OKAY.
 
@@ -39,9 +46,11 @@ synchronized read pointer, so the FIFO counts as full from eight entries up. The
 reset, since a reset of one domain alone must not move the pointers, and a clear request that powers up set runs
 its handshake to the end by itself. On 3.2's RTL::
 
-    resets apart: 0 of 24 starts failed
+    resets apart: 0 of 32 starts failed
 
-Every trial read ``ID`` in 6 ``fab_clk`` cycles, and every shot was bit-exact.
+The read of ``ID`` took 6 ``fab_clk`` cycles in 125 of the 128 trials. In trial 0 from starts 28 and 31, which hold
+the bus on 3.1, it took 17 and 18 cycles while stale entries drained, and from start 32 it took 8. Every shot was
+bit-exact.
 
 A reader who had not written the mend ran a bench of its own around the crossing, 920 runs from random start
 states of every register and synchronizer flop, both orders, gaps of 0 to 5,000 ns and overlapping resets. It saw

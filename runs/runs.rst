@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run that decided something, newest last. ``signoff.csv`` holds the main figures of the last recorded whole
-sign-off run of each configuration (release 3.0's, signoff-9, and release 3.1's, signoff-10), written by the sign-off
-command with ``--record``; the command's record check compares later runs with it. Earlier releases' figures stand in the file at their own commits. Slack is at the
+sign-off run of each configuration (release 3.2's, signoff-11, and release 3.1's, signoff-10), written by the
+sign-off command with ``--record``; the command's record check compares later runs with it. Earlier releases'
+figures stand in the file at their own commits. Slack is at the
 slow corner in ``func`` with 5% derates and 280 ps of setup uncertainty, hold at the fast corner. Before the clock tree,
 hold is timed with ideal clocks and is only a guide. Overflow is the global router's. Area is the standard-cell area of
 the placed design (design area less the 1.522 mm2 of macros).
@@ -458,3 +459,35 @@ the placed design (design area less the 1.522 mm2 of macros).
      - 0
      - 2.08
      - `DRC with the kit's extra rules on release 3.1 <drc-extra-6.rst>`_
+   * - resets-3
+     - a322ca3
+     - testbench runs: power-up with the resets apart from 32 random starts, and shift with the assertions in force,
+       each failing on release 3.1's crossing and passing on 3.2's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Power-up with the resets apart, and assertions in shift <resets-3.rst>`_
+   * - signoff-11
+     - 7d18440
+     - whole sign-off run of release 3.2, SIGNOFF PASS, recorded
+     - +0.288
+     - 0.000
+     - +0.034
+     - none at placement
+     - 0
+     - 2.08
+     - `Whole sign-off run of release 3.2 <signoff-11.rst>`_
+   * - density-3
+     - a322ca3 layout (release 3.2)
+     - the kit's density deck alone on the final GDS of release 3.2, no fill: Activ and every metal layer under its
+       minimum density
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - density only, 12 rules failed
+     - 2.08
+     - `Layer density of release 3.2 without fill <density-3.rst>`_
