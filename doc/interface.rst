@@ -814,8 +814,8 @@ count.
      - 9.0 ns of 20 ns
      - as in ``func``, at 40 ns
      - ``ahb_hrdata`` comes from a register, ``ahb_hresp`` from two registers through one gate, and
-       ``ahb_hreadyout`` from the slave's state registers, the FIFO pointers, the FIFO clear handshake and the
-       synchronized core reset through a few gates. The inputs are decoded before the slave's registers.
+       ``ahb_hreadyout`` from the slave's state registers, the FIFO pointers (through the 4-bit fill count), the
+       FIFO clear handshake and the synchronized core reset through a few gates. The inputs are decoded before the slave's registers.
    * - ``fab_rst_n``
      - south
      - ``fab_clk``

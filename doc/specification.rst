@@ -525,9 +525,9 @@ clock is sampling.
   which writes the stale entries between them into the calibration memory when it first runs, and no push can
   overwrite an unread entry or wrap the count to empty. A write answered OKAY can queue behind up to seven stale
   entries, but it reaches the memory after all of them. A clear request that powers up set runs the handshake
-  once and empties the FIFO. So once each reset has been low for its minimum
-  length, in either order and at any distance, the FIFO drains and every access is answered. The calibration
-  contents are unknown at power-up in any case, and software loads them after the resets.
+  once and empties the FIFO. So once each reset has been low for its minimum length, in either order and at any
+  distance, the FIFO drains and every access is answered. The calibration contents are unknown at power-up in any
+  case, and software loads them after the resets.
 - Both pins low together for at least two ``fab_clk`` cycles always empty the FIFO. ``fab_rst_n`` rising before
   ``rst_n`` falls, or falling four ``fab_clk`` cycles or more after ``rst_n`` rises, never does. In between the
   FIFO may or may not be emptied, and both domains follow the one decision, so the calibration memory always

@@ -491,3 +491,13 @@ the placed design (design area less the 1.522 mm2 of macros).
      - density only, 12 rules failed
      - 2.08
      - `Layer density of release 3.2 without fill <density-3.rst>`_
+   * - release-3.2
+     - a9c6a80
+     - make signoff from a clean checkout, release bars, SIGNOFF PASS, 28 own steps passed
+     - +0.288
+     - 0.000
+     - +0.034
+     - none at placement
+     - 0
+     - 2.08
+     - `Release 3.2 from a clean checkout <release-3.2.rst>`_
