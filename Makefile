@@ -846,11 +846,11 @@ $(SRC)/design.json: $(SRC)/inputs.sha
 # RUNS OUTSIDE THE SIGN-OFF LIST
 # The sign-off command takes at most twelve runs of the testbench, and these two need a start state or clock periods
 # of their own. resets-apart powers the design up from random start states and resets each domain alone, apart, in
-# both orders, then reads ID, loads calibration and runs a shot, four starts at a time. shift-assertions shifts the
+# both orders, then reads ID, loads calibration and runs a shot, eight starts at a time. shift-assertions shifts the
 # chains with every assertion of the RTL in force. Each test- target runs the same on the RTL with a case patch
 # that undoes the mend, and must fail with every line that the case's '# expect:' comments give.
 POWER_UP_STARTS := $(shell seq 1 32)
-BENCH_JOBS := 4
+BENCH_JOBS := 8
 BENCH_RUN_DIR := $(BUILD)/bench-runs
 BENCH_RTL := .
 BENCH_CASE := release

@@ -14,7 +14,7 @@ idle, and with no reset. Each of four trials resets one domain alone and then th
 Then it reads ``ID``, loads calibration, sets the registers and runs a shot, checked bit-exact. Only the first trial
 starts from the power-up state. A read whose ``ahb_hreadyout`` stays low for more than 64 ``fab_clk`` cycles fails
 the run as a held bus. ``make resets-apart`` runs it from 32 start states, each register and memory bit of the
-design drawn at random by the simulator, four at a time (about four minutes).
+design drawn at random by the simulator, eight at a time (about two minutes; four at a time took four).
 
 On 3.1's crossing (``make test-resets-apart``, which applies ``tests/cases/bench_unmended_crossing.patch`` to a copy
 of the RTL) starts 7, 28 and 31 hold the bus in trial 0, in both orders::
