@@ -90,7 +90,7 @@ the timing models' figures of both layouts (``scripts/compare_timers.py``).
      - 0, 0, 0, clean
 
 Not run here: the kit's extra DRC rules, which the sign-off command leaves out on a design of this size (run apart
-on the same layout, drc-extra-7), and the density deck (density-3).
+on the same layout, drc-extra-7: 862 rules, no marker), and the density deck (density-3).
 
 Layout
 ------

@@ -501,3 +501,13 @@ the placed design (design area less the 1.522 mm2 of macros).
      - 0
      - 2.08
      - `Release 3.2 from a clean checkout <release-3.2.rst>`_
+   * - drc-extra-7
+     - a322ca3 layout (release 3.2)
+     - DRC with the kit's extra rules, no marker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2.08
+     - `DRC with the kit's extra rules on release 3.2 <drc-extra-7.rst>`_

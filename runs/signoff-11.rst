@@ -72,4 +72,4 @@ The testbench, coverage and mutants ran on the copy of the RTL with the patched 
 1,425 lines and 400 branches, and mutants 29 of 30 and 18 of 20 caught, the same three survivors as before and no
 new one. ``rtl`` proves the final netlist's outputs, clocks, resets and macro inputs equal to the RTL, with 674 of
 54,739 compare points, the lane products, on random cycles. The DRC leaves out the kit's extra rules on a design of
-this size, which ran apart (drc-extra-7).
+this size, which ran apart (drc-extra-7, no marker).
