@@ -317,7 +317,9 @@ The ingress frames a shot by ``in_first`` and its column count. The bins always 
   shot of 1,024 padded bins.
 
 A dropped beat and a cut shot are counted on the first ``clk`` edge after the beat's transfer at which the engine
-is not held.
+is not held. A header taken on the edge after a header that cut a shot waits until the padding of the cut shot ends
+and the new shot starts. It then cuts the new shot, which is counted on the first edge after that start at which
+the engine is not held.
 
 Padded bins take part in the fit, the post pass and the running average as bins of 0.
 
@@ -415,9 +417,11 @@ either outcome is correct and a test must accept both.
    * - calibration memory
      - The lanes' reads always win, and a fabric write from the FIFO or a fabric read takes a cycle with no lane
        read. A write to a column that a shot in flight has not yet read may or may not be seen by that shot
-       (order free), so software writes calibration between shots. During a hold, the column taken on the last
-       edge before it has not been read yet. A fabric read returns the last write that preceded it on the bus,
-       because reads wait for the FIFO to drain.
+       (order free), so software writes calibration between shots. A column is read on the first edge after the
+       column before it (or the header) is taken at which no stall is requested (saluda-sme specification, section
+       "Memories"). During a hold, the column taken on the last edge before it has therefore not been read yet only
+       if the column before it was taken on the edge before. A fabric read returns the last write that preceded it
+       on the bus, because reads wait for the FIFO to drain.
    * - running average
      - The post pass's read-modify-write uses the port in each of its 512 cycles and always wins. A fabric read
        of bin b during a post pass returns the value before or after that shot's update of bin b (order free).
@@ -815,7 +819,8 @@ count.
      - as in ``func``, at 40 ns
      - ``ahb_hrdata`` comes from a register, ``ahb_hresp`` from two registers through one gate, and
        ``ahb_hreadyout`` from the slave's state registers, the FIFO pointers (through the 4-bit fill count), the
-       FIFO clear handshake and the synchronized core reset through a few gates. The inputs are decoded before the slave's registers.
+       FIFO clear handshake and the synchronized core reset through a few gates. The inputs are decoded before the
+       slave's registers.
    * - ``fab_rst_n``
      - south
      - ``fab_clk``
